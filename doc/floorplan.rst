@@ -103,7 +103,14 @@ so the strips keep their rows.
 
 The switched rectangle is an exclusive placement region named ``PD_SW``. It
 reaches 0.7 um into each strip, because a region that ends on a row edge loses
-the vias of its outer rails. Registers and kept cells of ``u_datapath`` join
+the vias of its outer rails. Every row between the strips is cut in two at the
+region's west edge (``flow/rows.tcl``): an always-on row that ends 5.76 um
+short of the edge and a switched row from the edge east. The grid builder
+gives a row the rails of the domain it reaches into along its whole length,
+so before the cut every always-on cell outside the strips stood on
+``VDD_SW`` rails (runs route1 and route2; the floorplan check's item
+``domain rails`` fails on run route2's placement with 450 such rails). The
+gap keeps the two supplies' rails and wells apart. Registers and kept cells of ``u_datapath`` join
 the region by name. Synthesis flattens the netlist and renames the other
 gates, so every other cell joins when all the cells it drives, or all the cells
 that drive it, are in the region. Buffers that placement, repair and the clock
@@ -187,11 +194,27 @@ shift.
 
 The tree builder works with clusters of eight sinks, because the kit's fanout
 limit of 8 binds the tree too, and a buffer every 500 um of trunk. Clock wires
-are estimated on Metal5 and routed on Metal4 and Metal5. Before the tree is
+are estimated on Metal5 and routed on Metal3 to Metal5, with no non-default
+rule. Before the tree is
 built, ``flow/pre_cts.tcl`` locks the clock control cells and every always-on
 clock gate where placement put them, because the builder otherwise moves a
 gate towards the centre of its sinks (run cts1 found both datapath gates
 2.9 mm east of the clock pins).
+
+The six copies of the clamp register in the strips are the only always-on
+registers east of the always-on region. Left on the tree, they stretched the
+always-on trees across the datapath, and the buffers that the builder put in
+the datapath were then moved into the strips with their nets (94 in run
+route2). ``flow/strip_clock.tcl`` takes their clock pins off before the tree
+and, once it is built, hangs each strip's copies on a chain of its own: a
+buffer at the strip's west end fed by the nearest always-on leaf with room
+for a load, and one every 500 um east along the strip.
+
+The builder balances leaves with dummy loads, buffers whose output is left
+open. The domain sort leaves a dummy load out of its driver's loads and gives
+it its driver's domain; before that, a dummy load kept its leaf, and the
+branch above, out of ``PD_SW``, and run route2 had 631 datapath clock buffers
+in the strips.
 
 After the tree, ``flow/macro_clock.tcl`` takes each buffer macro's four clock
 pins four buffers up the tree, so the macros are clocked ahead of their
@@ -257,26 +280,38 @@ TopMetal2 carries nothing of the block.
 ==================  =========  ===================================================
 Shape               Layer      Size
 ==================  =========  ===================================================
-rails               Metal1     0.44 um, every row
+rails               Metal1     0.44 um, every row, each domain its own
 straps              TopMetal1  4 um wide, 4 um apart, a pair every 50 um, per region
-strip straps        Metal5     3 um, over every rail of both strips, full length
+strip straps        Metal5     2.5 um, over the middle of every row of both strips
 macro row pairs     Metal5     2 um, a pair every six rows over each macro row
 list macro straps   Metal5     2 um every 20 um across the Metal4 supply pins
 ==================  =========  ===================================================
 
 The strip straps are the only feed of the clamps and port buffers east of the
 always-on region, so they run the full length of the strip and join the
-TopMetal1 straps over the always-on region.
+TopMetal1 straps over the always-on region and the short TopMetal1 pieces
+over each strip. The rails join TopMetal1 through a via stack at each
+crossing, and no Metal5 strap touches a rail. In runs route1 and route2 the
+strip straps lay over the rails with a direct Metal1 to Metal5 connection,
+and the grid builder drew a via stack along the whole length of every rail
+under a strap: Metal2 to Metal4 were closed across the strips, and across
+the channels and the always-on region under the macro row pairs, which is
+where global routing of both runs found no vertical capacity. Each strip now
+carries two or three ``VDD_AON`` straps of 2.5 um (5 um in all in the south
+strip, 7.5 um in the north) in place of the one of at least 3 um that the plan
+names, because a strap wider than 2.5 um in the
+middle of a row comes closer than the Metal5 spacing to the stack pads on its
+rails. The floorplan check adds the widths of a strip's straps.
 
 The buffer macros take their supplies from the Metal5 pairs of the switched
 grid, which cross the macros' upright Metal4 pins (``VDD!``, ``VDDARRAY!``
 and ``VSS!``), and a macro grid adds only the vias between the two layers.
 Note that pdngen keeps every layer of a region's grid to that grid inside the
 region, so straps drawn by a macro grid of its own were removed again and
-left the macros unconnected. Each pair lies exactly over a ground rail and
-the power rail above it, which lets the rails of the channels between the
-macros reach TopMetal1 through it. A pair every six rows crosses the 47 um
-tall ``VDD!`` pins at least twice.
+left the macros unconnected. Each pair lies over the middle of two rows, so
+the stacks from the rails of the channels between the macros reach TopMetal1
+beside it. A pair every six rows crosses the 47 um tall ``VDD!`` pins at least
+twice.
 
 Supplies enter on TopMetal1: six ``VDD_SW`` and six ``VSS`` taps evenly along
 the switched region and four ``VDD_AON`` taps over the always-on region. The
@@ -296,7 +331,9 @@ flops by clock domain (found by walking each clock pin back to a root gate) and 
 domain, shares eight chains over the four domains by size, and orders each
 chain along the strip in 50 um columns. Chain heads come from the TAP's head
 cells, tails go to its tail cells, and every scan enable comes from the TAP's
-scan enable cell. A synchronizer's first stage is never left at a chain end.
+scan enable cell, through a tree of buffers for each power domain. An
+always-on enable buffer stands at the centre of its loads but no further east
+than the always-on region, unless all its loads lie in one strip. A synchronizer's first stage is never left at a chain end.
 
 Scan enable reaches the flops through one buffer tree for each power domain.
 Each buffer (``sg13g2_buf_4``) drives eight loads taken in order along the

@@ -51,12 +51,18 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export CORE_MARGIN = 0
 
 # Placement
-# The always-on cells, held out of the strips, fill their region to 51% and
-# placement inflates them by about 18% for routability, so the target density
-# must stand above 0.61 (at 0.60 global placement diverged, run route2)
+# The always-on cells, held out of the strips, fill their region to 45% before
+# placement adds its buffers (at 52%, a target density of 0.60 diverged in
+# run route2)
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement is off: its inflation of the always-on cells
+# pushed their region's target density to 0.95, and global placement of run
+# route3's first attempt diverged there (HPWL six times that of run route2
+# after 5,000 iterations). The congestion that it answered in runs route1 and
+# route2 came from the grid's via stacks and the clock buffers in the strips,
+# both since removed.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
@@ -72,8 +78,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 # Clock tree
 # Clusters of eight meet the kit's fanout limit. A buffer every 500 um of
 # Metal5 trunk gave the lowest total slack over trunks of 100 to 800 um.
+# Clock nets take no non-default rule: global routing of run route2 spent its
+# rounds dropping the rule net by net to reduce congestion.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 500
+  -distance_between_buffers 500 -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -90,10 +90,33 @@ proc assign_domains {group seeds} {
   return $joined
 }
 
+# A dummy load is a cell that a tool added with its output left open, as the
+# clock tree builder does to balance a leaf (clkload)
+proc dummy_load {inst} {
+  if {![free_cell $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Give cells that a tool added, named without a path or a number from
 # synthesis, the group of their neighbours (PD_SW, or a strip group for the cells
 # at the pins)
+# Dummy loads are left out of a driver's loads and then join their driver's
+# group, since a dummy load that joins nothing keeps its driver, and with it
+# the branch above, out of the group too: run route2 put 631 buffers of the
+# datapath clock trees in the strips that way.
 proc assign_added_cells {group} {
+  set name [$group getName]
   set joined 0
   set changed 1
   while {$changed} {
@@ -102,8 +125,8 @@ proc assign_added_cells {group} {
       if {![free_cell $inst] || [regexp {^_[0-9]+_$} [$inst getName]]} {
         continue
       }
-      set name [$group getName]
-      if {[all_members [neighbours $inst loads] $name] || [all_members [neighbours $inst drivers] $name]} {
+      set loads [lmap cell [neighbours $inst loads] {expr {[dummy_load $cell] ? [continue] : $cell}}]
+      if {[all_members $loads $name] || [all_members [neighbours $inst drivers] $name]} {
         $group addInst $inst
         incr joined
         set changed 1

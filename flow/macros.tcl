@@ -109,5 +109,10 @@ odb::dbBox_create $region [dbu $dp_xl] [dbu [expr {$dp_yl - 0.7}]] [dbu $dp_xh] 
 puts [format "Macros: always-on region %.1f um wide, PD_SW fence %.2f %.2f %.2f %.2f" \
   [aon_width] $dp_xl $dp_yl $dp_xh $dp_yh]
 
+# Cut the rows at the switched region's edge, so that each domain's rows
+# carry its own rails
+source $::env(FLOW_DIR)/rows.tcl
+split_domain_rows
+
 # Move the pins to the channels as they now stand
 source $::env(FLOW_DIR)/pins.tcl

@@ -14,13 +14,19 @@ set rail_width 0.44
 set top_width 4.0
 set top_spacing 4.0
 set top_pitch 50.0
-set strip_strap_width 3.0
+set strip_strap_width 2.5
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 4.0
 
-# Always-on grid: rails, vertical TopMetal1, and Metal5 over every rail of
+# Always-on grid: rails, vertical TopMetal1, and Metal5 along every row of
 # the strips, which reach the far end of the strip only through Metal5
+# The rails join TopMetal1 through via stacks at each crossing, and the
+# Metal5 straps join TopMetal1. Each strap lies over the middle of a row,
+# clear of the stacks on the rails. Straps over the rails with a direct
+# Metal1 to Metal5 connection ran a via stack along the whole length of each
+# rail, which closed Metal2 to Metal4 across the strips to every route (runs
+# route1 and route2).
 define_pdn_grid -name always_on -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid always_on -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid always_on -layer TopMetal1 -width $top_width -spacing $top_spacing \
@@ -28,15 +34,14 @@ add_pdn_stripe -grid always_on -layer TopMetal1 -width $top_width -spacing $top_
 lassign [core_box] xl yl xh yh
 set strap_pitch [expr {2 * $::row_height}]
 set strap_spacing [expr {$::row_height - $strip_strap_width}]
-set strip_pairs [expr {$::strip_rows / 2 + 1}]
+set strip_pairs [expr {$::strip_rows / 2}]
 set top_strip [expr {$yh - $yl - $::strip_height}]
 set top_first [expr {round($top_strip / $::row_height) % 2 ? "POWER" : "GROUND"}]
 foreach offset [list 0.0 $top_strip] first [list GROUND $top_first] {
   add_pdn_stripe -grid always_on -layer Metal5 -width $strip_strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset [expr {$offset - $strip_strap_width / 2}] -number_of_straps $strip_pairs \
+    -pitch $strap_pitch -offset [expr {$offset + $::row_height / 2}] -number_of_straps $strip_pairs \
     -starts_with $first
 }
-add_pdn_connect -grid always_on -layers {Metal1 Metal5}
 add_pdn_connect -grid always_on -layers {Metal1 TopMetal1}
 add_pdn_connect -grid always_on -layers {Metal5 TopMetal1}
 
@@ -45,8 +50,10 @@ add_pdn_connect -grid always_on -layers {Metal5 TopMetal1}
 # The Metal5 pairs belong to this grid rather than to the macro grids,
 # because pdngen blocks a region grid's own layers to every other grid in the
 # region, and so removed every strap that the macro grids drew themselves.
-# Each pair lies exactly over a ground rail and the power rail above it, so
-# the rails in the channels between macros still reach TopMetal1.
+# Each pair lies over the middle of two rows, so the rails in the channels
+# between macros still reach TopMetal1 through stacks clear of the pair. The
+# pairs have no direct connection to the rails, for the same reason as in
+# the strips.
 define_pdn_grid -name switched -voltage_domains PD_SW -pins TopMetal1
 add_pdn_stripe -grid switched -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid switched -layer TopMetal1 -width $top_width -spacing $top_spacing \
@@ -59,10 +66,9 @@ foreach row_bottom [list $dp_yl [expr {$dp_yh - $macro_height}]] {
   set last [expr {int(floor(($row_bottom - $dp_yl + $macro_height - 1.0) / $::row_height)) - 1}]
   add_pdn_stripe -grid switched -layer Metal5 -width $macro_strap_width \
     -spacing [expr {$::row_height - $macro_strap_width}] -pitch [expr {$pair_rows * $::row_height}] \
-    -offset [expr {0.7 + $first * $::row_height}] -starts_with GROUND \
+    -offset [expr {0.7 + ($first + 0.5) * $::row_height}] -starts_with GROUND \
     -number_of_straps [expr {($last - $first) / $pair_rows + 1}]
 }
-add_pdn_connect -grid switched -layers {Metal1 Metal5}
 add_pdn_connect -grid switched -layers {Metal1 TopMetal1}
 add_pdn_connect -grid switched -layers {Metal5 TopMetal1}
 

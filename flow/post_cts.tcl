@@ -1,5 +1,8 @@
 # Davao-TAS timing repair after the clock tree
 
+# Hang the strip registers on their chains
+attach_strip_clocks
+
 # Clock the buffer macros ahead of their interface registers
 source $::env(FLOW_DIR)/macro_clock.tcl
 

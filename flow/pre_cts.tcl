@@ -1,6 +1,7 @@
 # Davao-TAS clock tree set-up
 
 source $::env(FLOW_DIR)/domain_cells.tcl
+source $::env(FLOW_DIR)/strip_clock.tcl
 
 # Hold the test muxes, root and datapath clock gates and every other
 # always-on clock gate where placement put them
@@ -20,3 +21,7 @@ puts "Clock tree: $locked clock control cells and always-on clock gates locked"
 
 # Estimate clock wires on Metal5, where global routing puts them
 set_wire_rc -clock -layer Metal5
+
+# Keep the strip registers out of the tree; post_cts.tcl gives them chains
+# along their strips
+detach_strip_clocks

@@ -161,6 +161,17 @@ dict for {domain flops} $domains {
 }
 puts "Scan: $chain chains, $over over $max_length flops, $skipped flops outside the line and fabric trees"
 
+# True when the cells of all these pins belong to one strip group
+proc one_strip {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    set group [[$iterm getInst] getGroup]
+    lappend names [expr {$group eq "NULL" ? "" : [$group getName]}]
+  }
+  set names [lsort -unique $names]
+  return [expr {[llength $names] == 1 && [string match PD_STRIP_* [lindex $names 0]]}]
+}
+
 # Drive scan enable through a tree of buffers for each power domain, eight
 # loads to a buffer, because the library allows a fanout of eight
 # Each buffer stands at the centre of its loads, taken in order along the
@@ -188,7 +199,15 @@ proc enable_tree {flops root_net prefix} {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
       }
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      # An always-on buffer stays in the always-on region unless all its loads
+      # lie in one strip: one that stood inside the datapath was moved to the
+      # nearest strip, and carried its branch of the tree along that strip
+      if {$prefix eq "scan_enable_always_on" && ![one_strip $group]} {
+        set x [expr {min($x, [dbu [expr {[lindex [datapath_box] 0] - 2.0}]])}]
+      }
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend drivers [$buffer findITerm A]
       incr buffers

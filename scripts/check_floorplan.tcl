@@ -49,9 +49,12 @@ if {$region eq "NULL"} {
   report_item "always-on strips" [expr {$north >= 18.0 && $south >= 18.0}] [format "north %.2f um, south %.2f um" $north $south]
 }
 
-# Metal5 always-on straps along both strips
-set widest(north) 0.0
-set widest(south) 0.0
+# Metal5 always-on straps along both strips: their widths together, since
+# each strip carries one strap in each of its VDD_AON rows
+set total(north) 0.0
+set total(south) 0.0
+set straps(north) 0
+set straps(south) 0
 foreach swire [[$block findNet VDD_AON] getSWires] {
   foreach wire [$swire getWires] {
     if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} {
@@ -63,11 +66,47 @@ foreach swire [[$block findNet VDD_AON] getSWires] {
       continue
     }
     set side [expr {[microns [$wire yMin]] > ($yl + $yh) / 2 ? "north" : "south"}]
-    set widest($side) [expr {max($widest($side), $width)}]
+    set total($side) [expr {$total($side) + $width}]
+    incr straps($side)
   }
 }
-report_item "strip straps" [expr {$widest(north) >= 3.0 && $widest(south) >= 3.0}] \
-  [format "VDD_AON on Metal5, north %.1f um, south %.1f um wide" $widest(north) $widest(south)]
+report_item "strip straps" [expr {$total(north) >= 3.0 && $total(south) >= 3.0}] \
+  [format "VDD_AON on Metal5, north %d straps %.1f um wide in all, south %d straps %.1f um" \
+  $straps(north) $total(north) $straps(south) $total(south)]
+
+# Rails of each supply only in its own domain: VDD_SW inside the switched
+# region, VDD_AON outside it, and no row across the region's edge
+set region_box [expr {$region eq "NULL" ? "" : [region_extent $region]}]
+set stray 0
+if {$region_box ne ""} {
+  lassign $region_box rx1 ry1 rx2 ry2
+  foreach name {VDD_AON VDD_SW} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1"} {
+          continue
+        }
+        set inside [expr {[$wire xMin] >= $rx1 && [$wire xMax] <= $rx2 && [$wire yMin] >= $ry1 && [$wire yMax] <= $ry2}]
+        set outside [expr {[$wire xMax] <= $rx1 || [$wire xMin] >= $rx2 || [$wire yMax] <= $ry1 || [$wire yMin] >= $ry2}]
+        if {($name eq "VDD_SW" && !$inside) || ($name eq "VDD_AON" && !$outside)} {
+          if {$stray < 3} {
+            puts [format "  %s rail %.2f %.2f to %.2f %.2f lies outside its domain" $name \
+              [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
+          }
+          incr stray
+        }
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $rx1 && [$box xMax] > $rx1 && [$box yMin] >= $ry1 && [$box yMax] <= $ry2} {
+      incr stray
+    }
+  }
+}
+report_item "domain rails" [expr {$region_box ne "" && $stray == 0}] \
+  "$stray rails or rows of one supply in the other domain"
 
 # Macro rows, orientation and channels
 lassign [master_size $::buffer_macro] macro_width macro_height

@@ -1,0 +1,161 @@
+# Davao-TAS clocks of the registers in the strips
+#
+# The copies of the clamp register stand in the strips, up to 2.5 mm east of
+# the always-on region, and are the only always-on registers there. Left to
+# the tree builder, they stretched the always-on trees across the datapath:
+# run route2 had 94 always-on clock buffers that the domain sort then moved
+# into the strips, whose clock nets ran along them and across the macro rows.
+# Their clock pins are therefore taken off the nets ahead of the tree, and
+# afterwards each strip gets a chain of buffers of its own along the strip,
+# fed from the always-on tree leaf nearest to the strip's west end.
+
+source $::env(FLOW_DIR)/geometry.tcl
+
+# Longest step along a chain in um
+set ::strip_clock_step 500.0
+
+# Take the strip registers' clock pins off their nets, and remember them
+proc detach_strip_clocks {} {
+  set block [ord::get_db_block]
+  set ::strip_clock_sinks {}
+  foreach name {PD_STRIP_N PD_STRIP_S} {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lappend ::strip_clock_sinks [list $name [$inst getName] [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "Strip clocks: [llength $::strip_clock_sinks] strip registers taken off the clock nets ahead of the tree"
+}
+
+# Buffers of the tree below a net, through buffers only, so that the polarity
+# stays the same
+proc tree_drivers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach current $queue {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend found $inst
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Hang the strip registers on chains along their strips, once the tree is built
+proc attach_strip_clocks {} {
+  if {![info exists ::strip_clock_sinks] || ![llength $::strip_clock_sinks]} {
+    puts "Strip clocks: no strip registers to attach"
+    return
+  }
+  set block [ord::get_db_block]
+  lassign [datapath_box] dp_xl dp_yl dp_xh dp_yh
+  set chains {}
+  foreach sink $::strip_clock_sinks {
+    lassign $sink strip inst_name net_name
+    dict lappend chains [list $strip $net_name] [$block findInst $inst_name]
+  }
+  set count 0
+  dict for {key insts} $chains {
+    lassign $key strip net_name
+    set region [$block findRegion $strip]
+    lassign [region_extent $region] sx1 sy1 sx2 sy2
+    set y [expr {([microns $sy1] + [microns $sy2]) / 2.0}]
+    set x [expr {[microns $sx1] + 1.0}]
+
+    # Tap the leaf of the tree nearest to the strip's west end that has room
+    # for one more load within the fanout limit of eight
+    set source [$block findNet $net_name]
+    set best ""
+    set best_distance 1e12
+    foreach driver [concat [list [[$source getFirstOutput] getInst]] [tree_drivers $source]] {
+      set net [[$driver findITerm X] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      lassign [$driver getLocation] lx ly
+      set distance [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 931 "Strip clocks: no tree net of $net_name can take another load"
+    }
+
+    # Buffers along the strip, one step apart, each driving the next and the
+    # registers between it and the next
+    set insts [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $insts]
+    set far [microns [lindex [[lindex $insts end] getLocation] 0]]
+    set index 0
+    set tag [string tolower [string range $strip end end]]
+    regsub -all {\W} $net_name _ base
+    set buffer [new_buffer "strip_clock_${tag}_${base}_$index" sg13g2_buf_8 $x $y]
+    [$buffer findITerm A] connect $best
+    set buffers [list $buffer]
+    while {$x + $::strip_clock_step < $far} {
+      set x [expr {$x + $::strip_clock_step}]
+      incr index
+      set next [new_buffer "strip_clock_${tag}_${base}_$index" sg13g2_buf_8 $x $y]
+      [$next findITerm A] connect [[$buffer findITerm X] getNet]
+      set buffer $next
+      lappend buffers $buffer
+    }
+    foreach inst $insts {
+      set ix [microns [lindex [$inst getLocation] 0]]
+      set driver [lindex $buffers 0]
+      foreach candidate $buffers {
+        if {[microns [lindex [$candidate getLocation] 0]] <= $ix} {
+          set driver $candidate
+        }
+      }
+      [$inst findITerm CLK] connect [[$driver findITerm X] getNet]
+    }
+    set group [$block findGroup $strip]
+    foreach buffer $buffers {
+      $group addInst $buffer
+    }
+    incr count [llength $buffers]
+    puts [format "Strip clocks: %d registers of %s in %s on %d buffers from %s" [llength $insts] \
+      $net_name $strip [llength $buffers] [$best getName]]
+  }
+  unset ::strip_clock_sinks
+  puts "Strip clocks: $count chain buffers added"
+}
