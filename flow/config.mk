@@ -56,13 +56,16 @@ export CORE_MARGIN = 0
 # run route2)
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
-# Routability-driven placement is off: its inflation of the always-on cells
-# pushed their region's target density to 0.95, and global placement of run
-# route3's first attempt diverged there (HPWL six times that of run route2
-# after 5,000 iterations). The congestion that it answered in runs route1 and
-# route2 came from the grid's via stacks and the clock buffers in the strips,
-# both since removed.
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven placement inflates the always-on cells round the list
+# macros. Where that raised their region's target density to 0.95, global
+# placement diverged (run route3, first attempt: HPWL six times run route2's
+# after 5,000 iterations); at 0.99 and above it reverts to the least congested
+# snapshot, as in run route2. Inflation above 0.90 therefore reverts too.
+# Without routability-driven placement (second attempt) it converged early
+# with the ports' logic far from their macros: -30.8 ns of setup slack
+# before repair, against -1.3 ns in run route2.
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.90
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
@@ -91,6 +94,16 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Timing is repaired once, after the tree (flow/post_cts.tcl). Repair again
+# at global routing is left out, to keep a run from the floorplan to GDS
+# within a working day; the final timing is what the tree's repair left.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing hands what overflow it leaves to the detailed router rather
+# than stopping: run route3 left 273 tracks of overflow after 30 rounds, all
+# at the AHB pins above the north list macro and at the top of the stream
+# channel, at 37% use of the routing resources overall.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/domain_cells.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/domain_cells.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/domain_cells.tcl

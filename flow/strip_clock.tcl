@@ -38,7 +38,7 @@ proc detach_strip_clocks {} {
 }
 
 # Buffers of the tree below a net, through buffers only, so that the polarity
-# stays the same
+# stays the same, leaving out the strip chains themselves
 proc tree_drivers {net} {
   set found {}
   set queue [list $net]
@@ -50,7 +50,7 @@ proc tree_drivers {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match strip_clock_* [$inst getName]]} {
           continue
         }
         set output [$inst findITerm X]
@@ -102,20 +102,32 @@ proc attach_strip_clocks {} {
     set source [$block findNet $net_name]
     set best ""
     set best_distance 1e12
+    set any ""
+    set any_distance 1e12
     foreach driver [concat [list [[$source getFirstOutput] getInst]] [tree_drivers $source]] {
-      set net [[$driver findITerm X] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL"} {
         continue
       }
       lassign [$driver getLocation] lx ly
       set distance [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $any_distance} {
+        set any $net
+        set any_distance $distance
+      }
+      if {[llength [$net getITerms]] <= 8 && $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      utl::error FLW 931 "Strip clocks: no tree net of $net_name can take another load"
+      utl::warn FLW 931 "Strip clocks: no tree net of $net_name has room for a load, so the nearest takes one more"
+      set best $any
     }
 
     # Buffers along the strip, one step apart, each driving the next and the
