@@ -318,6 +318,28 @@ the switched region and four ``VDD_AON`` taps over the always-on region. The
 static drop must stay within 1.6% of 1.2 V (19 mV) at the workload's peak
 power on every net, which is 2% at 1.25 times that power.
 
+Routing
+-------
+
+Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5.
+``flow/fastroute.tcl`` leaves part of each layer to the detailed router:
+65% of Metal2, where the cells' pins crowd it, 50% of Metal3 and 15% of
+Metal4 and Metal5. Three steps of the stock flow are left out, each with its
+reason in ``flow/config.mk``:
+
+* Timing repair at global routing. Timing is repaired once, after the clock
+  tree.
+* Stopping on overflow. Global routing hands what overflow it leaves to the
+  detailed router (``-allow_congestion``, also on its incremental rounds
+  through ``flow/pre_global_route.tcl``). In run route3 that was 273 tracks
+  at 37% use overall, all at the AHB pins above the north list macro and at
+  the top of the stream channel.
+* Antenna repair. With diodes the command legalizes them itself, without
+  the flow's two passes, and failed beside cells of the exclusive regions;
+  with jumpers only it left 225 nets unrepaired and the stage then had no
+  global routes to estimate from. The violations are left to the sign-off's
+  antenna check and stand in its pending list.
+
 Scan
 ----
 
