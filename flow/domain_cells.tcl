@@ -138,7 +138,32 @@ proc join_switched_fillers {} {
       incr strip_joined
     }
   }
-  puts "Domains: $joined filler and antenna cells joined PD_SW, $strip_joined the strips"
+  # A filler in the row that the switched fence and a strip share lies in
+  # neither region wholly, and fails the placement check (DPL-0008, 356
+  # fillers in run route3), so it is removed.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set group [$inst getGroup]
+    set legal 1
+    if {$group ne "NULL"} {
+      set legal 0
+      foreach region_box [[$block findRegion [$group getName]] getBoundaries] {
+        if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+            [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+          set legal 1
+        }
+      }
+    }
+    if {!$legal} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "Domains: $joined filler and antenna cells joined PD_SW, $strip_joined the strips, $removed fillers across a region edge removed"
 }
 
 # Legalize each domain on its own, with the other domain's cells held and its
