@@ -313,10 +313,19 @@ the stacks from the rails of the channels between the macros reach TopMetal1
 beside it. A pair every six rows crosses the 47 um tall ``VDD!`` pins at least
 twice.
 
-Supplies enter on TopMetal1: six ``VDD_SW`` and six ``VSS`` taps evenly along
-the switched region and four ``VDD_AON`` taps over the always-on region. The
+Supplies enter on TopMetal1: six ``VDD_SW`` taps evenly along the switched
+region, six ``VSS`` taps evenly along the whole strip (one of them over the
+always-on region) and four ``VDD_AON`` taps over the always-on region. The
 static drop must stay within 1.6% of 1.2 V (19 mV) at the workload's peak
 power on every net, which is 2% at 1.25 times that power.
+
+The plan puts all six ``VSS`` taps along the switched region and joins
+``VSS`` in metal across both domains. The grid joins the two domains' ``VSS``
+only through the strips, since the rails are cut at the domain gap and no
+strap crosses it; with all six taps over the switched region, the sign-off
+found a drop of 601 mV on ``VSS`` at the west edge (run route3). Metal joins
+across the gap are still to be drawn, and the floorplan check's item
+``grid VSS`` stays open until they are.
 
 Routing
 -------

@@ -1,4 +1,4 @@
-include = ["signoff/davao_tas.limits.toml", "signoff/davao_tas_crossings.toml", "signoff/davao_tas_coverage.toml"]
+include = ["signoff/davao_tas.limits.toml", "signoff/davao_tas_crossings.toml", "signoff/davao_tas_coverage.toml", "signoff/davao_tas_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,6 +25,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The slave answers IDLE and BUSY alike (OKAY, no wait state) and SEQ like
+# NONSEQ, as the AMBA AHB-Lite protocol allows a slave that takes no bursts,
+# so only HTRANS[1] is read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells BUSY from IDLE and SEQ from NONSEQ, which this slave answers alike"
+
 # Every port is driven like a pad-ring buffer and loaded by a short route into the neighbouring block
 [[timing.port]]
 name = ["*"]
@@ -37,7 +45,13 @@ load_ff = 20
 # instruction is loaded, and the chains are flushed by the own scan shift
 # simulation.
 [[inserted]]
-hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "sg13g2_sdfrbp_1/SCE" = 0, "sg13g2_sdfrbp_2/SCE" = 0, "sg13g2_sdfbbp_1/SCE" = 0 }
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 ports = ["tdo"]
 stage = "layout"
 reason = "scan chains and their enable are stitched by the flow after synthesis"
+
+# The supply taps are generated from the final database (make power-sources);
+# the committed copy must equal the one written from this build
+[[rebuilt]]
+committed = "signoff/davao_tas_power.toml"
+built = "build/davao_tas_power.toml"
