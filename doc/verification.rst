@@ -202,6 +202,13 @@ mode, a register write that waits while a ``COMMIT`` is busy, the time at just
 under 1 ns per cycle across 2^40 ns, and resets that cut a list read and a
 ``TIME_LO`` read, which end with ERROR.
 
+On the final netlist of run route3, the sign-off's gate-level runs of the
+bench pass but one: ``tap`` fails from all four starts on three of its 105
+checks, the first being that one Shift-DR cycle in test mode clocks the
+fabric domain by exactly one edge (``hreadyout`` is 1 after it). It passes on
+the synthesised netlist. The cause is not traced yet; the miss stands in
+``signoff/pending``.
+
 Findings R12 to R14 concern scan, the floorplan and layout timing, and are
 covered outside this bench. R18 is covered by ``gate_latency_cycles``.
 
