@@ -204,8 +204,9 @@ under 1 ns per cycle across 2^40 ns, and resets that cut a list read and a
 
 On the final netlist of run route3, the sign-off's gate-level runs of the
 bench pass but one: ``tap`` fails from all four starts on three of its 105
-checks, the first being that one Shift-DR cycle in test mode clocks the
-fabric domain by exactly one edge (``hreadyout`` is 1 after it). It passes on
+checks, the first being that one Shift-DR cycle of ``SCAN`` in test mode
+advances the fabric domain by one edge, so that the AHB slave takes a
+presented address phase: on the final netlist ``ahb_hreadyout`` stays 1. It passes on
 the synthesised netlist. The cause is not traced yet; the miss stands in
 ``signoff/pending``.
 
