@@ -320,12 +320,15 @@ static drop must stay within 1.6% of 1.2 V (19 mV) at the workload's peak
 power on every net, which is 2% at 1.25 times that power.
 
 The plan puts all six ``VSS`` taps along the switched region and joins
-``VSS`` in metal across both domains. The grid joins the two domains' ``VSS``
-only through the strips, since the rails are cut at the domain gap and no
-strap crosses it; with all six taps over the switched region, the sign-off
-found a drop of 601 mV on ``VSS`` at the west edge (run route3). Metal joins
-across the gap are still to be drawn, and the floorplan check's item
-``grid VSS`` stays open until they are.
+``VSS`` in metal across both domains. In run route3 the grid joined the two
+domains' ``VSS`` only through the strips, since the rails are cut at the
+domain gap and no strap crosses it: the floorplan check found the switched
+``VSS`` apart from the always-on ``VSS`` (1,001 shapes), and with all six taps
+over the switched region the sign-off found a drop of 601 mV on ``VSS`` at
+the west edge. Since then ``flow/post_pdn.tcl`` continues each always-on
+``VSS`` rail across the gap on Metal1 to the switched rail at the same height
+(149 joins), and the floorplan check finds ``VSS`` in one piece; the drop
+with these joins is not measured yet.
 
 Routing
 -------

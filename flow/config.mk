@@ -48,6 +48,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export CORE_MARGIN = 0
 
 # Placement

@@ -1,0 +1,48 @@
+# Davao-TAS after the power grid
+
+# Join VSS across the gap between the always-on and the switched rows
+# The rows, and with them the rails, are cut at the switched region's west
+# edge (flow/rows.tcl), and the grid builder draws nothing across the gap,
+# so VSS of the two domains met only through the strips: the grid check
+# found the switched VSS apart from the always-on VSS on the floorplan, and
+# the sign-off found 601 mV of drop on VSS at the west edge (run route3).
+# Each always-on VSS rail that ends at the gap is continued on Metal1 to the
+# switched rail at the same height. VDD_AON and VDD_SW stay apart.
+
+source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/rows.tcl
+
+set block [ord::get_db_block]
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set ground [$block findNet VSS]
+lassign [datapath_box] dp_xl dp_yl dp_xh dp_yh
+set edge [dbu $dp_xl]
+set gap_start [expr {$edge - [dbu $::domain_gap]}]
+
+# Heights of the switched VSS rails that start at the edge
+set switched {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $metal1 && [$box xMin] == $edge} {
+      dict set switched [$box yMin] [$box yMax]
+    }
+  }
+}
+
+set bridges {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $metal1 || [$box xMax] != $gap_start} {
+      continue
+    }
+    if {[dict exists $switched [$box yMin]] && [dict get $switched [$box yMin]] == [$box yMax]} {
+      lappend bridges [list [$box yMin] [$box yMax]]
+    }
+  }
+}
+set wire [odb::dbSWire_create $ground ROUTED]
+foreach bridge $bridges {
+  lassign $bridge y_low y_high
+  odb::dbSBox_create $wire $metal1 $gap_start $y_low $edge $y_high STRIPE
+}
+puts "Grid: [llength $bridges] VSS rails joined across the domain gap"
