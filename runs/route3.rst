@@ -126,7 +126,7 @@ core in cells and macros.
 Sign-off
 --------
 
-``signoff run signoff/davao_tas.toml --record`` ran whole on this layout, in
+``signoff run signoff/davao_tas.toml --record`` ran on this layout, in
 the modes ``func``, ``shift`` and ``powerdown`` at the slow, typical and fast
 corners. Three checks then ran again with their own output folders after
 configuration fixes that the whole run called for: ``structure``, ``equiv``
@@ -161,9 +161,9 @@ antenna         fail        383 nets, worst ratio 543 against 200
 power           pass
 ir              fail        ``VSS`` 50.1% with the planned taps, 2.0% with the
                             taps spread; ``VDD_SW`` 0.47%, ``VDD_AON`` 1.05%
-drc             running     seven of the nine deck parts found nothing;
-                            two were still running when this record was
-                            written
+drc             running     eight of the nine deck parts found nothing; the
+                            ninth, run flat on one thread, was still running
+                            after 105 minutes when this record was written
 corners,        pass
 parasitics,
 sdc,
