@@ -109,12 +109,12 @@ the clock tree.
      - 5,915 x 1,193 um, 51.9% at the floorplan
      - :doc:`route2`
    * - route3
-     - GDS and a sign-off run of every check (DRC's last part running when recorded)
+     - GDS and a whole sign-off run
      - ``0ffc993``, flow ``2f3e541``
      - -1.630 line (detailed placement, ideal clocks); -0.767 after the tree; -4.127 func at sign-off
      - -120.7 (detailed placement); -602.1 func setup at sign-off
      - -0.528 func at sign-off (256 endpoints)
      - 273 tracks left to the detailed router; 0 router violations
-     - 0 router violations, LVS passes; DRC: eight of nine deck parts clean, the ninth still running when recorded
+     - 0 router violations; LVS and DRC pass; 383 antenna violations
      - 5,915 x 1,193 um, 59.1% of the core
      - :doc:`route3`

@@ -126,7 +126,9 @@ core in cells and macros.
 Sign-off
 --------
 
-``signoff run signoff/davao_tas.toml --record`` ran on this layout, in
+``signoff run signoff/davao_tas.toml --record`` ran whole on this layout
+(verdict SIGNOFF FAIL: 19 checks passed, 9 failed, 2 open, 4 not applicable;
+figures in ``runs/signoff.csv``), in
 the modes ``func``, ``shift`` and ``powerdown`` at the slow, typical and fast
 corners. Three checks then ran again with their own output folders after
 configuration fixes that the whole run called for: ``structure``, ``equiv``
@@ -158,12 +160,13 @@ placement,      pass
 macros, grid,
 routing, lvs
 antenna         fail        383 nets, worst ratio 543 against 200
-power           pass
+power           pass        122.2 mW on the workload run
 ir              fail        ``VSS`` 50.1% with the planned taps, 2.0% with the
                             taps spread; ``VDD_SW`` 0.47%, ``VDD_AON`` 1.05%
-drc             running     eight of the nine deck parts found nothing; the
-                            ninth, run flat on one thread, was still running
-                            after 105 minutes when this record was written
+drc             pass        the kit's deck found nothing (2 h 11 min); the
+                            macros are black boxes and density is not checked
+goals           pass        4 of 4: 1,538 line cycles a frame, 256 and 256
+                            fabric cycles for the streams, gate latency 0
 corners,        pass
 parasitics,
 sdc,

@@ -17,9 +17,9 @@ facing the logic band, TopMetal1 straps over all. See
 
 **The design is not signed off.** The RTL is frozen (commit `0ffc993`, see
 [runs/freeze.rst](runs/freeze.rst)). Run route3 is the first routed and
-streamed layout: detailed routing finished with no violation, LVS passes, and
-a whole sign-off run was started on it, whose last DRC part was still running
-when this was written. That run fails on timing, design
+streamed layout: detailed routing finished with no violation, LVS and DRC
+pass, and a whole sign-off run has been made on it (SIGNOFF FAIL, figures in
+[runs/signoff.csv](runs/signoff.csv)). That run fails on timing, design
 rules of the cells (slew, capacitance, fanout), antennas, clock skew at the
 port registers, the final netlist's gate-level tap run and the static drop on
 `VSS`; every failing check stands in `signoff/pending` with its figures and
@@ -47,7 +47,7 @@ cause. The table gives each target against what has been measured.
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | fails: three TAP lockup flops sample switched chain tails with no clamp (open) | route3 |
 | Memory BIST on the final netlist | passes | passes at RTL (bench run `tap`); the `tap` run fails on the final netlist (open) | CI; route3 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | output setup -3.56 ns on `rx_data` from a strip copy of the clamp register (open); port register clock spread 0.716 ns on `fabric_clk` against 0.5 (open) | route3 |
-| Routing, LVS and DRC | clean | detailed routing 0 violations; routing and LVS checks pass; eight of the nine DRC deck parts clean, the ninth still running when this was written; 383 antenna violations (open) | route3 |
+| Routing, LVS and DRC | clean | detailed routing 0 violations; routing and LVS checks pass; DRC passes (the macros as black boxes, density not checked); 383 antenna violations (open) | route3 |
 | Gate-level bench on the final netlist | every run passes | the `tap` run fails from all four starts (open) | route3 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | equal to the synthesised netlist but for 8 TAP lockup registers (open); 4,598 registers differ from the RTL, not analysed (open) | route3 |
 
