@@ -83,10 +83,15 @@ while {[tcl::mathop::+ {*}[dict values $counts]] < $max_chains} {
 }
 
 # Order flops along the strip in 50 um columns, up one column and down the next
+# (pins are ordered by their cells)
 proc by_location {flops} {
   set keyed {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
+    set cell $inst
+    if {[string match *dbITerm* $inst]} {
+      set cell [$inst getInst]
+    }
+    lassign [$cell getLocation] x y
     set column [expr {int($x / [dbu 50.0])}]
     set key [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $key $inst]
@@ -116,6 +121,16 @@ proc output_net {iterm name} {
   return $net
 }
 
+# True when a flop's reset pin is driven by more than a tie cell
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Find a scan access cell, whose name synthesis may have numbered
 proc access_cell {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,6 +139,31 @@ proc access_cell {pattern} {
     }
   }
   utl::error FLW 921 "No scan access cell matches $pattern"
+}
+
+# The isolation enable, found at a datapath output clamp
+proc isolate_net {} {
+  set clamp [access_cell u_clamp_status.*.u_clamp]
+  return [[$clamp findITerm B] getNet]
+}
+
+# Find or make the clamp of a switched chain's tail and join its input to the
+# chain's last flop; its output net is returned
+# The clamp is named like the datapath output clamps, so that the modes'
+# isolation case analysis reaches it.
+proc tail_clamp {chain net location} {
+  set block [ord::get_db_block]
+  set name "scan_tail_clamp_$chain.u_clamp"
+  set clamp [$block findInst $name]
+  if {$clamp eq "NULL"} {
+    set clamp [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+    [$clamp findITerm B] connect [isolate_net]
+    [$clamp findITerm X] connect [odb::dbNet_create $block "scan_tail_clamp_${chain}_out"]
+    $clamp setLocation {*}$location
+    $clamp setPlacementStatus PLACED
+  }
+  join_pin [$clamp findITerm A] $net
+  return [[$clamp findITerm X] getNet]
 }
 
 set enable_net [output_net [[access_cell u_tap.u_scan_enable_cell.u_buffer*] findITerm X] scan_enable]
@@ -137,11 +177,16 @@ dict for {domain flops} $domains {
   for {set part 0} {$part < $parts} {incr part} {
     set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
 
-    # Keep a synchroniser's first stage away from the chain end
-    set last [lindex $members end]
-    if {[string match *.stage1* [$last getName]] && [llength $members] > 1} {
-      set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    # End the chain on a flop with a reset that is no synchroniser's first
+    # stage: the TAP's lockup register samples the tail on every falling tck
+    # edge, and a tail without a reset stays unknown after the datapath wakes
+    for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {[has_reset $candidate] && ![string match *.stage1* [$candidate getName]]} {
+        break
+      }
     }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
     set head [access_cell "u_tap.g_chain_cell\\\\\\\[$chain\\\\\\\].u_head_cell.u_buffer*"]
     set tail [access_cell "u_tap.g_chain_cell\\\\\\\[$chain\\\\\\\].u_tail_cell.u_buffer*"]
@@ -150,6 +195,12 @@ dict for {domain flops} $domains {
       dict lappend enable_loads [lindex $domain 1] $inst
       join_pin [$inst findITerm SCD] $previous
       set previous [output_net [$inst findITerm Q] "[$inst getName]_scan"]
+    }
+    # A chain in the switched domain reaches the always-on TAP through an
+    # isolation clamp, as every other datapath output does, so that its tail
+    # reads 0 while the datapath is off
+    if {[lindex $domain 1] eq "switched"} {
+      set previous [tail_clamp $chain $previous [$tail getLocation]]
     }
     join_pin [$tail findITerm A] $previous
     if {[llength $members] > $max_length} {
@@ -177,10 +228,9 @@ proc one_strip {iterms} {
 # Each buffer stands at the centre of its loads, taken in order along the
 # strip, and gets the domain of its loads with the other added cells. A tree
 # ends at four loads, so the TAP's cell drives both trees within the limit.
-proc enable_tree {flops root_net prefix} {
+proc enable_tree {loads root_net prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set loads [lmap inst $flops {$inst findITerm SCE}]
   set level 0
   set buffers 0
   while {[llength $loads] > 4} {
@@ -204,7 +254,7 @@ proc enable_tree {flops root_net prefix} {
       # An always-on buffer stays in the always-on region unless all its loads
       # lie in one strip: one that stood inside the datapath was moved to the
       # nearest strip, and carried its branch of the tree along that strip
-      if {$prefix eq "scan_enable_always_on" && ![one_strip $group]} {
+      if {[string match *_always_on $prefix] && ![one_strip $group]} {
         set x [expr {min($x, [dbu [expr {[lindex [datapath_box] 0] - 2.0}]])}]
       }
       $buffer setLocation $x $y
@@ -221,9 +271,41 @@ proc enable_tree {flops root_net prefix} {
   return [list $buffers $level]
 }
 
+# The net that drives a pin, followed back through buffers
+proc source_net {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
 if {![info exists ::scan_enable_later]} {
   dict for {power flops} $enable_loads {
-    lassign [enable_tree [by_location $flops] $enable_net scan_enable_$power] buffers levels
+    set loads [lmap inst [by_location $flops] {$inst findITerm SCE}]
+    lassign [enable_tree $loads $enable_net scan_enable_$power] buffers levels
     puts "Scan: scan enable reaches [llength $flops] $power flops through $buffers buffers in $levels levels"
+  }
+
+  # Test mode gets trees of its own as well: the flow's constraints hold it
+  # by case analysis, so repair left its 400 loads (the clock gates' test
+  # enables) on one register output
+  set test_net [source_net [[[ord::get_db_block] findInst u_clock_control.u_line_mux.u_mux] findITerm S]]
+  set test_loads {}
+  foreach iterm [$test_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set group [[$iterm getInst] getGroup]
+    set power [expr {$group ne "NULL" && [$group getName] eq "PD_SW" ? "switched" : "always_on"}]
+    dict lappend test_loads $power $iterm
+  }
+  dict for {power loads} $test_loads {
+    set loads [by_location $loads]
+    lassign [enable_tree $loads $test_net test_mode_$power] buffers levels
+    puts "Scan: test mode reaches [llength $loads] $power pins through $buffers buffers in $levels levels"
   }
 }

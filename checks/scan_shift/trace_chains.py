@@ -12,6 +12,8 @@ import netlist as netlist_reader  # noqa: E402
 
 HEAD = re.compile(r"^u_tap\.g_chain_cell\[(\d+)\]\.u_head_cell\.")
 TAIL = re.compile(r"^u_tap\.g_chain_cell\[(\d+)\]\.u_tail_cell\.")
+# An isolation clamp, which a switched chain's tail passes on its A input
+CLAMP = re.compile(r"\.u_clamp$")
 TAP_PREFIX = "u_tap."
 
 
@@ -134,7 +136,8 @@ def main():
                 return aliases.find(connection[1])
         return None
 
-    # Follow a net through buffers and inverters to the scan inputs and tails it reaches
+    # Follow a net through buffers, inverters and isolation clamps to the scan
+    # inputs and tails it reaches
     def reach(net):
         found = []
         pending = [(net, 0)]
@@ -149,6 +152,10 @@ def main():
                     found.append((instance, inverted))
                 elif TAIL.match(instance.name):
                     found.append((instance, inverted))
+                elif CLAMP.search(instance.name) and pin == "A":
+                    following = output_net(instance)
+                    if following is not None:
+                        pending.append((following, inverted))
                 elif instance.cell in library.polarity and not HEAD.match(instance.name):
                     following = output_net(instance)
                     if following is not None:
