@@ -14,6 +14,23 @@ source $::env(FLOW_DIR)/geometry.tcl
 # Longest step along a chain in um
 set ::strip_clock_step 500.0
 
+# Name the cell and pin that drive a clock net, past any buffers
+# A net whose only loads were strip registers is left without loads and may
+# be gone after the tree, so the chain is then fed from this driver's net.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
+      return [list [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Take the strip registers' clock pins off their nets, and remember them
 proc detach_strip_clocks {} {
   set block [ord::get_db_block]
@@ -29,7 +46,7 @@ proc detach_strip_clocks {} {
         if {$net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
           continue
         }
-        lappend ::strip_clock_sinks [list $name [$inst getName] [$net getName]]
+        lappend ::strip_clock_sinks [list $name [$inst getName] [$net getName] [clock_source $net]]
         $iterm disconnect
       }
     }
@@ -85,9 +102,11 @@ proc attach_strip_clocks {} {
   set block [ord::get_db_block]
   lassign [datapath_box] dp_xl dp_yl dp_xh dp_yh
   set chains {}
+  set sources {}
   foreach sink $::strip_clock_sinks {
-    lassign $sink strip inst_name net_name
+    lassign $sink strip inst_name net_name source
     dict lappend chains [list $strip $net_name] [$block findInst $inst_name]
+    dict set sources $net_name $source
   }
   set count 0
   dict for {key insts} $chains {
@@ -100,6 +119,15 @@ proc attach_strip_clocks {} {
     # Tap the leaf of the tree nearest to the strip's west end that has room
     # for one more load within the fanout limit of eight
     set source [$block findNet $net_name]
+    if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"} {
+      lassign [dict get $sources $net_name] driver_name pin_name
+      set driver [$block findInst $driver_name]
+      if {$driver eq "NULL" || [[$driver findITerm $pin_name] getNet] eq "NULL"} {
+        utl::error FLW 932 "Strip clocks: neither $net_name nor its source $driver_name/$pin_name is left after the tree"
+      }
+      set source [[$driver findITerm $pin_name] getNet]
+      puts "Strip clocks: $net_name is gone after the tree, so its chain is fed from $driver_name/$pin_name"
+    }
     set best ""
     set best_distance 1e12
     set any ""
