@@ -119,7 +119,7 @@ proc attach_strip_clocks {} {
     # Tap the leaf of the tree nearest to the strip's west end that has room
     # for one more load within the fanout limit of eight
     set source [$block findNet $net_name]
-    if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"} {
+    if {$source eq "NULL" || ([$source getFirstOutput] eq "NULL" && ![llength [$source getBTerms]])} {
       lassign [dict get $sources $net_name] driver_name pin_name
       set driver [$block findInst $driver_name]
       if {$driver eq "NULL" || [[$driver findITerm $pin_name] getNet] eq "NULL"} {
@@ -132,7 +132,11 @@ proc attach_strip_clocks {} {
     set best_distance 1e12
     set any ""
     set any_distance 1e12
-    foreach driver [concat [list [[$source getFirstOutput] getInst]] [tree_drivers $source]] {
+    set drivers [tree_drivers $source]
+    if {[$source getFirstOutput] ne "NULL"} {
+      set drivers [concat [list [[$source getFirstOutput] getInst]] $drivers]
+    }
+    foreach driver $drivers {
       set net "NULL"
       foreach iterm [$driver getITerms] {
         if {[$iterm isOutputSignal]} {
