@@ -35,6 +35,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/davao_tas_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# State machines keep their RTL encoding: re-encoded to one-hot, the deep
+# ones (merge phase, scheduler control) could not be matched to the RTL by
+# sign-off's rtl check, which then failed on 4,598 registers
+export SYNTH_ARGS = -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Floorplan
