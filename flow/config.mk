@@ -71,6 +71,14 @@ export GPL_TIMING_DRIVEN = 1
 # before repair, against -1.3 ns in run route2.
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.90
+# Timing-driven placement keeps no repair of its own. Its kept repairs
+# changed the netlist twice during placement (+35% of cell area at overflow
+# 0.63, then -11% at 0.19), and after the second the always-on region never
+# converged: run route4 ran to the iteration limit with 30 ns of setup slack
+# missing after legalization, and run route3 had only escaped by reverting
+# to the snapshot taken just before the divergence. With the repairs kept
+# virtual, placement converged at iteration 1,755 and repair follows it.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
