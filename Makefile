@@ -15,7 +15,7 @@ VARS = cd $(FLOW_HOME) && source $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.
 OPENROAD = $(VARS) openroad -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds ci-flow check-placed check-floorplan \
-	early-signoff placement-image clean-flow views power-sources signoff
+	early-signoff placement-image clean-flow views power-sources signoff eco
 
 # Flow stages
 synth:
@@ -72,6 +72,22 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# Repair on the routed database, written as the flow variant eco, whose
+# finishing steps then give its final database, netlist and GDS
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
+ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/davao_tas/eco
+ECO_LOGS = $(WORK)/logs/ihp-sg13g2/davao_tas/eco
+ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/davao_tas/eco
+
+eco: gds
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -rf $(ECO_OBJECTS)
+	cp -a $(WORK)/objects/ihp-sg13g2/davao_tas/base $(ECO_OBJECTS)
+	set -o pipefail; $(VARS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Hand-off views: abstract LEF, Liberty at each corner, netlist, SDC, SPEF,
 # GDS and UPF
