@@ -118,3 +118,23 @@ the clock tree.
      - 0 router violations; LVS and DRC pass; 383 antenna violations
      - 5,915 x 1,193 um, 59.1% of the core
      - :doc:`route3`
+   * - route4
+     - clock tree, stopped
+     - ``0ffc993``, flow ``578ccc8`` to ``8f3a700``
+     - -29.99 (detailed placement); -30.42 after the tree, before repair
+     - -28,526 after the tree, before repair
+     - -0.613 (detailed placement)
+     - not routed
+     - not routed
+     - 5,915 x 1,193 um
+     - :doc:`route4`
+   * - eco1
+     - repair and routing again on route3's routed database
+     - route3, stage ``a9f006f``
+     - -1.765 (own extraction)
+     - -88.6
+     - -0.087
+     - 275 tracks left to the detailed router; 0 router violations
+     - not checked
+     - 112,285 instances
+     - :doc:`eco1`
