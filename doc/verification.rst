@@ -153,8 +153,16 @@ Run           What it checks
               the list macros hold one of the test's backgrounds. The ``TEST`` register read
               back. In test mode with ``SCAN`` and the fabric capture bit, an AHB read of ``ID``
               that stays in its address phase while no capture clock comes and completes after
-              two passes through Capture-DR. Test mode holding ``pm_sleep_ack`` low while the
-              block sleeps until Test-Logic-Reset clears it.
+              two passes through Capture-DR. In test mode with ``SCAN`` and no capture bit, no
+              output of the fabric or line domain may change after a rising ``tck`` edge outside
+              Shift-DR (Capture-DR and Pause-DR included), and each of two single Shift-DR cycles
+              must change the fabric domain's outputs. Before them 4,096 Shift-DR cycles of
+              alternating bits, more than the longest chain (2,753 flops in run route3), fill
+              every chain, so on a netlist with scan flops each further
+              shift inverts every chain flop, while on the RTL and the synthesised netlist a
+              presented ``ID`` read shows the edge. A reset follows, because the shifts leave the
+              state undefined. Test mode holding ``pm_sleep_ack`` low while the block sleeps until
+              Test-Logic-Reset clears it.
 ``ahb``       Reset value and read/write fields of every register, wait states, ERROR for narrow,
               misaligned, unmapped and read-only accesses, list writes to the running and pending
               bank, a template write for an open class and ``LIST_COMMIT`` while pending (R17),
@@ -202,13 +210,18 @@ mode, a register write that waits while a ``COMMIT`` is busy, the time at just
 under 1 ns per cycle across 2^40 ns, and resets that cut a list read and a
 ``TIME_LO`` read, which end with ERROR.
 
-On the final netlist of run route3, the sign-off's gate-level runs of the
-bench pass but one: ``tap`` fails from all four starts on three of its 105
-checks, the first being that one Shift-DR cycle of ``SCAN`` in test mode
-advances the fabric domain by one edge, so that the AHB slave takes a
-presented address phase: on the final netlist ``ahb_hreadyout`` stays 1. It passes on
-the synthesised netlist. The cause is not traced yet; the miss stands in
-``signoff/pending``.
+On the final netlist of run route3, ``tap`` used to fail from all four starts
+on three of its checks. They expected one Shift-DR cycle of ``SCAN`` in test
+mode to clock the fabric domain's functional state, so that the AHB slave took
+a presented address phase and completed the read at the next shift. Every flop
+of that netlist is a scan flop whose scan enable follows the TAP's shift
+enable, so the edge shifts the chains, as the Test access port section of the
+interface specification requires, and ``ahb_hreadyout`` stayed 1. Only the
+RTL and the synthesised netlist, which have no scan flops, clock their
+functional state on that edge, and the specification asks for no such thing.
+The run now checks only what every model must show (see ``tap`` above). With
+it, every gate-level run passes from all four starts on both netlists of run
+route3.
 
 Findings R12 to R14 concern scan, the floorplan and layout timing, and are
 covered outside this bench. R18 is covered by ``gate_latency_cycles``.
@@ -251,7 +264,7 @@ SRAM kit models (with ``FUNCTIONAL``) and the bench with Verilator into
 ``/tmp/davao_tas_bench`` (or ``BENCH_BUILD``), runs each selected run with
 ``+period_ns=8``, keeps its log there, and prints its last lines and wall time.
 It exits non-zero when any run fails. The build takes about two minutes on four
-threads, and the eight runs together take about 16 s.
+threads, and the eight runs together take about 20 s.
 
 Traffic classes
 ---------------
@@ -318,11 +331,13 @@ Not checked
 
 The bench does not check the following.
 
-* The ``SCAN`` and ``SCAN_ALL`` shift data, the line capture bit of ``TEST`` and
-  the line domain clock in Shift-DR. The chains exist only in the netlist, where a
-  shift replaces the state that the RTL clocks forward, so the scan shift
-  simulation covers them. The fabric capture clock is checked, because a
-  capture clocks the same state in both.
+* The ``SCAN`` and ``SCAN_ALL`` shift data, the line capture bit of ``TEST``, the
+  line domain clock in Shift-DR, and the state that a Shift-DR cycle leaves. The
+  chains exist only in the final netlist, where a shift replaces the state that
+  the RTL clocks forward, so the scan shift simulation covers them. The ``tap``
+  run checks only what every model shares: a Shift-DR cycle changes the fabric
+  domain's outputs, and no other TAP state changes any output. The fabric capture
+  clock is checked in full, because a capture clocks the same state in both.
 * Internal choices that leave every port unchanged: the grant order of template
   fetches between the two ports of a list macro, the instant at which the
   datapath clocks stop and start within a sleep, and the mailbox's guard

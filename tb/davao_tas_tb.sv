@@ -21,6 +21,9 @@ module davao_tas_tb;
   localparam real LIST_SETTLE_NS = 500.0;
   localparam logic [7:0] ALL_GATES = 8'((1 << NUM_CLASSES) - 1);
 
+  // Longer than the longest scan chain of the final netlist (2,753 flops in run route3)
+  localparam int SCAN_FILL_SHIFTS = 4096;
+
   // Clocks and resets
   logic line_clk = 0;
   logic fabric_clk = 0;
@@ -280,6 +283,34 @@ module davao_tas_tb;
     if (ahb_idle_required)
       check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "AHB idle in fabric reset",
             $sformatf("hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // Outputs that only an edge of their own domain can change while the inputs hold
+  localparam int FABRIC_OUTPUT_BITS = 108 + NUM_PORTS * NUM_CLASSES;
+  logic [FABRIC_OUTPUT_BITS-1:0] fabric_outputs;
+  logic [9*NUM_PORTS-1:0]        line_outputs;
+
+  assign fabric_outputs = {ahb_hreadyout, ahb_hresp, ahb_hrdata, tx_ready, tx_space,
+                           rx_valid, rx_data, rx_port, rx_express, rx_last, rx_bytes, rx_error};
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : line_output_bits
+    assign line_outputs[9*p +: 9] = {gmii_txd[p], gmii_tx_en[p]};
+  end
+
+  // In test mode with no capture bit set, only a Shift-DR cycle may clock the domains. Outputs are
+  // compared at the falling tck edge, half a cycle after the rising edge that may have clocked them.
+  bit                                        still_required;
+  int                                        still_faults;
+  string                                     first_still_fault;
+  logic [FABRIC_OUTPUT_BITS+9*NUM_PORTS-1:0] settled_outputs;
+
+  always @(negedge tck) begin
+    if (still_required && !tap.shift_dr_edge && {fabric_outputs, line_outputs} !== settled_outputs) begin
+      if (still_faults == 0)
+        first_still_fault = $sformatf("at %0t fabric outputs %h line outputs %h", $realtime, fabric_outputs, line_outputs);
+      still_faults++;
+    end
+    settled_outputs = {fabric_outputs, line_outputs};
   end
 
   // Run selection and watchdog
@@ -1357,6 +1388,7 @@ module davao_tas_tb;
   task automatic run_tap();
     logic [63:0] out;
     logic [3:0] captured;
+    logic [FABRIC_OUTPUT_BITS-1:0] outputs_before;
     int polls;
 
     note("IDCODE after trst_n");
@@ -1465,29 +1497,51 @@ module davao_tas_tb;
     wait_fabric(8);
     ahb.read_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after test mode");
 
-    // The chains exist only in the netlist, whose scan enables the gate-level runs hold low, so there as here
-    // each shift edge advances the fabric domain like a functional clock edge
-    note("test mode: every Shift-DR edge of SCAN clocks the fabric domain, with no capture bit set");
+    // On a netlist with scan flops these edges shift the chains, while the RTL and the synthesised netlist
+    // clock their functional state. The presented read makes an edge visible on the models without scan, and
+    // alternating bits in every chain make each scan flop toggle at every further edge. The ports are
+    // undefined afterwards, so the section ends with a reset.
+    note("test mode: every Shift-DR edge of SCAN clocks the domains, with no capture bit set");
     tap.shift_ir(4'b0110, captured);
     tap.shift_dr(64'b000_001, 6, out);
     tap.shift_ir(4'b0011, captured);
     ahb.present_read(REG_ID);
+    still_faults = 0;
+    still_required = 1;
     tap.idle(8);
     tap.capture_dr();
     check(ahb_hreadyout === 1'b1, "no fabric capture edge with the capture bit clear",
           $sformatf("hreadyout %b after Capture-DR", ahb_hreadyout));
+    ahb.withdraw();
+
+    // Fill the chains
+    note($sformatf("test mode: %0d Shift-DR cycles of alternating bits, paused halfway", SCAN_FILL_SHIFTS));
+    outputs_defined = 0;
+    tap.shift_alternating(SCAN_FILL_SHIFTS, 8);
+
+    // Shift twice, one edge at a time
+    note("test mode: two single Shift-DR cycles with an AHB read presented");
+    ahb.present_read(REG_ID);
+    tap.idle(8);
+    outputs_before = fabric_outputs;
     tap.shift_dr(64'h0, 1, out);
-    check(ahb_hreadyout === 1'b0, "one shift edge takes the address phase",
-          $sformatf("hreadyout %b after one Shift-DR cycle", ahb_hreadyout));
+    check(fabric_outputs !== outputs_before, "one shift edge moves the fabric domain",
+          $sformatf("fabric outputs %h before and after one Shift-DR cycle", outputs_before));
     ahb.withdraw();
     tap.idle(8);
-    check(ahb_hreadyout === 1'b0, "fabric domain still between shifts in test mode",
-          $sformatf("hreadyout %b in the wait state with no shift", ahb_hreadyout));
-    tap.shift_dr(64'h0, 1, out);
-    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_hrdata === BLOCK_ID, "register read by shift edges",
-          $sformatf("hreadyout %b hresp %b hrdata %08x after the second Shift-DR cycle", ahb_hreadyout, ahb_hresp, ahb_hrdata));
-    tap.reset_by_tms();
-    wait_fabric(8);
+    outputs_before = fabric_outputs;
+    tap.shift_dr(64'h1, 1, out);
+    check(fabric_outputs !== outputs_before, "a second shift edge moves the fabric domain again",
+          $sformatf("fabric outputs %h before and after the second Shift-DR cycle", outputs_before));
+    tap.idle(8);
+    still_required = 0;
+    check(still_faults == 0, "domains still between shifts in test mode",
+          $sformatf("%0d output changes with no Shift-DR cycle, first %s", still_faults, first_still_fault));
+
+    // Reset the scrambled state
+    note("reset after shifting in test mode");
+    reset_all();
+    tap.idle(1);
     ahb.read_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after shifting in test mode");
     tap.shift_ir(4'b0110, captured);
 
@@ -2836,6 +2890,8 @@ module davao_tas_tb;
     tx_blocked_required = 0;
     asleep_required = 0;
     ahb_idle_required = 0;
+    still_required = 0;
+    still_faults = 0;
     time_base_cycle = 0;
     time_base_ns = 0.0;
     time_rate_ns = 8.0;

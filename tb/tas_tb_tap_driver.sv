@@ -18,6 +18,7 @@ module tas_tb_tap_driver (
   } tap_state_t;
 
   tap_state_t state;
+  bit         shift_dr_edge;
   bit         checking;
   realtime    last_fall;
   int         tdo_en_errors;
@@ -27,6 +28,7 @@ module tas_tb_tap_driver (
     tms = 1;
     tdi = 0;
     state = TEST_LOGIC_RESET;
+    shift_dr_edge = 0;
     checking = 0;
     last_fall = 0;
   end
@@ -56,8 +58,10 @@ module tas_tb_tap_driver (
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
+      shift_dr_edge <= 0;
     end
     else begin
+      shift_dr_edge <= (state == SHIFT_DR);
       if (checking) begin
         bit shifting;
         shifting = (state == SHIFT_DR) || (state == SHIFT_IR);
@@ -147,6 +151,25 @@ module tas_tb_tap_driver (
     end
     step(1, 0, sampled);
     step(0, 0, sampled);
+  endtask
+
+  // Shift alternating bits, 0 first, through Shift-DR from Run-Test/Idle, with a pause in Pause-DR halfway
+  task automatic shift_alternating(input int length, input int pause);
+    bit unused;
+    step(1, 0, unused);
+    step(0, 0, unused);
+    step(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      step(i == length / 2 - 1 || i == length - 1, i[0], unused);
+      if (i == length / 2 - 1) begin
+        repeat (pause)
+          step(0, 0, unused);
+        step(1, 0, unused);
+        step(0, 0, unused);
+      end
+    end
+    step(1, 0, unused);
+    step(0, 0, unused);
   endtask
 
   // Pass through Capture-IR straight to Exit1-IR and Update-IR, so the captured value becomes the instruction
