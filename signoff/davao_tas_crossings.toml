@@ -55,7 +55,7 @@ reason = "Request and acknowledge levels of the commit and mailbox handshakes, e
 # Committed configuration
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.admin_incr_ns", "u_registers.admin_incr_frac", "u_registers.g_port[*].control_value", "u_registers.g_port[*].reserve_value", "u_registers.g_port[*].boundary_value", "u_config_sync.commit_step_held"]
+from = ["u_registers.admin_incr_ns", "u_registers.admin_incr_frac", "u_registers.g_port[*].control_value", "u_registers.g_port[*].reserve_value", "u_registers.g_port[*].boundary_value", "u_registers.g_port[*].g_region[*].base_value", "u_registers.g_port[*].g_region[*].words_value", "u_config_sync.commit_step_held"]
 to = ["u_config_sync.time_incr_ns", "u_config_sync.time_incr_frac", "u_config_sync.line_cfg", "u_config_sync.time_step"]
 gated_by = ["u_config_sync.u_commit_request_sync"]
 reason = "Committed registers are held by the register stall from the COMMIT write until the acknowledge has returned. The line copy loads them on the one-cycle copy pulse that follows the synchronised commit request."
@@ -121,10 +121,11 @@ reason = "Descriptor FIFO entries are written before the Gray write pointer move
 
 # Marker FIFOs
 # The binary and Gray pointers share their top bit, which synthesis keeps
-# under the binary name.
+# under the Gray name for the write pointer and under the binary name for the
+# read pointer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.write_gray", "u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.read_gray", "u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.write_binary[4]", "u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.read_binary[4]"]
+from = ["u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.write_gray", "u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.read_gray", "u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.read_binary[4]"]
 to = ["u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.g_pointer_sync[*].*.stage1"]
 reason = "Gray write and read pointers of the frame-end marker FIFO, one two-flop synchroniser per bit in the other domain."
 
