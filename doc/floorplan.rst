@@ -130,6 +130,13 @@ switched cells held and the switched rows blocked, then the switched cells with
 the always-on cells held and the always-on region and strips blocked. The
 improvement step after legalization (``improve_placement``) is left out.
 
+Global placement is timing and routability driven, with the timing-driven
+repairs kept virtual (``GPL_KEEP_OVERFLOW = 0``): they reweight nets but do
+not change the netlist. Kept repairs changed the netlist twice during
+placement (+35% and then -11% of cell area), after which the always-on
+region did not converge (run route4). Repair follows placement in its own
+step.
+
 Macros
 ------
 
@@ -367,12 +374,24 @@ chain along the strip in 50 um columns. Chain heads come from the TAP's head
 cells, tails go to its tail cells, and every scan enable comes from the TAP's
 scan enable cell, through a tree of buffers for each power domain. An
 always-on enable buffer stands at the centre of its loads but no further east
-than the always-on region, unless all its loads lie in one strip. A synchronizer's first stage is never left at a chain end.
+than the always-on region, unless all its loads lie in one strip.
+
+Each chain ends on a flop with a reset that is not a synchronizer's first
+stage, because the TAP's lockup registers sample the tails on every falling
+``tck`` edge, and a tail without a reset would stay unknown after the
+datapath wakes. A chain in the switched domain reaches its tail cell through
+an isolation clamp (``scan_tail_clamp_N.u_clamp``, an ``sg13g2_and2_1`` on
+the isolation enable), as every other datapath output does. The clamps are
+named like the output clamps, so the modes' isolation case analysis reaches
+them.
 
 Scan enable reaches the flops through one buffer tree for each power domain.
 Each buffer (``sg13g2_buf_4``) drives eight loads taken in order along the
 strip and stands at their centre, and each tree ends at four loads, so the
 TAP's cell drives both trees within the library's fanout limit of eight.
+Test mode gets trees of the same kind for its 396 loads, most of them the
+clock gates' test enables, because the flow's constraints hold test mode by
+case analysis and repair therefore leaves its net alone.
 
 In functional and power-down modes, the path from ``tdi`` to the chain heads'
 scan data pins is bounded at the ``tck`` period instead of the crossing
