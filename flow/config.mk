@@ -117,15 +117,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # channel, at 37% use of the routing resources overall.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
-# Antenna repair is left out, after global routing and after detailed
-# routing. With diodes, repair_antennas legalizes them itself, without the
-# flow's two passes, and failed on 16 diodes beside cells of the exclusive
-# regions (DPL-0036, run route3); with jumpers only, it left 225 of 400 nets
-# unrepaired and then the stage had no global routes to estimate from
-# (EST-0005). The violations stay for the sign-off's antenna check.
+# The flow's own antenna diodes replace repair_antennas, which legalizes
+# its diodes itself, without the flow's two passes, and failed on 16 diodes
+# beside cells of the exclusive regions (DPL-0036, run route3); with jumpers
+# only, it left 225 of 400 nets unrepaired and the stage had no global routes
+# to estimate from (EST-0005). After global routing, flow/post_global_route.tcl
+# puts diodes at the offending gates in two rounds (flow/antenna_diodes.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/domain_cells.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/domain_cells.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/domain_cells.tcl

@@ -138,3 +138,13 @@ the clock tree.
      - not checked
      - 112,285 instances
      - :doc:`eco1`
+   * - antenna1
+     - diodes and detailed routing on route3's global routes
+     - route3, ``flow/antenna_diodes.tcl``
+     - not timed
+     - not timed
+     - not timed
+     - as route3
+     - 0 router violations; 46 nets break an antenna rule (383 without diodes)
+     - 455 diodes added
+     - :doc:`antenna1`
