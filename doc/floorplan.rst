@@ -334,8 +334,12 @@ domain gap and no strap crosses it: the floorplan check found the switched
 over the switched region the sign-off found a drop of 601 mV on ``VSS`` at
 the west edge. Since then ``flow/post_pdn.tcl`` continues each always-on
 ``VSS`` rail across the gap on Metal1 to the switched rail at the same height
-(149 joins), and the floorplan check finds ``VSS`` in one piece; the drop
-with these joins is not measured yet.
+(149 joins), and the floorplan check finds ``VSS`` in one piece. With these
+joins and the taps of ``signoff/davao_tas_power.toml`` (one ``VSS`` tap over
+the always-on region and five over the switched region), run route5's
+sign-off found 1.41% on ``VSS``, 1.17% on ``VDD_AON`` and 0.45% on
+``VDD_SW``. The planned placement of all six ``VSS`` taps over the switched
+region has not been run again with the joins.
 
 Routing
 -------
@@ -352,12 +356,16 @@ reason in ``flow/config.mk``:
   detailed router (``-allow_congestion``, also on its incremental rounds
   through ``flow/pre_global_route.tcl``). In run route3 that was 273 tracks
   at 37% use overall, all at the AHB pins above the north list macro and at
-  the top of the stream channel.
-* Antenna repair. With diodes the command legalizes them itself, without
-  the flow's two passes, and failed beside cells of the exclusive regions;
-  with jumpers only it left 225 nets unrepaired and the stage then had no
-  global routes to estimate from. The violations are left to the sign-off's
-  antenna check and stand in its pending list.
+  the top of the stream channel, and in run route5 74 tracks.
+* The stock antenna repair. With diodes the command legalizes them itself,
+  without the flow's two passes, and failed beside cells of the exclusive
+  regions; with jumpers only it left 225 nets unrepaired and the stage then
+  had no global routes to estimate from. In its place,
+  ``flow/post_global_route.tcl`` puts an ``sg13g2_antennanp`` diode at each
+  offending gate pin, in that cell's group, in two rounds, and legalizes the
+  diodes with every other cell held (``flow/antenna_diodes.tcl``). On run
+  route3's global routes this left 46 of 383 nets after detailed routing
+  (run antenna1); run route5 was made before this step and left 432.
 
 Scan
 ----

@@ -40,3 +40,25 @@ Two weaknesses stand:
 * Setup slack after routing is 0.19 ns better than after repair, but TNS is
   64 ns worse, since the new routes differ from the extracted ones that
   repair saw.
+
+On run route5
+-------------
+
+The same stage ran on run route5's routed database (run ``eco2``, 6
+threads, about 55 min), which has the test mode trees:
+
+==============================  ==============  ==============  ==============
+Figure (slow corner, own RCX)   Before          After repair    After routing
+==============================  ==============  ==============  ==============
+Setup WNS (ns)                  -2.620          -1.099          -1.902
+Setup TNS (ns)                  -781.6          -9.0            -117.1
+Hold WNS (ns)                   -0.280          +0.030          -0.538
+Design-rule violations          852             256             214
+==============================  ==============  ==============  ==============
+
+Global routing left 127 tracks of overflow, and detailed routing ended with
+0 violations in 18 min 55 s. Because every signal net is routed again, the
+wires after routing are not the ones that repair saw: hold came out 0.57 ns
+worse than after repair and setup 0.80 ns worse. A second round of repair
+on the new wires, or routing only the changed nets, is needed before the
+stage can join ``make signoff``.

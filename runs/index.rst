@@ -148,3 +148,23 @@ the clock tree.
      - 0 router violations; 46 nets break an antenna rule (383 without diodes)
      - 455 diodes added
      - :doc:`antenna1`
+   * - route5
+     - GDS, whole sign-off run and own checks by ``make signoff`` from a clean checkout
+     - ``0ffc993``, flow ``8f3a401`` and ``dd2aac5``
+     - -13.84 fabric (detailed placement); -1.311 after the tree; -3.304 func at sign-off
+     - -1,540 func setup at sign-off
+     - -0.410 func at sign-off (393 endpoints)
+     - 74 tracks left to the detailed router; 0 router violations
+     - 0 router violations; LVS and DRC pass; 432 antenna violations
+     - 5,914 x 1,193 um, 58.7% of the core
+     - :doc:`route5`
+   * - eco2
+     - repair and routing again on route5's routed database
+     - route5, stage ``a9f006f``
+     - -1.902 (own extraction)
+     - -117.1
+     - -0.538
+     - 127 tracks left to the detailed router; 0 router violations
+     - not checked
+     - not counted
+     - :doc:`eco1`

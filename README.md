@@ -8,22 +8,24 @@ reassembles preempted frames on the receive side. It is one flat block,
 `davao_tas`, in IHP SG13G2 at 125 MHz, with 14 SRAM macros, a switched datapath
 supply (`VDD_SW`) and an always-on domain (`VDD_AON`).
 
-![Routed layout, run route3](runs/route3_layout.png)
+![Routed layout, run route5](runs/route5_layout.png)
 
-*Routed layout of run route3 (RTL `0ffc993`, flow `2f3e541`, 5,905 x 1,179 um
-core): the always-on region at the west end, twelve buffer macros in two rows
-facing the logic band, TopMetal1 straps over all. See
-[runs/route3.rst](runs/route3.rst).*
+*Routed layout of run route5 (RTL `0ffc993`, flow `dd2aac5`, built by `make
+signoff` from a clean checkout; die 5,914 x 1,193 um): the always-on region at
+the west end, twelve buffer macros in two rows facing the logic band,
+TopMetal1 straps over all. See [runs/route5.rst](runs/route5.rst).*
 
 **The design is not signed off.** The RTL is frozen (commit `0ffc993`, see
-[runs/freeze.rst](runs/freeze.rst)). Run route3 is the first routed and
-streamed layout: detailed routing finished with no violation, LVS and DRC
-pass, and a whole sign-off run has been made on it (SIGNOFF FAIL, figures in
-[runs/signoff.csv](runs/signoff.csv)). That run fails on timing, design
-rules of the cells (slew, capacitance, fanout), antennas, clock skew at the
-port registers, the final netlist's gate-level tap run and the static drop on
-`VSS`; every failing check stands in `signoff/pending` with its figures and
-cause. The table gives each target against what has been measured.
+[runs/freeze.rst](runs/freeze.rst)). Run route5 is the first layout built by
+`make signoff` from a clean checkout, which then ran the whole sign-off in the
+modes `func`, `shift` and `powerdown` at the slow, typical and fast corners
+and the own checks (SIGNOFF FAIL, figures in [runs/route5.rst](runs/route5.rst)).
+LVS, DRC, routing, the grid, static IR drop, power and the gate-level bench
+pass, as do all the own checks. Timing, design rules of the cells (slew, capacitance,
+fanout), antennas, clock skew at the port registers, the RTL comparison, the
+TAP lockups in the equivalence check, two crossings and the mutant bar fail;
+every failing check stands in `signoff/pending` with its figures and cause.
+The table gives each target against what has been measured.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -35,21 +37,21 @@ cause. The table gives each target against what has been measured.
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches, five exclusions with reasons | CI, `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 16 of 20 | CI, `c3de2c8` |
 | Cells | about 31,000 (estimate) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
-| Utilization | 52% at the floorplan | 51.9% at the floorplan; 59.1% of the core in cells and macros on the final layout | route2; route3 |
+| Utilization | 52% at the floorplan | 51.9% at the floorplan; 58.7% of the core in cells and macros on the final layout | route2; route5 |
 | Always-on region | at most 450 um wide | 1,107 um (open) | route2, route3 |
-| Scan chains | at most 8 of 1,500 flops | 8 chains, longest 2,753 (open) | route2, route3 |
-| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.384 ns line, fabric met, after detailed placement (route1); -1.302 ns line (open), -0.051 ns fabric with the strips kept free (route2); -1.630 ns line, fabric met (route3) | route1 `292af86`, route2 `c3de2c8`, route3 `2f3e541` |
-| Scan shift through every chain | all chains shift | 8 chains and `SCAN_ALL` pass on the final netlist | route3 |
-| Four-state simulation | no unknown control output after reset | passes on the final netlist | route3 |
-| Clock-domain crossings | every crossing listed | on the final netlist 27 of 30 items pass; the two crossings unsafe in the RTL and two more, not analysed yet, are unlisted (open) | route3 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | func slow setup -4.127 ns (878 endpoints), hold -0.528 ns; shift recovery -9.64 ns, hold -1.52 ns (open) | route3, RTL `0ffc993`, flow `2f3e541` |
-| Static IR drop at peak workload power | within 1.6% | `VDD_SW` 0.47%, `VDD_AON` 1.05%, `VSS` 2.0% with the VSS taps spread (open; 50.1% with all VSS taps over the switched region) | route3 |
-| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | fails: three TAP lockup flops sample switched chain tails with no clamp (open) | route3 |
-| Memory BIST on the final netlist | passes | passes at RTL (bench run `tap`); the `tap` run fails on the final netlist (open) | CI; route3 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | output setup -3.56 ns on `rx_data` from a strip copy of the clamp register (open); port register clock spread 0.716 ns on `fabric_clk` against 0.5 (open) | route3 |
-| Routing, LVS and DRC | clean | detailed routing 0 violations; routing and LVS checks pass; DRC passes (the macros as black boxes, density not checked); 383 antenna violations (open) | route3 |
-| Gate-level bench on the final netlist | every run passes | the `tap` run fails from all four starts (open) | route3 |
-| Equivalence | final netlist equal to the synthesised one and to the RTL | equal to the synthesised netlist but for 8 TAP lockup registers (open); 4,598 registers differ from the RTL, not analysed (open) | route3 |
+| Scan chains | at most 8 of 1,500 flops | 8 chains, longest 2,744 (open) | route5 |
+| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.384 ns line, fabric met, after detailed placement (route1); -1.302 ns line (open), -0.051 ns fabric with the strips kept free (route2); -1.630 ns line, fabric met (route3, after a placement divergence that the placer reverted); -7.11 ns line, -13.84 ns fabric with placement that converges (route5, open) | route1 `292af86`, route2 `c3de2c8`, route3 `2f3e541`, route5 `dd2aac5` |
+| Scan shift through every chain | all chains shift | 8 chains and `SCAN_ALL` pass on the final netlist | route5 |
+| Four-state simulation | no unknown control output after reset | passes on the final netlist | route5 |
+| Clock-domain crossings | every crossing listed | 28 of 30 items pass on the final netlist; the two crossings unsafe in the RTL are unlisted (open) | route5 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | func slow setup -3.304 ns (1,871 endpoints), hold -0.410 ns; shift recovery -5.52 ns, hold -1.82 ns (open) | route5, flow `dd2aac5` |
+| Static IR drop at peak workload power | within 1.6% | `VSS` 1.41%, `VDD_AON` 1.17%, `VDD_SW` 0.45% | route5 |
+| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes (switched chain tails now clamped) | route5 |
+| Memory BIST on the final netlist | passes | passes in the gate-level `tap` run on the final netlist | route5 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | worst setup -3.304 ns from `ahb_hwdata[1]` (open); port register clock spread 0.554 ns on `fabric_clk` against 0.5 (open) | route5 |
+| Routing, LVS and DRC | clean | detailed routing 0 violations; routing and LVS checks pass; DRC passes (the macros as black boxes, density not checked); 432 antenna violations (open) | route5 |
+| Gate-level bench on the final netlist | every run passes | every run passes from all four starts | route5 |
+| Equivalence | final netlist equal to the synthesised one and to the RTL | equal to the synthesised netlist but for 8 TAP lockup registers (open); 386 registers differ from the RTL through 9 registers that synthesis merged (open) | route5 |
 
 `NUM_CLASSES` is 2, the value nearest the cell estimate within the accepted
 range of 2 to 8. The first synthesis gave about three times the estimate at
@@ -74,6 +76,7 @@ products go to `build/`.
 | `make synth`, `make floorplan`, `make place` | flow stages, see [doc/floorplan.rst](doc/floorplan.rst) |
 | `make ci-flow` | synthesis to global placement from an empty flow build, with the floorplan, constraint and early sign-off checks |
 | `make cts`, `make route`, `make final` | the later flow stages |
+| `make eco` | repair on the routed database, as the flow variant `eco` (trial, not yet in `make signoff`) |
 | `make signoff` | the flow to GDS, the whole sign-off and the own gate-level checks on the final netlist |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SDC, SPEF, GDS and UPF |
 | `make -C checks all` | the project's own gate-level checks, see [checks/README.rst](checks/README.rst) |
