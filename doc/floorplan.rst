@@ -58,10 +58,10 @@ macros, and divides by the target utilization of 52%. A 5:1 core of that area
 is used unless it is narrower or lower than the minimum below.
 
 The minimum width comes from the rows of buffer macros. Each row holds six
-macros of 685.49 um, so a row needs 4,112.94 um of macro, 180 um of channels
-(see below) and a 20 um channel at each end, which is 4,332.94 um. The
-always-on region takes up to 1,110 um west of it, so the strip must be at
-least 5,442.9 um wide. The minimum height is two macro rows of 219.77 um, two
+macros of 685.49 um, so a row needs 4,112.94 um of macro, 320 um of channels
+in the north row (see below) and a 20 um channel at each end, which is
+4,472.94 um. The always-on region takes up to 1,110 um west of it, so the
+strip must be at least 5,582.9 um wide. The minimum height is two macro rows of 219.77 um, two
 always-on strips of 22.68 um and a logic band of at least 400 um, which is
 884.9 um. Note that ``flow/outline.tcl`` still adds the first plan's 450 um
 region and reports a minimum width of 4,782.9 um. The frozen netlist's outline
@@ -182,7 +182,12 @@ Column  North row (R0)                             South row (MX)
 ======  =========================================  =========================================
 
 Each channel is sized by what crosses it. The north channel between columns 2
-and 3 carries about 160 stream signals to the band and is at least 80 um wide.
+and 3 carries about 155 stream signals to the band and is at least 240 um wide,
+so that the stream pins, three tracks apart, and the clamp and port buffer of
+each fit above it in the strip. At 80 um, with the pins two tracks apart, the
+stream cells spread along the strip over the next macro, whose horizontal
+tracks overflowed in global routing (runs route5 to route7), and run route7
+kept 38 shorts on Metal5 over that macro.
 The south channels after columns 0, 1, 3 and 4 each carry one port's 19 GMII
 signals and are at least 40 um wide. The remaining channels carry only the
 grid and local wiring and are at least 20 um wide. Soft blockages keep every
@@ -197,7 +202,10 @@ Pins
 
 The pin order is kept in ``flow/davao_tas.pins``, one group a line, and
 ``flow/pins.tcl`` places each group where its signals enter the strip. North
-and south pins are on Metal4 at 0.96 um, west pins on Metal3.
+and south pins are on Metal4 at 0.96 um, the stream pins at 1.44 um, west
+pins on Metal3. The AHB-Lite pins start 20 um east of the north list macro,
+since above the macro their port buffers had only the strip's rows and
+global routing overflowed there (runs route3 to route7).
 
 Every clamp that drives a port is placed in the strip row at its pin before
 global placement (``flow/clamp_cells.tcl``). After it, each port buffer of the
@@ -208,7 +216,7 @@ crosses the strip after its clamp.
 =======  ======================================================================
 Edge     Groups, west to east or north to south
 =======  ======================================================================
-north    AHB-Lite over the always-on region, streams centred on the stream channel
+north    AHB-Lite over the always-on region east of the list macro, streams centred on the stream channel
 south    GMII port 0 to port 3, each centred on its channel
 west     ``fabric_clk`` and ``fabric_rst_n``, TAP, power control, ``line_clk`` and ``line_rst_n``
 =======  ======================================================================

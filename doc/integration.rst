@@ -93,7 +93,7 @@ Item             Content
 ================ ==================================================================
 size             5,914.08 x 1,192.74 um, class ``BLOCK``
 signal pins      north 241 and south 76 on Metal4 (0.3 x 1.0 um at a 0.96 um
-                 pitch), west 13 on Metal3 (1.0 x 0.3 um)
+                 pitch, the streams at 1.44 um), west 13 on Metal3 (1.0 x 0.3 um)
 supply pins      ``VDD_SW``, ``VDD_AON`` and ``VSS`` as their TopMetal1 straps
 blockages        Metal1 to TopMetal1, from x = 0 to 5,909.28 um over the full
                  height
@@ -102,7 +102,7 @@ not blocked      TopMetal2 over the whole block, and the east 4.8 um of the die,
 ================ ==================================================================
 
 The pins follow ``flow/davao_tas.pins``: north from west to east the AHB-Lite
-group, then the streams centred on the stream channel, south the four GMII
+group from 20 um east of the north list macro, then the streams centred on the stream channel, south the four GMII
 ports in port order from west to east, and west from north to south
 ``fabric_clk`` and ``fabric_rst_n``, the TAP, power control, ``line_clk`` and
 ``line_rst_n``. ``make views`` fails when an abstract pin is on another edge or

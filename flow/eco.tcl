@@ -145,6 +145,12 @@ proc eco_round {round} {
     }
   }
   puts "ECO round $round: wires of $rerouted more nets removed, their guides kept"
+
+  # Diodes at the gates whose nets break an antenna rule on the new guides
+  # The ECO routes every net again, and in run route7 that left 87 nets over
+  # the rule against 64 after the base routing, with no diode step between.
+  source $::env(FLOW_DIR)/antenna_diodes.tcl
+  insert_antenna_diodes $::env(ECO_REPORTS)/eco_antennas_$round.log eco$round
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_$round.rpt -verbose 1 \
     -droute_end_iter 64
 

@@ -4,7 +4,7 @@ set ::buffer_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set ::list_macro RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Minimum channels between the buffer macros, west to east
-set ::north_channels {20 20 80 20 20}
+set ::north_channels {20 20 240 20 20}
 set ::south_channels {40 40 20 40 40}
 set ::end_channel 20
 

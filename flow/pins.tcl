@@ -23,7 +23,13 @@ close $order
 
 # Pins stand two tracks apart, on Metal4 along the north and south edges and on
 # Metal3 along the west edge
+# The stream pins stand three tracks apart, so that the clamp and the port
+# buffer of each lie below their pin in the strip: at two tracks, about 160
+# stream pins spanned 153 um, their cells spread along the strip, and the
+# strip's few horizontal tracks overflowed at the top of the stream channel
+# (runs route5 to route7), where run route7 kept 38 shorts on Metal5.
 set pitch_x 0.96
+set stream_pitch 1.44
 set pitch_y 0.84
 set west_spacing 10.0
 lassign [core_box] xl yl xh yh
@@ -48,16 +54,32 @@ proc place_row {names x y pitch centred} {
   }
 }
 
+# East edge of the north list macro in um
+# The AHB pins start east of it: above it, their port buffers had only the
+# rows over the macro, and global routing overflowed there (runs route3 to
+# route7).
+proc north_list_macro_east {} {
+  lassign [core_box] xl yl xh yh
+  set east $xl
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $::list_macro && [microns [$box yMax]] > ($yl + $yh) / 2} {
+      set east [expr {max($east, [microns [$box xMax]])}]
+    }
+  }
+  return $east
+}
+
 set west_names {}
 set placed 0
 foreach group $groups {
   lassign $group edge name names
   switch -glob -- "$edge $name" {
     "north ahb" {
-      place_row $names [expr {$xl + $::end_channel}] $die_yh $pitch_x 0
+      place_row $names [expr {[north_list_macro_east] + $::end_channel}] $die_yh $pitch_x 0
     }
     "north stream" {
-      place_row $names [channel_centre $::north_channels $::stream_channel] $die_yh $pitch_x 1
+      place_row $names [channel_centre $::north_channels $::stream_channel] $die_yh $stream_pitch 1
     }
     "south gmii*" {
       set port [string index $name end]

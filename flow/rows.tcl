@@ -8,6 +8,13 @@
 # always-on row that ends a gap short of the switched region, and a switched
 # row from its west edge. The gap keeps the rails of the two supplies and
 # the wells under them apart.
+#
+# The first strip row beyond the region's north or south edge shares one rail
+# with the outermost switched row. Where that rail is a power rail (VDD at
+# the bottom of a flipped row on the north edge, at the top of an upright
+# row on the south edge), the grid drew it as VDD_SW from the region into the
+# always-on region, against the always-on row's VDD_AON rail (run route7:
+# an LVS short on Metal1 at 1134.59, 1168.02 um). Such a row is cut too.
 
 source $::env(FLOW_DIR)/geometry.tcl
 
@@ -24,13 +31,19 @@ proc split_domain_rows {} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     set y [$box yMin]
-    if {$y < [dbu $dp_yl] || $y >= [dbu $dp_yh] || [$box xMin] >= $cut - $gap || [$box xMax] <= $cut} {
+    if {[$box xMin] >= $cut - $gap || [$box xMax] <= $cut} {
+      continue
+    }
+    set orient [$row getOrient]
+    set inside [expr {$y >= [dbu $dp_yl] && $y < [dbu $dp_yh]}]
+    set north_edge [expr {$y == [dbu $dp_yh] && $orient eq "MX"}]
+    set south_edge [expr {[$box yMax] == [dbu $dp_yl] && $orient eq "R0"}]
+    if {!$inside && !$north_edge && !$south_edge} {
       continue
     }
     set site [$row getSite]
     set pitch [$row getSpacing]
     set name [$row getName]
-    set orient [$row getOrient]
     set x [$box xMin]
     set west_sites [expr {($cut - $gap - $x) / $pitch}]
     set east_sites [expr {([$box xMax] - $cut) / $pitch}]

@@ -207,7 +207,8 @@ while {[gets $order line] >= 0} {
       }
       if {$group eq "stream"} {
         set centre [channel_centre $::north_channels $::stream_channel]
-        set good [expr {$good && abs($x - $centre) < 80.0}]
+        set half [expr {[lindex [row_gaps $::north_channels] $::stream_channel] / 2.0}]
+        set good [expr {$good && abs($x - $centre) < $half}]
       }
       if {$layer ni {Metal3 Metal4}} {
         set good 0
