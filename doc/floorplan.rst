@@ -60,8 +60,8 @@ is used unless it is narrower or lower than the minimum below.
 The minimum width comes from the rows of buffer macros. Each row holds six
 macros of 685.49 um, so a row needs 4,112.94 um of macro, 320 um of channels
 in the north row (see below) and a 20 um channel at each end, which is
-4,472.94 um. The always-on region takes up to 1,110 um west of it, so the
-strip must be at least 5,582.9 um wide. The minimum height is two macro rows of 219.77 um, two
+4,472.94 um. The always-on region takes up to 1,140 um west of it, so the
+strip must be at least 5,612.9 um wide. The minimum height is two macro rows of 219.77 um, two
 always-on strips of 22.68 um and a logic band of at least 400 um, which is
 884.9 um. Note that ``flow/outline.tcl`` still adds the first plan's 450 um
 region and reports a minimum width of 4,782.9 um. The frozen netlist's outline
@@ -81,24 +81,27 @@ their RTL encoding and gives a die of 5,914.08 x 1,192.74 um (7,053,960 um2).
 The always-on region is sized from its own cells and the two list macros at
 45% over the height of the rows. That is below the 52% of the whole core,
 because those cells may not spill into the strips and placement inflates
-cells by about 18% for routability. At the floorplan of run route5:
+cells by about 18% for routability. At the floorplan of run route8, on the
+RTL with the closure changes:
 
 ===============================================  ==============
 Item                                             Figure
 ===============================================  ==============
-always-on standard cells, scan flops included    487,694 um2
+always-on standard cells, scan flops included    505,396 um2
 two list macros of 416.64 x 118.78 um            98,977 um2
-cells and macros                                 586,671 um2
-at 45% utilization                               1,303,713 um2
-over 1,179.36 um of rows                         1,105.4 um
+cells and macros                                 604,373 um2
+at 45% utilization                               1,343,051 um2
+over 1,183.14 um of rows                         1,135.2 um
 ===============================================  ==============
 
-Run route2 placed the same RTL with the state machines re-encoded and needed
-1,107 um. The region may therefore take up to 1,110 um of the strip's length,
-and the floorplan check fails on a wider region. The flow never makes it
-narrower than 450 um, the first plan's figure, which followed an estimate of
-4,000 always-on cells. The frozen always-on domain, mostly the four gate
-schedulers with their 64-bit edge and switch times, is several times larger.
+Run route5 placed the RTL before the closure changes (the AHB write capture,
+the list switch registers, the kept register twins and the chains' tail
+clamps) and needed 1,105.4 um. The region may therefore take up to 1,140 um
+of the strip's length, and the floorplan check fails on a wider region. The
+flow never makes it narrower than 450 um, the first plan's figure, which
+followed an estimate of 4,000 always-on cells. The frozen always-on domain,
+mostly the four gate schedulers with their 64-bit edge and switch times, is
+several times larger.
 
 Regions
 -------
@@ -106,7 +109,7 @@ Regions
 ==================  ====================================================  ============
 Region              Extent                                                Supply
 ==================  ====================================================  ============
-always-on           west end, up to 1,110 um (see Outline), full height   ``VDD_AON``
+always-on           west end, up to 1,140 um (see Outline), full height   ``VDD_AON``
 always-on strips    six rows (22.68 um) along the north and south edges   ``VDD_AON``
 switched            the rest, one rectangle                               ``VDD_SW``
 ==================  ====================================================  ============

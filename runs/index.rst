@@ -209,12 +209,22 @@ the clock tree.
      - not counted
      - :doc:`route6`
    * - route7
-     - GDS by ``make signoff`` from a clean checkout, restarted after detailed routing; ECO routing not finished in the session
+     - GDS, the ECO and every sign-off check but DRC, by ``make signoff`` from a clean checkout, restarted after detailed routing; no verdict
      - ``aa6cb6f``, restarted at ``56af2b7``
-     - -0.84 placed; -0.313 after the tree; -0.092 at global routing; -4.793 own extraction, -1.154 after the ECO's repair
-     - -31.4 own extraction, -1.5 after repair
-     - -0.809 own extraction, +0.030 after repair
+     - -0.84 placed; -0.313 after the tree; -0.092 at global routing; -4.793 own extraction, -1.154 after the ECO's repair, -1.799 after its routing; sign-off -1.087 func, -2.334 output
+     - -31.4 own extraction, -1.5 after repair, -4.4 after routing
+     - -0.809 own extraction, +0.030 after repair, -0.038 after routing; sign-off -0.012 fast, -0.347 shift
      - 46 tracks left to the detailed router
-     - 38 Metal5 shorts before the ECO; 64 antenna nets after routing
+     - 38 Metal5 shorts before the ECO, 27 after; 64 antenna nets after routing, 87 after the ECO
      - 5,914 x 1,193 um
      - :doc:`route7`
+   * - views_route5
+     - hand-off views of route5's final database, no flow stage run
+     - route5's flow ``d57fab2``, views ``c23abba``
+     - not timed (views only)
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 5,914 x 1,193 um
+     - :doc:`views_route5`

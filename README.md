@@ -40,7 +40,7 @@ Every failing check stands in `signoff/pending` with its figures and cause.
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,053,960 um2 (5,914.08 x 1,192.74 um) | route5 |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan; 58.7% of the core in cells and macros on the final layout | route2; route5 |
-| Always-on region | at most 1,110 um wide (its cells and the list macros at 45%) | 1,107 um; 1,105.4 um | route2; route5 |
+| Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um | route8 |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
 | Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.84 ns line on the time base count, 0.00 ns fabric (route7, line open) | route6 `f437e1c`, route7 `aa6cb6f` |
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` pass on the final netlist | route7 |
