@@ -187,10 +187,13 @@ Run           What it checks
               line capture bit set must move the GMII outputs and leave every fabric output as it
               was, and one with only the fabric capture bit set must take the read and leave the
               GMII outputs as they were.
-``ahb``       Reset value and read/write fields of every register, wait states, ERROR for narrow,
-              misaligned, unmapped and read-only accesses, list writes to the running and pending
-              bank, a template write for an open class and ``LIST_COMMIT`` while pending (R17),
-              mailbox reads of line statistics, ``TIME_LO``, ``TIME_HI``, the increment and a step.
+``ahb``       Reset value and read/write fields of every register, wait states, a template read
+              of each port at each of the four fabric phases of the 40 ns clock pattern while no
+              list runs and no port sends (the four ports must take the same wait states), ERROR
+              for narrow, misaligned, unmapped and read-only accesses, list writes to the running
+              and pending bank, a template write for an open class and ``LIST_COMMIT`` while
+              pending (R17), mailbox reads of line statistics, ``TIME_LO``, ``TIME_HI``, the
+              increment and a step.
               With ``TIME_INCR_NS`` at 0 the time stands still, and each of three steps (one of
               them negative) must add ``TIME_OFFSET`` exactly. After a reset, a list whose base
               time lies 2^32 ns and 30 us ahead must still be pending on every port 60 us later.
@@ -256,8 +259,9 @@ Later cases cover what mutants showed to be untested: an unsolicited respond
 mPacket (``RX_RESPOND``), a verify mPacket held behind a maximum express frame,
 TAP pause states and ``SCAN_ALL``, Shift-DR clocking the fabric domain in test
 mode, a register write that waits while a ``COMMIT`` is busy, the time at just
-under 1 ns per cycle across 2^40 ns, and resets that cut a list read and a
-``TIME_LO`` read, which end with ERROR.
+under 1 ns per cycle across 2^40 ns, resets that cut a list read and a
+``TIME_LO`` read, which end with ERROR, and list reads of all four ports at
+each clock phase while the list macros are idle.
 
 On the final netlist of run route3, ``tap`` used to fail from all four starts
 on three of its checks. They expected one Shift-DR cycle of ``SCAN`` in test
@@ -379,6 +383,10 @@ confined to the check named, so you can change it in one place.
 * The datapath drains an idle sleep in the same number of fabric cycles
   whenever the request comes at the same phase of ``line_clk``, so the clock
   stop found from one sleep places the statistics reads of the next.
+* A list memory access waits only behind template fetches and walker reads, so
+  while neither list macro has any, a list read takes the same number of wait
+  states on every port when it starts at the same phase of the two clocks
+  (check ``idle list macros answer every port alike``).
 * A memory test ends on a read of its last background, so after a run each
   list macro holds all zeros or a checkerboard (``0x55555555`` and
   ``0xAAAAAAAA`` in alternate words). The check ``list memory holds a test
@@ -400,6 +408,13 @@ The bench does not check the following.
   fetches between the two ports of a list macro, the instant at which the
   datapath clocks start within a wake, and the mailbox's guard
   against a second grant.
+* List memory accesses while a memory test runs, and a reset during such an
+  access. A simulation outside the bench found a fault there, which is open:
+  when a memory test holds a list read for ports 2 and 3 and a fabric reset
+  cuts it, the next list write, to word 7 of port 1, lands in word 7 of port
+  3, and that access never completes until a line reset. The interface
+  specification asks that the side that stays up clears its end of every
+  handshake and that list accesses complete within 64 line cycles.
 * List switches with a trimmed time base. The ``switch`` run sweeps its base
   times at the nominal rate only, and the unit bench ``gate_scheduler`` repeats
   the sweep at +100 ppm.
@@ -420,9 +435,10 @@ Mutants out of reach
 --------------------
 
 Of the 30 mutants that the sign-off check draws over all modules, the bench
-catches 24, two fewer than the check asks for. The other six change nothing
-that a run can reach through the ports, so no further test catches them. Each
-one and its reason is listed below. You can repeat the check with::
+catches 25, one fewer than the check asks for. The other five change nothing
+that a run can reach through the ports in the operation that the interface
+specification describes, so no further test catches them. Each one and its
+reason is listed below. You can repeat the check with::
 
     signoff run signoff/davao_tas.toml --only mutants --out /tmp/davao_tas_mutants
 
@@ -441,23 +457,31 @@ one and its reason is listed below. You can repeat the check with::
        statistics block with ERROR, so no mailbox access carries these indexes.
    * - Port 2 selector: its fabric-up copy loses its reset
      - The datapath line clock runs through a line reset, so the copy takes the
-       synchroniser's 0 at the first edge, while every register that reads it
-       is still in reset. After a wake the copy holds 1 for the first edge
-       only, when the port has no descriptor and nothing to send.
-   * - List macro of ports 2 and 3: the guard against a second mailbox grant is
-       never set
-     - The line side drops its list request in the cycle in which the data
-       returns, so the guard never has a request to hold back.
+       synchroniser's 0 at the first edge. It keeps a stale 1 only through a
+       reset without clock edges (a sleep, or a fabric reset while asleep), and
+       the first edge after that finds every register of the selector at its
+       reset value, with no descriptor and nothing pending, so the next state
+       does not depend on the copy.
    * - Port 1 template fetch: every word counts as a first word
      - Each port asks for its next template word exactly three cycles after its
        last grant, and the macro grants one word per cycle, so later words of
-       the two ports never wait in the same cycle and no grant moves.
+       the two ports never wait in the same cycle and no grant moves. Only a
+       list memory test can hold both fetches at once, and what a frame sent
+       during the test carries is left open by the specification.
    * - Port 0 GMII clamp: its copy of the clamp register never closes
-     - The port drains before the datapath clocks stop, and the datapath stays
-       in reset until the clamps open again, so the port 0 outputs are already
-       0 whenever the clamps are closed.
+     - The port drains before the datapath clocks stop, and the clamps close
+       four fabric cycles after that. At wake they open one fabric cycle after
+       the clocks start, before the first datapath line edge, so the port 0
+       outputs are already 0 whenever the clamps are closed.
 
-A seventh mutant, which takes the reset from the frame format register of port
+The mailbox guard of the list macro of ports 2 and 3 used to stand in this
+list, on the reasoning that its set value never acts. The mutant inverts the
+guard's whole next state, however, so an idle guard holds back every new
+mailbox request for a cycle and then admits it only in every second cycle.
+List reads of ports 2 and 3 then take one wait state more than those of ports
+0 and 1 at three of the four clock phases, which the ``ahb`` run now checks.
+
+Another mutant, which takes the reset from the frame format register of port
 0's merge, changes nothing either, because every start of a frame, a
 continuation or an mPacket loads that register before the merge reads it. The
 check proves this only when its proof finishes within its time limit, and

@@ -1783,6 +1783,25 @@ module davao_tas_tb;
     check(ahb.last_waits == 1, "register write wait states", $sformatf("%0d wait states, 1 expected", ahb.last_waits));
     ahb.read_ok(list_word(2, 100), value);
     check(ahb.last_waits >= 1 && ahb.last_waits <= 80, "list memory wait states", $sformatf("%0d wait states", ahb.last_waits));
+
+    // Read a template word of each port at each phase of the 40 ns clock pattern
+    // No list runs and no port sends yet, so neither list macro has a fetch or a
+    // walker for the mailbox to wait behind, and every port must answer alike.
+    for (int phase = 0; phase < 4; phase++) begin
+      int port_0_waits;
+      port_0_waits = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        do
+          @(posedge fabric_clk);
+        while (fabric_cycle % 4 != phase);
+        ahb.read_ok(list_word(p, 100), value);
+        if (p == 0)
+          port_0_waits = ahb.last_waits;
+        check(ahb.last_waits == port_0_waits, "idle list macros answer every port alike",
+              $sformatf("port %0d read at phase %0d took %0d wait states, port 0 took %0d", p, phase, ahb.last_waits,
+                        port_0_waits));
+      end
+    end
     ahb.read_ok(stat_reg(1, TX_FRAMES), value);
     check(ahb.last_waits >= 1 && ahb.last_waits <= 80, "statistics wait states", $sformatf("%0d wait states", ahb.last_waits));
 
