@@ -244,14 +244,102 @@ clock gate where placement put them, because the builder otherwise moves a
 gate towards the centre of its sinks (run cts1 found both datapath gates
 2.9 mm east of the clock pins).
 
-The six copies of the clamp register in the strips are the only always-on
-registers east of the always-on region. Left on the tree, they stretched the
-always-on trees across the datapath, and the buffers that the builder put in
-the datapath were then moved into the strips with their nets (94 in run
-route2). ``flow/strip_clock.tcl`` takes their clock pins off before the tree
-and, once it is built, hangs each strip's copies on a chain of its own: a
-buffer at the strip's west end fed by the nearest always-on leaf with room
-for a load, and one every 500 um east along the strip.
+Each root and datapath clock gate exists only as ``sg13g2_slgcp_1``. Before
+the tree, ``flow/clock_roots.tcl`` puts an ``sg13g2_buf_16`` beside each of the
+four and moves the gate's loads onto it, so the gate drives one short wire. In
+run route5 the gates drove the tree's first wire themselves and took 0.9 to
+1.3 ns each, with up to 1.6 ns of slew.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The builder balances every register of a clock, through all of the clock's
+gates, to its slowest branch, and it does so with chains of delay buffers
+(``delaybuf_*``) ahead of the faster branches. The slowest branch therefore
+sets the insertion delay of every register. A datapath register is reached
+through the root gate, three levels of the always-on tree, the datapath gate,
+a 2 mm wire to the centre of the datapath and the balanced tree from there,
+which comes to about 2.9 ns at the slow corner before any delay buffer. A
+register behind one of the datapath's own clock gates adds that gate and its
+local tree.
+
+In run route7 the slowest branch of ``line_clk`` was the memory BIST's read
+gate (``u_datapath.u_buffer_mbist.u_read_gate``). That one gate clocked the
+read registers beside all twelve buffer macros, so its own tree spanned
+3.9 mm and its registers were clocked at 4.62 ns without a single delay
+buffer. The builder delayed the rest of ``line_clk`` by 2.0 ns on average to
+meet it, with 33 delay buffers ahead of the schedulers' registers and 17 ahead
+of the datapath registers. The slowest branch of ``fabric_clk`` ended at
+3.28 ns, so the balance step below then added 11 buffers ahead of the fabric
+root gate to meet ``line_clk``, and 33 on the TAP branch.
+
+Before the tree, ``flow/clock_roots.tcl`` therefore copies every datapath
+clock gate whose registers spread over more than 1 mm, once for each column
+of 600 um and each half of the band, and places each copy at the centre of
+its registers. The copies share the gate's enable and test enable. Only the
+read gate qualifies, and it becomes twelve gates, one beside each macro's read
+registers.
+
+The figures below come from trial cts3, which ran the clock tree stage alone
+on run route7's placed database with these scripts. Both columns are read the
+same way: at the slow corner, from placement parasitics, on the database that
+the stage writes, after its timing repair, which works in functional mode
+only. The shift rows read the same database with the shift constraints. Port
+registers are the registers that take or drive a port through logic alone.
+
+==================================================  ==================  ==================
+Figure (slow corner, placement parasitics)          route7              trial cts3
+==================================================  ==================  ==================
+``line_clk`` registers, mean arrival (ns)           4.77                3.50
+``fabric_clk`` registers, mean arrival (ns)         4.79                3.61
+TAP registers at the balance step (ns)              4.82                3.55
+``line_clk`` port registers: mean, range (ns)       4.67, 4.64 to 4.91  3.49, 3.40 to 3.61
+``fabric_clk`` port registers: mean, range (ns)     4.79, 4.41 to 5.60  3.60, 3.45 to 3.81
+``fabric_clk`` port registers, largest offset (ns)  0.82                0.21
+Builder's delay buffers                             568                 425
+Balance chains: ``fabric_clk``, TAP                 11, 33              2, 23
+Clock buffers and delay cells                       5,299               5,229
+Setup after repair: worst, total (ns)               -0.733, -8.23       -0.796, -8.47
+Hold after repair (ns), hold buffers                +0.029, 765         +0.019, 1,059
+Shift: ``tck`` port registers, mean, range (ns)     4.83, 4.47 to 5.66  3.64, 3.44 to 4.03
+Shift: worst setup, worst hold (ns)                 -1.179, -0.598      -0.878, -0.373
+Shift: endpoints failing hold                       728                 283
+==================================================  ==================  ==================
+
+Insertion is not yet down to the 2.5 ns aimed at. About 0.55 ns is spent up to
+the root gate, 0.8 ns from there to the datapath gate on a leaf of the
+always-on tree, 0.7 ns from the datapath gate to the centre of the datapath,
+and about 1.5 ns in the balanced tree and the delay buffers beyond. A buffer
+of its own beside the root gate for each datapath gate was tried in the same
+trial. The builder then built a tree of two levels on the root gate's output
+and left the new buffer's input unconnected on ``fabric_clk``, so it was taken
+out again.
+
+Strip registers
+~~~~~~~~~~~~~~~
+
+The six copies of the clamp register and 14 configuration registers stand in
+the strips, the only always-on registers east of the always-on region. Left on
+the tree, they stretched the always-on trees across the datapath, and the
+buffers that the builder put in the datapath were then moved into the strips
+with their nets (94 in run route2). ``flow/strip_clock.tcl`` takes their clock
+pins off before the tree. Once it is built, each strip gets a trunk for each
+clock net: a buffer at the strip's west end, fed by the nearest always-on leaf
+with room for a load, and one every 500 um east along the strip. Each register
+hangs on a branch buffer of its own, driven by the trunk buffer west of it.
+
+The arrival grows by about 0.2 ns with every trunk step, so the registers of
+one trunk cannot share one arrival. In run route7 the trunk was balanced on
+its mean, and the westmost register of the south ``fabric_clk`` trunk, the
+clamp copy of port 0 (``g_clamp_copy[2]``), was clocked 0.78 ns before the
+port registers' mean at sign-off. The balance step now moves each trunk up the
+tree until its latest register is no later than its clock's mean, and then
+delays each branch on its own up to that mean. A trunk is never hung on the
+output of a clock gate. On the commit gates of the configuration registers
+that slowed the gate's whole tree by about 0.4 ns.
+
+Tree details
+~~~~~~~~~~~~
 
 The builder balances leaves with dummy loads, buffers whose output is left
 open. The domain sort leaves a dummy load out of its driver's loads and gives
@@ -264,11 +352,8 @@ pins four buffers up the tree, so the macros are clocked ahead of their
 interface registers (R14). This buys setup on the 6.6 ns read and part of the
 macro input hold. Timing repair buys the rest of the hold with delay cells.
 
-Each root and datapath clock gate exists only as ``sg13g2_slgcp_1``. Before
-the tree, ``flow/clock_roots.tcl`` puts an ``sg13g2_buf_16`` beside each of the
-four and moves the gate's loads onto it, so the gate drives one short wire. In
-run route5 the gates drove the tree's first wire themselves and took 0.9 to
-1.3 ns each, with up to 1.6 ns of slew.
+Balance across clocks
+~~~~~~~~~~~~~~~~~~~~~
 
 The tree builder balances each clock on its own. In shift mode ``tck`` reaches
 the TAP's registers directly and every domain through a test mux and that
@@ -284,25 +369,9 @@ trees to one arrival, measured with the functional constraints:
 #. The TAP's branch gets a buffer chain after the pin up to the domains' mean
    arrival. The TAP runs at 50 ns, and its port budgets count from its own
    mean arrival, so the latency costs it nothing.
-#. Each strip chain is fed from higher up its tree until its registers meet
-   their clock's mean arrival.
-
-==============================================  ===========  ===========  ===========
-Mean clock arrival, slow corner (ns)            route5       run cts2     run route6
-==============================================  ===========  ===========  ===========
-``line_clk`` registers                          6.53         6.15         4.70
-``fabric_clk`` registers                        5.02         6.19         4.66
-TAP registers (``tck``)                         0.69         6.21         4.65
-==============================================  ===========  ===========  ===========
-
-The route5 figures come from the final database with its extracted
-parasitics. The cts2 figures come from placement parasitics after timing
-repair, and the route6 figures from placement parasitics right after the
-tree, as the balance step measured them (``fabric_clk`` took 10 buffers and
-the TAP branch 32). Insertion is not
-yet down to the 2.5 ns aimed at. The builder's balancing of the always-on
-registers against the datapath gates' subtrees adds chains of delay buffers
-(552 in run cts2), and a trunk of the flow's own along the strip is not built.
+#. Each strip trunk is moved up its tree and each of its branches delayed, as
+   described under Strip registers. The parasitics are estimated again after
+   every move, because the trunk's new wire is otherwise timed without them.
 
 Timing modes
 ------------

@@ -74,7 +74,7 @@ proc delay_to_target {net loads sinks target tag} {
   set arrival [mean_arrival $sinks]
   puts [format "Clock balance: %s at %.3f ns against %.3f ns" $tag $arrival $target]
   if {$arrival >= $target - 0.05} {
-    return 0
+    return {}
   }
   set chain [insert_delay_chain $net $loads sg13g2_buf_4 1 ${tag}_0]
   set step 0.0
@@ -95,7 +95,7 @@ proc delay_to_target {net loads sinks target tag} {
     set count [expr {max(1, int(0.8 * ($target - $arrival) / $step))}]
   }
   puts [format "Clock balance: %s brought to %.3f ns with %d buffers" $tag $arrival [llength $chain]]
-  return [llength $chain]
+  return $chain
 }
 
 proc balance_clocks {} {
@@ -155,8 +155,11 @@ proc balance_clocks {} {
     delay_to_target $port_net $loads $tap_sinks $target tck
   }
 
-  # Strip chains up the tree until they are no later than their clock's mean
-  # arrival, then delayed up to it
+  # Strip trunks up the tree until their latest register is no later than
+  # its clock's mean arrival, then each branch delayed up to that mean
+  # Balancing a trunk's mean left the west end of the south fabric trunk
+  # 0.78 ns early at sign-off (run route7), because the arrival grows along
+  # the trunk.
   foreach clock {line_clk fabric_clk} {
     set mean [mean_arrival [clock_sinks $clock]]
     foreach inst [$block getInsts] {
@@ -168,25 +171,85 @@ proc balance_clocks {} {
         continue
       }
       set moves 0
-      while {[mean_arrival $sinks] > $mean + 0.10 && $moves < 4} {
-        set feed [[$inst findITerm A] getNet]
-        set driver [$feed getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      while {[latest_arrival $sinks] > $mean} {
+        set upper [upper_clock_net [[$inst findITerm A] getNet]]
+        if {$upper eq "NULL"} {
           break
         }
-        set upper [[[$driver getInst] findITerm A] getNet]
         [$inst findITerm A] disconnect
         [$inst findITerm A] connect $upper
         incr moves
-      }
-      puts [format "Clock balance: strip chain %s at %.3f ns against %.3f ns, %d levels up" \
-        [$inst getName] [mean_arrival $sinks] $mean $moves]
 
-      # Delay a chain that arrives early, ahead of its first buffer
-      set input [$inst findITerm A]
-      delay_to_target [$input getNet] [list $input] $sinks $mean [$inst getName]
+        # Estimate the moved wire before measuring again
+        estimate_parasitics -placement
+      }
+      puts [format "Clock balance: strip trunk %s latest at %.3f ns against %.3f ns, %d levels up" \
+        [$inst getName] [latest_arrival $sinks] $mean $moves]
+
+      # Delay each branch that arrives early, ahead of its buffer
+      set group [$block findGroup [expr {[string match strip_clock_n_* [$inst getName]] ? "PD_STRIP_N" : "PD_STRIP_S"}]]
+      foreach branch [strip_branches $inst] {
+        set input [$branch findITerm A]
+        set register [strip_chain_sinks $branch]
+        foreach buffer [delay_to_target [$input getNet] [list $input] $register $mean [$branch getName]] {
+          $group addInst $buffer
+        }
+      }
     }
   }
+}
+
+# Net that feeds the buffer driving a net, passing over nets that already
+# carry eight loads, or NULL at the top of the buffers
+# A net driven by a clock gate is never taken, because the gate's weak output
+# would then drive the trunk's wire as well. On the commit gates that made
+# every register behind the gate about 0.4 ns later.
+proc upper_clock_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [$net getFirstOutput]
+    if {$upper eq "NULL" || ![string match sg13g2_buf* [[[$upper getInst] getMaster] getName]]} {
+      return NULL
+    }
+    if {[llength [$net getITerms]] <= 8} {
+      return $net
+    }
+  }
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [mean_arrival [list $pin]]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# Branch buffers hanging on a strip trunk
+proc strip_branches {head} {
+  set branches {}
+  set queue [list $head]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match strip_clock_* [$load getName]]} {
+        lappend queue $load
+      } elseif {[string match strip_branch_* [$load getName]]} {
+        lappend branches $load
+      }
+    }
+  }
+  return $branches
 }
 
 # Register clock pins below the given loads, through buffers and clock gates
@@ -232,7 +295,7 @@ proc strip_chain_sinks {head} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match strip_clock_* [$load getName]]} {
+      if {[regexp {^(strip_|clock_delay_strip_)} [$load getName]]} {
         lappend queue $load
       } else {
         lappend pins [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]

@@ -52,3 +52,99 @@ proc buffer_clock_roots {} {
   }
   puts "Clock roots: $added root and datapath clock gates buffered"
 }
+
+# Copy a datapath clock gate whose registers spread over more than
+# ::gate_split_span um, once for each column of ::gate_group_width um and
+# half of the band, and place each copy at the centre of its registers
+# The memory BIST's read gate clocks the read registers beside all twelve
+# buffer macros. Its own tree then spanned the datapath and was the slowest
+# branch of line_clk in run route7 (4.62 ns, no delay buffers), and the tree
+# builder delayed the rest of the clock by 2.0 ns on average to meet it.
+set ::gate_split_span 1000.0
+set ::gate_group_width 600.0
+
+proc split_clock_gates {} {
+  set block [ord::get_db_block]
+  lassign [core_box] core_xl core_yl core_xh core_yh
+  set middle [expr {($core_yl + $core_yh) / 2.0}]
+  set copies 0
+  foreach gate [$block getInsts] {
+    set name [$gate getName]
+    set group [$gate getGroup]
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]] || $group eq "NULL" || [$group getName] ne "PD_SW"} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [microns $x] [microns $y] $iterm]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= $::gate_split_span} {
+      continue
+    }
+
+    # Group the loads by column, west to east, and by half of the band
+    set groups {}
+    set start ""
+    set column 0
+    foreach load [lsort -real -index 0 $loads] {
+      lassign $load x y iterm
+      if {$start eq "" || $x - $start > $::gate_group_width} {
+        set start $x
+        incr column
+      }
+      dict lappend groups [list $column [expr {$y > $middle}]] $load
+    }
+
+    # Keep the first group on the gate and give every other group a copy
+    set index 0
+    dict for {key members} $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach load $members {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+      }
+      set cx [expr {$sx / [llength $members]}]
+      set cy [expr {$sy / [llength $members]}]
+      if {$index == 0} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] "${name}_copy_$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+        $copy_net setSigType CLOCK
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$target findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        [$target findITerm GCLK] connect $copy_net
+        foreach load $members {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $group addInst $target
+        incr copies
+      }
+      $target setLocation [dbu $cx] [dbu $cy]
+      $target setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "Clock roots: %s split into %d gates over %.0f um" $name $index $span]
+  }
+  puts "Clock roots: $copies clock gate copies added"
+}

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/strip_clock.tcl
 source $::env(FLOW_DIR)/clock_roots.tcl
 
 buffer_clock_roots
+split_clock_gates
 
 # Hold the test muxes, root and datapath clock gates and every other
 # always-on clock gate where placement put them

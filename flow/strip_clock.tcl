@@ -1,13 +1,15 @@
 # Davao-TAS clocks of the registers in the strips
 #
-# The copies of the clamp register stand in the strips, up to 2.5 mm east of
-# the always-on region, and are the only always-on registers there. Left to
-# the tree builder, they stretched the always-on trees across the datapath:
-# run route2 had 94 always-on clock buffers that the domain sort then moved
-# into the strips, whose clock nets ran along them and across the macro rows.
-# Their clock pins are therefore taken off the nets ahead of the tree, and
-# afterwards each strip gets a chain of buffers of its own along the strip,
-# fed from the always-on tree leaf nearest to the strip's west end.
+# The copies of the clamp register and 14 configuration registers stand in the
+# strips, up to 4 mm east of the always-on region. Left to the tree builder,
+# they stretched the always-on trees across the datapath: run route2 had 94
+# always-on clock buffers that the domain sort then moved into the strips,
+# whose clock nets ran along them and across the macro rows. Their clock pins
+# are therefore taken off the nets ahead of the tree. Afterwards each strip
+# gets a trunk of buffers along it for each clock net, fed from the always-on
+# tree leaf nearest to the strip's west end, with a branch buffer beside each
+# register. flow/clock_balance.tcl delays each branch on its own, because the
+# trunk's arrival grows by about 0.2 ns with every step east.
 
 source $::env(FLOW_DIR)/geometry.tcl
 
@@ -67,7 +69,7 @@ proc tree_drivers {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match strip_clock_* [$inst getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match strip_* [$inst getName]]} {
           continue
         }
         set output [$inst findITerm X]
@@ -162,8 +164,8 @@ proc attach_strip_clocks {} {
       set best $any
     }
 
-    # Buffers along the strip, one step apart, each driving the next and the
-    # registers between it and the next
+    # Trunk buffers along the strip, one step apart, each driving the next
+    # and the branches between it and the next
     set insts [lsort -command {apply {{a b} {
       expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
     }}} $insts]
@@ -182,6 +184,9 @@ proc attach_strip_clocks {} {
       set buffer $next
       lappend buffers $buffer
     }
+
+    # Branch buffer beside each register, on the trunk's row
+    set branches {}
     foreach inst $insts {
       set ix [microns [lindex [$inst getLocation] 0]]
       set driver [lindex $buffers 0]
@@ -190,14 +195,17 @@ proc attach_strip_clocks {} {
           set driver $candidate
         }
       }
-      [$inst findITerm CLK] connect [[$driver findITerm X] getNet]
+      set branch [new_buffer "strip_branch_${tag}_${base}_[llength $branches]" sg13g2_buf_4 $ix $y]
+      [$branch findITerm A] connect [[$driver findITerm X] getNet]
+      [$inst findITerm CLK] connect [[$branch findITerm X] getNet]
+      lappend branches $branch
     }
     set group [$block findGroup $strip]
-    foreach buffer $buffers {
+    foreach buffer [concat $buffers $branches] {
       $group addInst $buffer
     }
-    incr count [llength $buffers]
-    puts [format "Strip clocks: %d registers of %s in %s on %d buffers from %s" [llength $insts] \
+    incr count [expr {[llength $buffers] + [llength $branches]}]
+    puts [format "Strip clocks: %d registers of %s in %s on %d trunk buffers from %s" [llength $insts] \
       $net_name $strip [llength $buffers] [$best getName]]
   }
   unset ::strip_clock_sinks

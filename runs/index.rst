@@ -228,3 +228,13 @@ the clock tree.
      - not checked
      - 5,914 x 1,193 um
      - :doc:`views_route5`
+   * - cts3
+     - clock tree stage alone, on route7's placement (trial)
+     - ``9b7a265`` with the strip branch and gate split changes
+     - -0.796 after the tree's repair (own re-read)
+     - -8.47
+     - +0.019, 1,059 hold buffers
+     - not routed
+     - not routed
+     - route7's placement
+     - :doc:`cts3`
