@@ -75,10 +75,18 @@ clean-flow:
 
 # Repair on the routed database, written as the flow variant eco, whose
 # finishing steps then give its final database, netlist and GDS
+# Each step runs in a session of its own: extraction of the routed database,
+# up to ECO_ROUNDS repair rounds (another only after a round that gained),
+# and a hold repair in scan shift mode, which is kept only if a functional
+# check finds setup and hold no worse.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/davao_tas/eco
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/davao_tas/eco
 ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/davao_tas/eco
+ECO_ROUNDS = 3
+ECO_ROUTE_ITERATIONS = 64
+ECO_SESSION = ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	openroad -no_init -threads $(NUM_CORES) -exit
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -89,8 +97,14 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -rf $(ECO_OBJECTS)
 	cp -a $(WORK)/objects/ihp-sg13g2/davao_tas/base $(ECO_OBJECTS)
-	set -o pipefail; $(VARS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	  openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_0.log
+	set -o pipefail; for round in $$(seq $(ECO_ROUNDS)); do \
+	  ( $(VARS) ECO_ROUND=$$round $(ECO_SESSION) $(CURDIR)/flow/eco.tcl ) 2>&1 | \
+	    tee $(ECO_LOGS)/5_4_eco_$$round.log || exit 1; \
+	  [ -e $(ECO_RESULTS)/eco_next_round ] || break; \
+	done
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_shift.log
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check.log
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 

@@ -238,3 +238,13 @@ the clock tree.
      - not routed
      - route7's placement
      - :doc:`cts3`
+   * - eco4
+     - incremental ECO rounds and shift hold repair by hand, on route7's routed database (trial)
+     - route7's database, ECO scripts after ``151d173``
+     - -4.793 before; -0.959 after round 1; -0.346 after round 2
+     - -31.4; -2.7; -0.7
+     - -0.809; -0.078; +0.003 after the shift repair (shift hold -0.477 to +0.003)
+     - not rerouted globally
+     - 21 router violations (10 iterations); 12 antenna nets
+     - route7's layout
+     - :doc:`eco4`

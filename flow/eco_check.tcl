@@ -1,0 +1,31 @@
+# Davao-TAS ECO functional check of the shift-mode repair
+
+source $::env(FLOW_DIR)/eco_steps.tcl
+
+if {![file exists $::env(ECO_RESULTS)/eco_shift.odb]} {
+  puts "ECO shift: no shift-mode repair to check; the database of the functional rounds stands"
+  exit
+}
+
+eco_load $::env(ECO_RESULTS)/eco_shift.odb
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_RESULTS)/eco_shift.spef
+lassign [summary shift_func] setup tns hold
+
+set fh [open $::env(ECO_RESULTS)/eco_current.figures]
+lassign [gets $fh] label setup_before tns_before hold_before
+close $fh
+puts "ECO shift: functional setup WNS [format %.3f $setup] ns (step $label [format %.3f $setup_before]),\
+  TNS [format %.1f $tns] ns ([format %.1f $tns_before]);\
+  hold WNS [format %.3f $hold] ns ([format %.3f $hold_before])"
+
+# Keep the repair only if functional setup and hold WNS are no worse, to the
+# picosecond
+if {$setup >= $setup_before - 0.001 && $hold >= $hold_before - 0.001} {
+  file copy -force $::env(ECO_RESULTS)/eco_shift.odb $::env(ECO_RESULTS)/5_route.odb
+  puts "ECO shift: kept; the final database has the shift-mode hold repair"
+} else {
+  puts "ECO shift: dropped; the final database is that of step $label, without the shift-mode hold repair"
+}

@@ -1,0 +1,191 @@
+# Davao-TAS ECO steps
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Load a routed database with the libraries of both corners
+# Extraction rewrites every wire as long paths that turn, and drops the
+# router's patches. The detailed router misreads such paths as diagonal
+# (DRT-1010, runs eco1 and eco3), and route7 lost its patches. A session that
+# routes therefore extracts only after it has written its database, and the
+# next step reads that database, whose wires are still the router's own.
+proc eco_load {odb} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  set ::clock_tree_built 1
+}
+
+# Print the time of the step just ended
+set ::eco_clock [clock seconds]
+proc step_time {label} {
+  set now [clock seconds]
+  puts "ECO $label: [expr {$now - $::eco_clock}] s"
+  set ::eco_clock $now
+}
+
+# Parasitics from the routed wires
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_RESULTS)/$name.spef
+  file delete $::env(DESIGN_NAME).totCap
+  read_spef $::env(ECO_RESULTS)/$name.spef
+}
+
+# Print and return setup WNS, TNS, hold WNS and the design-rule count
+proc summary {label} {
+  set setup [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  puts "ECO $label: setup WNS [format %.3f $setup] ns, TNS [format %.1f $tns] ns;\
+    hold WNS [format %.3f $hold] ns"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/eco_$label.drv
+  set count 0
+  set fh [open $::env(ECO_REPORTS)/eco_$label.drv]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  close $fh
+  puts "ECO $label: $count design rule violations"
+  return [list $setup $tns $hold $count]
+}
+
+proc antenna_count {label} {
+  set nets [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_$label.log]
+  puts "ECO $label: $nets nets over the antenna rule"
+  return $nets
+}
+
+# Make a step's database, parasitics and figures the ones the next step reads
+proc keep_result {label figures} {
+  if {[file exists $::env(ECO_RESULTS)/eco_$label.odb]} {
+    file copy -force $::env(ECO_RESULTS)/eco_$label.odb $::env(ECO_RESULTS)/5_route.odb
+  }
+  file copy -force $::env(ECO_RESULTS)/eco_$label.spef $::env(ECO_RESULTS)/eco_current.spef
+  set fh [open $::env(ECO_RESULTS)/eco_current.figures w]
+  puts $fh [list $label {*}$figures]
+  close $fh
+}
+
+# Record every cell and every net's pins, to find what a repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc record_design {} {
+  set block [ord::get_db_block]
+  set ::eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [cell_state $inst]
+  }
+  set ::eco_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set ::eco_nets [$net getName] [net_pins $net]
+    }
+  }
+}
+
+proc changed_cell {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [cell_state $inst]}]
+}
+
+# Place the new and resized cells, every other cell held where it stands
+proc place_changed {} {
+  source $::env(FLOW_DIR)/domain_cells.tcl
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![changed_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Route again the nets whose pins changed or whose cells moved or changed
+# size, and fill
+# The detailed router keeps the wires of every other net in its first passes,
+# and later rips up only nets near its own violations.
+proc reroute {label} {
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[changed_cell $inst]} {
+      incr cells
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[changed_cell [$iterm getInst]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "ECO $label: $cells cells added, resized or moved; wires of $unrouted nets removed"
+
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_$label.rpt
+  step_time "$label global route"
+
+  set report $::env(ECO_REPORTS)/eco_route_drc_$label.rpt
+  file delete $report
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  set violations 0
+  if {[file exists $report]} {
+    set fh [open $report]
+    while {[gets $fh line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $fh
+  }
+  puts "ECO $label: $violations routing violations"
+  step_time "$label detailed route"
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+# Write the database ahead of extraction, then extract and report
+proc finish_step {label} {
+  orfs_write_db $::env(ECO_RESULTS)/eco_$label.odb
+  extract eco_$label
+  set figures [summary after_$label]
+  lappend figures [antenna_count after_$label]
+  step_time "$label extraction and checks"
+  return $figures
+}
