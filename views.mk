@@ -26,4 +26,6 @@ views: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
 	cp $(VIEW_SDC) $(VIEWS)/constraints/
 	cp flow/davao_tas.upf $(VIEWS)/
 	$(MAKE) --no-print-directory -C checks pin_order LEF=$(VIEWS)/davao_tas.lef
+	$(MAKE) --no-print-directory -C checks tm2_spacing GDS=$(VIEWS)/davao_tas.gds
+	$(MAKE) --no-print-directory -C checks liberty_arcs VIEWS=$(VIEWS)
 	@echo "views: written to $(VIEWS)"
