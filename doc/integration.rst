@@ -6,7 +6,8 @@ Davao-TAS is delivered as one flat hard macro, ``davao_tas``, of 5,914.08 by
 takes a switched supply for its datapath, an always-on supply for everything
 else, and three asynchronous clocks, and it is tested through its own TAP. This
 page tells you what the chip must provide and what you get back. Every figure
-on it comes from run route5, which is not signed off (see "Known misses").
+on it comes from run route8 (commit ``b349e5c``), which is not signed off (see
+"Known misses").
 
 Hand-off views
 --------------
@@ -59,31 +60,35 @@ latency and no derates, so add your own OCV. Each input is driven by
 and clock-to-output is a table over the output load.
 
 The clock insertion is inside the arcs. An input's setup is therefore often
-negative and its hold large (``gmii0_rxd[0]`` at slow: setup -5.36 ns, hold
-5.68 ns against ``line_clk`` at the pin), and the ``max_clock_tree_path`` and
+negative and its hold large (``gmii0_rxd[0]`` at slow: setup -3.12 ns, hold
+3.43 ns against ``line_clk`` at the pin), and the ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock give the range of insertion.
 
 The model keeps one clock-to-output table per arc, with the latest arrival,
-and the timer uses it for hold as well. The earliest arrival is up to 2.25 ns
+and the timer uses it for hold as well. The earliest arrival is up to 0.46 ns
 earlier, so for hold at your capturing registers use the earliest figures
 below, measured on the final netlist with each corner's SPEF at 20 fF.
 
 =============================== ========== ========== ========== ==========
 Output                          Clock      Slow (ns)  Fast (ns)  Model, slow
 =============================== ========== ========== ========== ==========
-``ahb_hrdata[0]``               fabric     5.61       2.21       5.69
-``tx_ready``                    fabric     5.98       2.34       6.87
-``rx_data[0]``                  fabric     5.85       2.28       8.10
-``rx_valid``                    fabric     6.61       2.54       8.12
-``gmii0_txd[0]``                line       8.02       3.08       8.16
-``tdo`` (falling ``tck``)       tck        2.12       0.80       2.15
-``pm_sleep_ack``                fabric     5.77       2.32       5.87
+``ahb_hrdata[0]``               fabric     6.09       2.55       6.28
+``tx_ready``                    fabric     6.18       2.56       6.76
+``rx_data[0]``                  fabric     6.42       2.65       6.82
+``rx_valid``                    fabric     6.38       2.64       6.85
+``gmii0_txd[0]``                line       6.60       2.71       6.97
+``tdo`` (falling ``tck``)       tck        5.40       2.23       5.50
+``pm_sleep_ack``                fabric     6.46       2.70       7.31
 =============================== ========== ========== ========== ==========
 
 ``make -C checks liberty_arcs`` times a few ports of every interface on the
 final netlist with each corner's SPEF and on that corner's model, at the same
-load and drive. Every setup, hold and latest clock-to-output arc of run route5
-agrees within 4 ps. The check fails beyond 10 ps.
+load and drive. The check fails beyond 10 ps. On run route5 every arc agreed
+within 4 ps. On run route8 it fails on 9 arcs: the latest clock-to-output of
+``gmii0_txd[0]`` and ``tx_space[0]`` is 23 to 81 ps later in the model than in
+the final timing at every corner, and ``ahb_hsel`` setup, ``tdi`` setup and
+``gmii3_tx_en`` differ by 10 to 13 ps at slow. The cause is not traced, so
+treat those outputs' model figures as up to 0.1 ns pessimistic.
 
 Abstract
 ~~~~~~~~
@@ -123,18 +128,18 @@ Net         Use                                                         Taps on 
 
 The block's grid uses Metal1 rails, Metal5 straps and vertical TopMetal1
 straps 4 um wide, in pairs 4 um apart every 50 um. Over the always-on region
-(x = 12.8 to 1,078.8 um) each pair is ``VSS`` then ``VDD_AON`` and runs the full
-height. Over the switched region (x = 1,133.24 to 5,895.24 um) each pair is
-``VSS`` then ``VDD_SW`` and runs between the strips (y = 29.32 to 1,165.16 um).
+(x = 12.8 to 1,124.8 um) each pair is ``VSS`` then ``VDD_AON`` and runs the full
+height. Over the switched region (x = 1,162.52 to 5,924.52 um) each pair is
+``VSS`` then ``VDD_SW`` and runs between the strips (y = 29.54 to 1,168.72 um).
 Short ``VDD_AON`` and ``VSS`` pieces over the north and south strips feed the
 clamps and port buffers there. The switch for ``VDD_SW`` is the chip's
 regulator, so the block contains no switch cell.
 
-The supplies enter at the 16 taps below, all at y = 597.24 um on the
+The supplies enter at the 16 taps below, at y = 598.93 to 599.33 um on the
 TopMetal1 strap of their net. They are the sign-off's power sources
 (``signoff/davao_tas_power.toml``, written by ``make power-sources``). With
-ideal sources there, run route5's sign-off found a static drop of 1.41% on
-``VSS``, 1.17% on ``VDD_AON`` and 0.45% on ``VDD_SW``, against the block's
+ideal sources there, run route8's sign-off found a static drop of 1.47% on
+``VSS``, 1.24% on ``VDD_AON`` and 0.47% on ``VDD_SW``, against the block's
 limit of 1.6%. Your grid's drop to the taps adds to it. At the peak workload
 and the typical corner the block draws 82.1 mW from ``VDD_SW`` and 40.4 mW
 from ``VDD_AON`` (68 and 34 mA at 1.2 V).
@@ -147,11 +152,9 @@ that your grid can feed it from the north or the south, and join it to the
 tap's TopMetal1 strap with a TopVia2 array centred on the tap. The kit's rule
 TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for more than 50 um. A strap is therefore 10 um wide
-unless another strap stands within 15 um. The only such case is the ``VSS``
-and ``VDD_SW`` pair at x = 1,485.24 and 1,493.24 um, whose TopMetal1 straps
-are 8 um apart. These two are 4.8 um wide, which is not wide in the sense of
-TM2.bR, and leave 3.2 um, above the 2.0 um of TM2.b. All other straps are at
-least 58 um apart.
+unless another strap stands within 15 um. No two taps are that close: the
+nearest, ``VSS`` at x = 1,464.52 um and ``VDD_SW`` at 1,522.52 um, are 58 um
+apart, so every strap is 10 um wide and 48 um or more from the next.
 
 A TopVia2 is 0.9 um square with 1.06 um between vias and 0.5 um of TopMetal1
 and TopMetal2 around it (TV2.a to TV2.d). A 4 um TopMetal1 strap then holds
@@ -167,19 +170,19 @@ Net         Tap x (um) Strap x (um)       Width (um) TopVia2
 ``VDD_AON`` 122.80     117.80-127.80      10.0       2 x 10
 ``VDD_AON`` 422.80     417.80-427.80      10.0       2 x 10
 ``VSS``     514.80     509.80-519.80      10.0       2 x 10
-``VDD_AON`` 672.80     667.80-677.80      10.0       2 x 10
+``VDD_AON`` 722.80     717.80-727.80      10.0       2 x 10
 ``VDD_AON`` 972.80     967.80-977.80      10.0       2 x 10
-``VSS``     1,485.24   1,482.84-1,487.64  4.8        2 x 10
-``VDD_SW``  1,493.24   1,490.84-1,495.64  4.8        2 x 10
-``VDD_SW``  2,293.24   2,288.24-2,298.24  10.0       2 x 10
-``VSS``     2,485.24   2,480.24-2,490.24  10.0       2 x 10
-``VDD_SW``  3,093.24   3,088.24-3,098.24  10.0       2 x 10
-``VSS``     3,435.24   3,430.24-3,440.24  10.0       2 x 10
-``VDD_SW``  3,893.24   3,888.24-3,898.24  10.0       2 x 10
-``VSS``     4,435.24   4,430.24-4,440.24  10.0       2 x 10
-``VDD_SW``  4,693.24   4,688.24-4,698.24  10.0       2 x 10
-``VSS``     5,435.24   5,430.24-5,440.24  10.0       2 x 10
-``VDD_SW``  5,493.24   5,488.24-5,498.24  10.0       2 x 10
+``VSS``     1,464.52   1,459.52-1,469.52  10.0       2 x 10
+``VDD_SW``  1,522.52   1,517.52-1,527.52  10.0       2 x 10
+``VDD_SW``  2,322.52   2,317.52-2,327.52  10.0       2 x 10
+``VSS``     2,464.52   2,459.52-2,469.52  10.0       2 x 10
+``VDD_SW``  3,122.52   3,117.52-3,127.52  10.0       2 x 10
+``VSS``     3,464.52   3,459.52-3,469.52  10.0       2 x 10
+``VDD_SW``  3,922.52   3,917.52-3,927.52  10.0       2 x 10
+``VSS``     4,464.52   4,459.52-4,469.52  10.0       2 x 10
+``VDD_SW``  4,722.52   4,717.52-4,727.52  10.0       2 x 10
+``VSS``     5,414.52   5,409.52-5,419.52  10.0       2 x 10
+``VDD_SW``  5,522.52   5,517.52-5,527.52  10.0       2 x 10
 =========== ========== ================== ========== ==========
 
 ``make -C checks tm2_chip_straps`` draws these straps and vias from the taps
@@ -244,7 +247,7 @@ Clocks and resets
 
 Each clock is buffered inside the block from its pin to its registers. The
 mean insertion below is the delay from the pin to the clock pins of the flops
-and latches in the functional mode. It was measured on run route5's final
+and latches in the functional mode. It was measured on run route8's final
 netlist with OpenSTA and each corner's SPEF, one corner to a session, without
 derates (``make -C checks liberty_arcs``). Plan your clock tree so that the
 chip registers that talk to the block see their clock at the block's pin plus
@@ -253,13 +256,15 @@ this insertion.
 ============== ======== ============ ================= ================= =================
 Clock          Period   Pin          Slow (ns)         Typ (ns)          Fast (ns)
 ============== ======== ============ ================= ================= =================
-``line_clk``   8.0 ns   south-west   6.53 (5.82-7.02)  4.04 (3.60-4.35)  2.58 (2.35-2.81)
-``fabric_clk`` 10.0 ns  north-west   5.02 (4.48-5.87)  3.12 (2.77-3.61)  2.00 (1.81-2.30)
-``tck``        50.0 ns  west         0.69 (0.64-0.74)  0.45 (0.40-0.49)  0.30 (0.27-0.34)
+``line_clk``   8.0 ns   south-west   5.27 (4.82-6.21)  3.37 (3.06-3.95)  2.27 (2.09-2.58)
+``fabric_clk`` 10.0 ns  north-west   5.42 (4.47-5.72)  3.44 (2.82-3.63)  2.29 (1.90-2.41)
+``tck``        50.0 ns  west         5.46 (4.71-5.76)  3.39 (2.93-3.58)  2.25 (1.92-2.38)
 ============== ======== ============ ================= ================= =================
 
-The ranges are the earliest and latest flop. The figures cover 11,822 flops on
-``line_clk``, 6,328 on ``fabric_clk`` and the TAP's 72 on ``tck``. In scan shift
+The ranges are the earliest and latest flop. The figures cover 11,956 flops on
+``line_clk``, 6,362 on ``fabric_clk`` and the TAP's 72 on ``tck``. The TAP's
+registers are delayed to the mean of the other two clocks, so that shift mode
+sees one ``tck`` arrival at every register. In scan shift
 ``tck`` reaches every chain through the test muxes, which was not measured here.
 The three clocks are asynchronous to each other and need no alignment between
 them.
@@ -348,24 +353,24 @@ access port" and "Memory BIST".
 Known misses
 ------------
 
-Run route5 is not signed off. The project's pending list holds every open
+Run route8 is not signed off. The project's pending list holds every open
 item with its best figure. These affect you at the chip:
 
 ================= ==================================================================
-Item              Run route5
+Item              Run route8
 ================= ==================================================================
-setup and hold    functional setup -3.304 ns at slow from ``ahb_hwdata[1]``
-                  (1,871 endpoints), so the AHB input budget is not met; hold
-                  -0.410 ns inside the block; in shift, recovery -5.52 ns from
-                  ``trst_n`` and output hold -0.78 ns at ``ahb_hrdata``
-port clocks       port register arrivals spread 0.554 ns on ``fabric_clk``
-                  (limit 0.5 ns) and 5.49 ns on ``tck`` in shift (limit 1.5 ns)
-AHB reset         the refuse registers behind ``ahb_hreadyout`` and ``ahb_hresp``
-                  are cleared by ``fabric_rst_n`` without a synchroniser
-gate latency      after a list switch a gate change reaches ``gmiiN_tx_en`` 9 to
-                  21 line cycles late, against 5
-layout            432 nets over an antenna ratio, and 839 pins over the slew
-                  limit at slow
+setup and hold    functional setup -1.857 ns at slow inside a port's merge on
+                  ``line_clk`` (170 endpoints), and ``ahb_hsel`` misses its input
+                  budget by 0.061 ns; hold -0.065 ns at one receive buffer input;
+                  in shift, recovery -0.653 ns from ``trst_n`` and hold -0.245 ns
+                  at fast into the list macros
+port clocks       port register arrivals spread 0.898 ns on ``fabric_clk``
+                  (limit 0.5 ns); ``tck`` in shift is within its limit
+layout            50 nets over an antenna ratio, and 49 pins over the slew limit
+                  and 91 over the capacitance limit at slow
+list memory test  a fabric reset that cuts a list read held by a memory test
+                  sends the next list write of port 1 to port 3, and that access
+                  hangs until a line reset (found by simulation, not fixed)
 ================= ==================================================================
 
 The views add these limits of their own:

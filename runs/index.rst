@@ -248,3 +248,13 @@ the clock tree.
      - 21 router violations (10 iterations); 12 antenna nets
      - route7's layout
      - :doc:`eco4`
+   * - route8
+     - GDS, the ECO, own checks and views by ``make signoff`` from a clean checkout; its sign-off step killed for lack of memory and run again alone with ``--record``
+     - ``b349e5c``
+     - -0.591 placed; -0.355 after the tree; -0.172 at global routing; -1.457 own extraction, -0.220 after the ECO's repair, -1.209 after its routing; sign-off -1.857 func
+     - -30.5 own extraction, -0.7 after repair, -14.9 after routing
+     - -0.447 own extraction, +0.030 after repair, -0.131 after routing; sign-off -0.065 func, -0.245 shift
+     - none
+     - 0 router violations; 50 antenna nets; LVS clean
+     - 5,914 x 1,193 um, 59.4%
+     - :doc:`route8`

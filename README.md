@@ -8,25 +8,26 @@ reassembles preempted frames on the receive side. It is one flat block,
 `davao_tas`, in IHP SG13G2 at 125 MHz, with 14 SRAM macros, a switched datapath
 supply (`VDD_SW`) and an always-on domain (`VDD_AON`).
 
-![Routed layout, run route7](runs/route7_layout.png)
+![Final layout, run route8](runs/route8_layout.png)
 
-*Routed layout of run route7 (commit `aa6cb6f`, before its ECO; die 5,914 x
+*Final layout of run route8 after its ECO (commit `b349e5c`; die 5,914 x
 1,193 um): the always-on region at the west end, twelve buffer macros in two
-rows facing the logic band, TopMetal1 straps over all. See
-[runs/route7.rst](runs/route7.rst).*
+rows facing the logic band with the wide stream channel in the north row,
+TopMetal1 straps over all. See [runs/route8.rst](runs/route8.rst).*
 
-**The design is not signed off.** Run route5 is the last whole sign-off run
-(SIGNOFF FAIL, [runs/route5.rst](runs/route5.rst)). Since then the RTL has
-taken the fixes that the reports and a review called for (AHB write capture,
-the list switch, the refuse registers, the clock-stop interlock), and the flow
-repairs timing at placement, after the tree, at global routing and after
-routing, balances the clock trees across the modes and places antenna diodes.
-Run route7 built the new layout and ran the whole sign-off on its ECO's
-database: every check but DRC ended in the session. The rtl and equiv checks
-now prove every register, the crossings pass, the worst functional setup
-slack went from -3.30 ns (route5) to -1.09 ns and the shift recovery from
--5.52 to -1.42 ns. DRC had not ended, so the run has no verdict or record.
-Every failing check stands in `signoff/pending` with its figures and cause.
+**The design is not signed off.** Run route8 (commit `b349e5c`) is the last
+whole run: `make signoff` in a clean clone built the layout and ran the ECO,
+the own checks and the views. Its sign-off step ran out of memory beside a
+release run started by hand, and was run again alone with the same command
+and `--record`: its DRC had not ended when this was written, so it has no verdict yet. Routing, LVS, DRC not ended at the time of writing, the static IR drop of all three
+supplies, rtl, equiv, crossings and the bench pass. Open are setup (-1.857 ns
+in a port's merge on `line_clk`), hold (one endpoint at -0.065 ns; -0.245 ns in
+shift mode), recovery in shift mode (-0.653 ns), the electrical limits, the
+`fabric_clk` port skew (0.898 ns), 50 antenna nets and the mutants (25 of 30
+with the latest bench). Trials eco4 and cts3 on run route7's layout fix the
+ECO's lost repair, shift hold, the port skew and most of the insertion delay;
+no full run has used them yet. Release 1.0 has not been made. Every failing
+check stands in `signoff/pending` with its figures and cause.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -36,25 +37,26 @@ Every failing check stands in `signoff/pending` with its figures and cause.
 | Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry (bench run `switch`) | sign-off bench, `0cc0e6f` |
 | Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` and the closure tests included | sign-off bench, `0cc0e6f` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches, five exclusions with reasons | CI, `c3de2c8` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open: the six survivors change no port, reasons in `signoff/pending`), 19 of 20 | sign-off mutants, `43f1341` |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open: the five survivors change no port in specified operation, reasons in `signoff/pending`), 19 of 20 | sign-off mutants, `9b7a265` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,053,960 um2 (5,914.08 x 1,192.74 um) | route5 |
-| Utilization | 52% at the floorplan | 51.9% at the floorplan; 58.7% of the core in cells and macros on the final layout | route2; route5 |
+| Utilization | 52% at the floorplan | 51.9% at the floorplan; 59.4% of the core in cells and macros on the final layout | route2; route8 |
 | Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um | route8 |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
-| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.84 ns line on the time base count, 0.00 ns fabric (route7, line open) | route6 `f437e1c`, route7 `aa6cb6f` |
-| Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` pass on the final netlist | route7 |
-| Four-state simulation | no unknown control output after reset | passes on the final netlist | route7 |
-| Clock-domain crossings | every crossing listed | 30 of 31 items; the last is the stale pending row, so every crossing passes | route7 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | func slow setup -1.087 ns (AHB read path), output setup -2.334 ns (`rx_data`), fast hold -0.012 ns; shift recovery -1.42 ns, hold -0.347 ns; powerdown -1.087 ns (open; route5: -3.304, -5.52, -1.82 ns) | route7 |
-| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | route7: `VDD_AON` 1.39%; `VDD_SW` and `VSS` not analysed (the committed taps were route5's, now replaced); route5: `VSS` 1.41%, `VDD_AON` 1.17%, `VDD_SW` 0.45% | route7; route5 |
-| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 79,324 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route7 |
-| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route7 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route5: worst setup -3.304 ns from `ahb_hwdata[1]`, port register clock spread 0.554 ns on `fabric_clk` against 0.5 (open); the RTL now captures the AHB data phase beside the pins, and the path is no longer among route6's worst | route5; route6 |
-| Clock insertion | 2.5 ns or less at the slow corner | mean arrival 4.70 ns (`line_clk`), 4.66 ns (`fabric_clk`), 4.65 ns (TAP) after the balance, from placement parasitics; route5 6.53 and 5.02 ns, TAP 0.69 ns (open: the tree builder's balancing chains, see *Floorplan, clocking and power grid*, Clocks) | route6 |
-| Routing, LVS and DRC | clean | route7: 28,000 minimum-area violations from router patches lost in the ECO (script fixed), 22 Metal5 shorts, one LVS short, DRC not ended (open); route5: clean but for 432 antenna nets | route7; route5 |
-| Gate-level bench on the final netlist | every run passes | 18 of 18 | route7 |
-| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups included | route7 |
+| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.591 ns line on the time base count (route8, line open) | route6 `f437e1c`, route8 `b349e5c` |
+| Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` pass on the final netlist | route8 |
+| Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route8 |
+| Clock-domain crossings | every crossing listed | 30 of 30 | route8 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | func slow setup -1.857 ns (a port's merge into `gmii_txd`), hold -0.065 ns (one endpoint); shift recovery -0.653 ns, hold -0.245 ns; powerdown -0.998 ns (open; route7: -1.087, -0.012, -1.42, -0.347 ns; route5: -3.304, -5.52, -1.82 ns) | route8 |
+| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.47% (17.6 mV), `VDD_AON` 1.24% (14.9 mV), `VDD_SW` 0.47% (5.7 mV) | route8 |
+| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 78,777 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route8 |
+| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route8 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | every output meets its budget (route7: `rx_data` -2.334 ns); `ahb_hsel` to the address capture -0.061 ns; port register clock spread 0.898 ns on `fabric_clk` against 0.5 (open) | route8 |
+| Clock insertion | 2.5 ns or less at the slow corner | route8's final layout: mean 5.27 ns (`line_clk`), 5.42 ns (`fabric_clk`), 5.46 ns (TAP) at slow, 3.37, 3.44 and 3.39 ns at typical, 2.27, 2.29 and 2.25 ns at fast (open); trial cts3 on route7's placement, 3.50 and 3.61 ns at slow from placement parasitics, with the BIST read gate split (not yet in a full run) | route8; cts3 |
+| Routing, LVS and DRC | clean | routing and LVS clean; DRC not ended at the time of writing; 50 antenna nets (open) | route8 |
+| Gate-level bench on the final netlist | every run passes | 18 of 18 | route8 |
+| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups included | route8 |
+| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | pin order and TopMetal2 spacing pass; Liberty arcs fail on 9 arcs, 10 to 81 ps (the latest clock-to-output of `gmii0_txd[0]` and `tx_space[0]` at every corner), cause not traced (open) | route8 |
 
 `NUM_CLASSES` is 2, the value nearest the cell estimate within the accepted
 range of 2 to 8. The first synthesis gave about three times the estimate at
