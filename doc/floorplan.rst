@@ -67,16 +67,17 @@ always-on strips of 22.68 um and a logic band of at least 400 um, which is
 region and reports a minimum width of 4,782.9 um. The frozen netlist's outline
 is wider than both minimums, so the difference does not change it.
 
-When the netlist is larger than the minimum outline holds at 52%, the core
-grows and the spare width is shared equally over the seven gaps of each macro
-row. A smaller netlist never shrinks the outline below the minimum.
-Utilization is never raised to fit a netlist.
+The spare width of the core is shared equally over the seven gaps of each
+macro row.
 
 The outline is fixed at the RTL freeze. The frozen netlist gives a core of
 5,905.44 x 1,183.14 um and, with 4.8 um round it, a die of 5,915.04 x
 1,192.74 um (7,055,105 um2). The locked limits hold the die area to at most
-7,056,000 um2 as a goal. Run route5's synthesis keeps the state machines in
-their RTL encoding and gives a die of 5,914.08 x 1,192.74 um (7,053,960 um2).
+7,056,000 um2 as a goal. ``flow/outline.tcl`` still sizes a 52% core for the
+netlist it reads and reports it, but it builds the frozen core. Runs route7
+and route8 built the core that the closure RTL gave at 52%, 5,921.28 x
+1,186.92 um, whose die of 5,930.88 x 1,196.52 um (7,096,400 um2) broke the
+goal. In the frozen core the closure RTL stands at 52.2%.
 
 The always-on region is sized from its own cells and the two list macros at
 45% over the height of the rows. That is below the 52% of the whole core,

@@ -22,6 +22,10 @@ set ::target_utilization 0.52
 set ::aon_utilization 0.45
 set ::die_margin 4.8
 
+# Core of the outline fixed at the RTL freeze, in um
+set ::frozen_core_width 5905.44
+set ::frozen_core_height 1183.14
+
 # Buffer macros of each column, west to east, by port and row
 # Port p takes 1.5 columns: north, south, north for ports 0 and 2,
 # south, north, south for ports 1 and 3.

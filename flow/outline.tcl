@@ -43,6 +43,13 @@ lassign [master_size $::buffer_macro] macro_width macro_height
 set height_min [expr {2 * ($macro_height + $::strip_height) + $::band_height_min}]
 set width [expr {max($width_min, sqrt(5.0 * $core_area))}]
 set height [expr {max($height_min, $core_area / $width)}]
+puts [format "Outline: %.2f x %.2f um at %.0f%% for this netlist" $width $height [expr {100 * $::target_utilization}]]
+
+# Hold the core at the outline of the RTL freeze
+# The closure changes grew the netlist by about 1%, and a core sized from it
+# (5,921.28 x 1,186.92 um in run route8) broke the frozen die area.
+set width $::frozen_core_width
+set height $::frozen_core_height
 
 # Snap to the placement sites
 foreach lib [$db getLibs] {
