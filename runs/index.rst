@@ -255,6 +255,6 @@ the clock tree.
      - -30.5 own extraction, -0.7 after repair, -14.9 after routing
      - -0.447 own extraction, +0.030 after repair, -0.131 after routing; sign-off -0.065 func, -0.245 shift
      - none
-     - 0 router violations; 50 antenna nets; LVS clean
-     - 5,914 x 1,193 um, 59.4%
+     - 0 router violations, DRC and LVS clean; 50 antenna nets; SIGNOFF FAIL
+     - 5,931 x 1,197 um (over the frozen die), 59.4%
      - :doc:`route8`

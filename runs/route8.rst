@@ -66,8 +66,13 @@ Together they ran out of memory: after 30 minutes the kernel killed the main
 process of both, and the make went on to the own checks and the views and
 ended with an error. The whole sign-off was then run again, alone, with the
 same command (``signoff run signoff/davao_tas.toml --record --out
-build/signoff/full``) on the same files. Its figures follow. Two sign-off runs
-must not run side by side on this machine (47 GB).
+build/signoff/full``) on the same files, in 1 h 58 min, of which DRC took
+1 h 50 min. Two sign-off runs must not run side by side on this machine
+(47 GB). Its verdict::
+
+  SIGNOFF FAIL davao_tas (not signed off): 20 passed; failed: routing, ir, lvs,
+  goals, record; open: mutants, antenna, slack, clocks, electrical; not
+  applicable: lock, frozen, levels, faults
 
 =============  ======  ==========================================================================
 Check          Result  Figures
@@ -95,7 +100,12 @@ routing        pass*   every rule clean; fails only on its stale pending row
 lvs            pass*   clean; fails only on its stale pending row
 ir             pass*   ``VSS`` 1.47%, ``VDD_AON`` 1.24%, ``VDD_SW`` 0.47%; fails only on its
                        stale pending row
-drc            --      not ended when this record was written
+drc            pass    3 of 3 (density not checked)
+goals          fail    die area 7,096,400 um2 against at most 7,056,000: the flow sized the core
+                       from the grown netlist (5,921.28 x 1,186.92 um) instead of holding the
+                       frozen one; fixed in commit ``549c64a``
+record         pass*   21 figures written to ``runs/signoff.csv``; fails only on its stale
+                       pending row
 placement,     pass    --
 size,
 structure,
@@ -111,7 +121,8 @@ rebuilt
 
 The rows marked ``pass*`` pass every item of their own and fail only because
 the commit's pending list still held a row for them, which the sign-off asks
-to remove. Those rows are removed after this run.
+to remove. Those rows are removed after this run, and ``runs/signoff.csv`` is
+this run's record.
 
 The worst functional setup is now inside the merge of port 1 on ``line_clk``
 (``u_tx_merge.step`` to ``u_tx_selector.gmii_txd``), the path that the closure
@@ -162,4 +173,8 @@ What failed or was not checked
   incremental ECO of trial eco4 was not in this commit.
 * The clock changes of trial cts3 were not in this commit, so the strip clamp
   copy is still early and insertion is about 5.3 ns at slow.
-* The release run (``--release``) was not made.
+* The release run (``--release``) was not made. A release run compares its
+  figures with the committed record, so it needs a commit that holds this
+  run's record, and it must run alone.
+* Runs route7 and route8 both built the core sized from the closure RTL, so
+  the die area goal fails on both (route7's sign-off had not reached it).

@@ -19,16 +19,18 @@ TopMetal1 straps over all. See [runs/route8.rst](runs/route8.rst).*
 whole run: `make signoff` in a clean clone built the layout and ran the ECO,
 the own checks and the views. Its sign-off step ran out of memory beside a
 release run started by hand, and was run again alone with the same command
-and `--record`. Its DRC had not ended when this was written, so the run has no
-verdict yet. Routing, LVS, the static IR drop of all three supplies, rtl,
-equiv, crossings and the bench pass. Open are setup (-1.857 ns in a port's
-merge on `line_clk`), hold (one endpoint at -0.065 ns; -0.245 ns in shift
-mode), recovery in shift mode (-0.653 ns), the electrical limits, the
-`fabric_clk` port skew (0.898 ns), 50 antenna nets and the mutants (25 of 30
-with the latest bench). Trials eco4 and cts3 on run route7's layout fix the
-ECO's lost repair, shift hold, the port skew and most of the insertion delay;
-no full run has used them yet. Release 1.0 has not been made. Every failing
-check stands in `signoff/pending` with its figures and cause.
+and `--record`: SIGNOFF FAIL. Routing, DRC, LVS, the static IR drop of all
+three supplies, rtl, equiv, crossings and the bench pass (routing, LVS and IR
+fail only on their stale pending rows, now removed). The die area goal fails,
+because the flow sized the core from the grown netlist (fixed in `549c64a`).
+Open are setup (-1.857 ns in a port's merge on `line_clk`), hold (one endpoint
+at -0.065 ns; -0.245 ns in shift mode), recovery in shift mode (-0.653 ns),
+the electrical limits, the `fabric_clk` port skew (0.898 ns), 50 antenna nets
+and the mutants (25 of 30 with the latest bench). Trials eco4 and cts3 on run
+route7's layout fix the ECO's lost repair, shift hold, the port skew and most
+of the insertion delay; no full run has used them yet. Release 1.0 has not
+been made. Every failing check stands in `signoff/pending` with its figures
+and cause.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -40,7 +42,7 @@ check stands in `signoff/pending` with its figures and cause.
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches, five exclusions with reasons | CI, `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open: the five survivors change no port in specified operation, reasons in `signoff/pending`), 19 of 20 | sign-off mutants, `9b7a265` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
-| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,053,960 um2 (5,914.08 x 1,192.74 um) | route5 |
+| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,096,400 um2 (5,930.88 x 1,196.52 um), the core sized from the grown netlist (open; the flow builds the frozen core from `549c64a`); route5 7,053,960 um2 | route8; route5 |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan; 59.4% of the core in cells and macros on the final layout | route2; route8 |
 | Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um | route8 |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
@@ -54,7 +56,7 @@ check stands in `signoff/pending` with its figures and cause.
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route8 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | every output meets its budget (route7: `rx_data` -2.334 ns); `ahb_hsel` to the address capture -0.061 ns; port register clock spread 0.898 ns on `fabric_clk` against 0.5 (open) | route8 |
 | Clock insertion | 2.5 ns or less at the slow corner | route8's final layout: mean 5.27 ns (`line_clk`), 5.42 ns (`fabric_clk`), 5.46 ns (TAP) at slow, 3.37, 3.44 and 3.39 ns at typical, 2.27, 2.29 and 2.25 ns at fast (open); trial cts3 on route7's placement, 3.50 and 3.61 ns at slow from placement parasitics, with the BIST read gate split (not yet in a full run) | route8; cts3 |
-| Routing, LVS and DRC | clean | routing and LVS clean; DRC not ended when this was written; 50 antenna nets (open) | route8 |
+| Routing, LVS and DRC | clean | routing, LVS and DRC clean (DRC density not checked by the sign-off); 50 antenna nets (open) | route8 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route8 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups included | route8 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | pin order and TopMetal2 spacing pass; Liberty arcs fail on 9 arcs, 10 to 81 ps (the latest clock-to-output of `gmii0_txd[0]` and `tx_space[0]` at every corner), cause not traced (open) | route8 |
