@@ -141,8 +141,10 @@ TopMetal1 strap of their net. They are the sign-off's power sources
 ideal sources there, run route8's sign-off found a static drop of 1.47% on
 ``VSS``, 1.24% on ``VDD_AON`` and 0.47% on ``VDD_SW``, against the block's
 limit of 1.6%. Your grid's drop to the taps adds to it. At the peak workload
-and the typical corner the block draws 82.1 mW from ``VDD_SW`` and 40.4 mW
-from ``VDD_AON`` (68 and 34 mA at 1.2 V).
+and the typical corner run route8's sign-off found 125.9 mW in all, 72.5 mW
+of it in the clock network. Run route5 split its total as 82.1 mW from
+``VDD_SW`` and 40.4 mW from ``VDD_AON`` (68 and 34 mA at 1.2 V), and route8's
+split was not measured.
 
 Chip TopMetal2 straps
 ~~~~~~~~~~~~~~~~~~~~~
