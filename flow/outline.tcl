@@ -45,12 +45,6 @@ set width [expr {max($width_min, sqrt(5.0 * $core_area))}]
 set height [expr {max($height_min, $core_area / $width)}]
 puts [format "Outline: %.2f x %.2f um at %.0f%% for this netlist" $width $height [expr {100 * $::target_utilization}]]
 
-# Hold the core at the outline of the RTL freeze
-# The closure changes grew the netlist by about 1%, and a core sized from it
-# (5,921.28 x 1,186.92 um in run route8) broke the frozen die area.
-set width $::frozen_core_width
-set height $::frozen_core_height
-
 # Snap to the placement sites
 foreach lib [$db getLibs] {
   set site [$lib findSite CoreSite]
@@ -62,6 +56,14 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+
+# Hold the core at the outline of the RTL freeze
+# The closure changes grew the netlist by about 1%, and a core sized from it
+# (5,921.28 x 1,186.92 um in run route8) broke the frozen die area. The
+# frozen sizes are whole sites and rows already, and snapping them again can
+# add a row through rounding.
+set width $::frozen_core_width
+set height $::frozen_core_height
 
 set margin $::die_margin
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
