@@ -95,7 +95,7 @@ at 45% utilization                               1,343,051 um2
 over 1,183.14 um of rows                         1,135.2 um
 ===============================================  ==============
 
-In the frozen core (see Outline below), whose rows are 1,179.36 um tall, the
+In the frozen core above, whose rows are 1,179.36 um tall, the
 same cells and macros need 1,138.8 um.
 
 Run route5 placed the RTL before the closure changes (the AHB write capture,
