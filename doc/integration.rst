@@ -136,7 +136,11 @@ clamps and port buffers there. The switch for ``VDD_SW`` is the chip's
 regulator, so the block contains no switch cell.
 
 The supplies enter at the 16 taps below, at y = 598.93 to 599.33 um on the
-TopMetal1 strap of their net. They are the sign-off's power sources
+TopMetal1 strap of their net. These are run route8's. The outline frozen at
+the RTL freeze, which the flow builds from commit ``6d1710c`` on, moves the
+switched region 3.84 um east, and with it the ``VDD_SW`` and ``VSS`` taps
+over it, and puts every tap at y = 597.24 um. The committed taps are already
+those of that outline, taken from its floorplan. They are the sign-off's power sources
 (``signoff/davao_tas_power.toml``, written by ``make power-sources``). With
 ideal sources there, run route8's sign-off found a static drop of 1.47% on
 ``VSS``, 1.24% on ``VDD_AON`` and 0.47% on ``VDD_SW``, against the block's
