@@ -103,7 +103,7 @@ ir             pass*   ``VSS`` 1.47%, ``VDD_AON`` 1.24%, ``VDD_SW`` 0.47%; fails
 drc            pass    3 of 3 (density not checked)
 goals          fail    die area 7,096,400 um2 against at most 7,056,000: the flow sized the core
                        from the grown netlist (5,921.28 x 1,186.92 um) instead of holding the
-                       frozen one; fixed in commit ``549c64a``
+                       frozen one; fixed in commit ``6d1710c``
 record         pass*   21 figures written to ``runs/signoff.csv``; fails only on its stale
                        pending row
 placement,     pass    --

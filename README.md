@@ -22,7 +22,7 @@ release run started by hand, and was run again alone with the same command
 and `--record`: SIGNOFF FAIL. Routing, DRC, LVS, the static IR drop of all
 three supplies, rtl, equiv, crossings and the bench pass (routing, LVS and IR
 fail only on their stale pending rows, now removed). The die area goal fails,
-because the flow sized the core from the grown netlist (fixed in `549c64a`).
+because the flow sized the core from the grown netlist (fixed in `6d1710c`).
 Open are setup (-1.857 ns in a port's merge on `line_clk`), hold (one endpoint
 at -0.065 ns; -0.245 ns in shift mode), recovery in shift mode (-0.653 ns),
 the electrical limits, the `fabric_clk` port skew (0.898 ns), 50 antenna nets
@@ -42,7 +42,7 @@ and cause.
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches, five exclusions with reasons | CI, `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open: the five survivors change no port in specified operation, reasons in `signoff/pending`), 19 of 20 | sign-off mutants, `9b7a265` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
-| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,096,400 um2 (5,930.88 x 1,196.52 um), the core sized from the grown netlist (open; the flow builds the frozen core from `549c64a`); route5 7,053,960 um2 | route8; route5 |
+| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,096,400 um2 (5,930.88 x 1,196.52 um), the core sized from the grown netlist (open; the flow builds the frozen core from `6d1710c`); route5 7,053,960 um2 | route8; route5 |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan; 59.4% of the core in cells and macros on the final layout | route2; route8 |
 | Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um | route8 |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
