@@ -496,16 +496,19 @@ Routing
 Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5.
 ``flow/fastroute.tcl`` leaves part of each layer to the detailed router:
 65% of Metal2, where the cells' pins crowd it, 50% of Metal3 and 15% of
-Metal4 and Metal5. Three steps of the stock flow are left out, each with its
-reason in ``flow/config.mk``:
+Metal4 and Metal5. Timing is repaired at every stage: setup at placement
+with ideal clocks (``flow/post_resize.tcl``), setup and hold after the tree
+(``flow/post_cts.tcl``), both again on global-route parasitics, and on
+extracted parasitics after routing (``make eco``). Two steps of the stock
+flow are left out, each with its reason in ``flow/config.mk``:
 
-* Timing repair at global routing. Timing is repaired once, after the clock
-  tree.
 * Stopping on overflow. Global routing hands what overflow it leaves to the
   detailed router (``-allow_congestion``, also on its incremental rounds
   through ``flow/pre_global_route.tcl``). In run route3 that was 273 tracks
   at 37% use overall, all at the AHB pins above the north list macro and at
-  the top of the stream channel, and in run route5 74 tracks.
+  the top of the stream channel, in run route5 74 tracks and in run route7
+  46. With the wider stream channel and the AHB pins east of the list macro,
+  run route8 had none.
 * The stock antenna repair. With diodes the command legalizes them itself,
   without the flow's two passes, and failed beside cells of the exclusive
   regions; with jumpers only it left 225 nets unrepaired and the stage then
