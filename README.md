@@ -44,7 +44,7 @@ and cause.
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,096,400 um2 (5,930.88 x 1,196.52 um), the core sized from the grown netlist (open; the flow builds the frozen core from `6d1710c`); route5 7,053,960 um2 | route8; route5 |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan; 59.4% of the core in cells and macros on the final layout | route2; route8 |
-| Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um | route8 |
+| Always-on region | at most 1,140 um wide (its cells and the list macros at 45%) | 1,135.2 um (route8); 1,138.6 um in the frozen core (CI floorplan check) | route8; CI `e20b3a0` |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
 | Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.591 ns line on the time base count (route8, line open) | route6 `f437e1c`, route8 `b349e5c` |
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` pass on the final netlist | route8 |
