@@ -8,7 +8,7 @@ VIEW_SDC = $(addprefix constraints/davao_tas_,func.sdc shift.sdc powerdown.sdc c
 .PHONY: views
 
 # Write SPEF and Liberty of each corner in a session of its own, the
-# abstract in the first, then copy the rest and check the pin order
+# abstract and netlist in the first, then copy the rest and check the views
 # The final database is built only when there is none, because ORFS judges
 # its stages by date and would rebuild them all after any newer RTL file.
 views: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
@@ -22,7 +22,6 @@ views: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
 	  test -s $(VIEWS)/davao_tas_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/davao_tas.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/davao_tas.v
 	cp $(VIEW_SDC) $(VIEWS)/constraints/
 	cp flow/davao_tas.upf $(VIEWS)/
 	$(MAKE) --no-print-directory -C checks pin_order LEF=$(VIEWS)/davao_tas.lef

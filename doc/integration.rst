@@ -23,7 +23,7 @@ File                        Content
 =========================== ===============================================================
 ``davao_tas.gds``           final layout, with the layouts of the 14 SRAM macros from the kit
 ``davao_tas.lef``           abstract view (see "Abstract")
-``davao_tas.v``             final netlist, flat, without supply pins
+``davao_tas.v``             final netlist, flat, without supply pins, with the antenna diodes
 ``davao_tas_CORNER.lib``    timing model of the functional mode at ``slow``, ``typ`` and ``fast``
 ``davao_tas_CORNER.spef``   extracted parasitics at the same corners
 ``constraints/``            the SDC of each mode (``davao_tas_func.sdc``, ``_shift.sdc``,
@@ -55,40 +55,42 @@ Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The model describes the functional mode with propagated clocks, no source
-latency and no derates, so add your own OCV. Each input is driven by
-``sg13g2_buf_4`` as in the port constraints. Setup and hold are single values,
-and clock-to-output is a table over the output load.
+latency and no derates, so add your own OCV. Every input pin sees an ideal
+edge and no driver, so your timer adds the delay of your own driver into the
+pin capacitance of the model. Setup and hold are single values, and
+clock-to-output is a table over the output load.
 
 The clock insertion is inside the arcs. An input's setup is therefore often
-negative and its hold large (``gmii0_rxd[0]`` at slow: setup -3.12 ns, hold
-3.43 ns against ``line_clk`` at the pin), and the ``max_clock_tree_path`` and
+negative and its hold large (``gmii0_rxd[0]`` at slow: setup -3.00 ns, hold
+3.31 ns against ``line_clk`` at the pin), and the ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock give the range of insertion.
 
 The model keeps one clock-to-output table per arc, with the latest arrival,
-and the timer uses it for hold as well. The earliest arrival is up to 0.46 ns
+and the timer uses it for hold as well. The earliest arrival is up to 0.45 ns
 earlier, so for hold at your capturing registers use the earliest figures
 below, measured on the final netlist with each corner's SPEF at 20 fF.
 
 =============================== ========== ========== ========== ==========
 Output                          Clock      Slow (ns)  Fast (ns)  Model, slow
 =============================== ========== ========== ========== ==========
-``ahb_hrdata[0]``               fabric     6.09       2.55       6.28
-``tx_ready``                    fabric     6.18       2.56       6.76
-``rx_data[0]``                  fabric     6.42       2.65       6.82
-``rx_valid``                    fabric     6.38       2.64       6.85
-``gmii0_txd[0]``                line       6.60       2.71       6.97
-``tdo`` (falling ``tck``)       tck        5.40       2.23       5.50
-``pm_sleep_ack``                fabric     6.46       2.70       7.31
+``ahb_hrdata[0]``               fabric     5.91       2.49       6.09
+``tx_ready``                    fabric     6.00       2.50       6.58
+``rx_data[0]``                  fabric     6.24       2.59       6.64
+``rx_valid``                    fabric     6.20       2.58       6.67
+``gmii0_txd[0]``                line       6.52       2.70       6.82
+``tdo`` (falling ``tck``)       tck        5.16       2.16       5.25
+``pm_sleep_ack``                fabric     6.28       2.65       7.13
 =============================== ========== ========== ========== ==========
 
 ``make -C checks liberty_arcs`` times a few ports of every interface on the
 final netlist with each corner's SPEF and on that corner's model, at the same
-load and drive. The check fails beyond 10 ps. On run route5 every arc agreed
-within 4 ps. On run route8 it fails on 9 arcs: the latest clock-to-output of
-``gmii0_txd[0]`` and ``tx_space[0]`` is 23 to 81 ps later in the model than in
-the final timing at every corner, and ``ahb_hsel`` setup, ``tdi`` setup and
-``gmii3_tx_en`` differ by 10 to 13 ps at slow. The cause is not traced, so
-treat those outputs' model figures as up to 0.1 ns pessimistic.
+load and with ideal inputs. The check fails beyond 10 ps. On run route8's
+database every arc agrees within 3 ps at every corner.
+
+A pin's own edge rate is not in the model, because its arcs are single values
+at an ideal edge. A slower edge lengthens the first cells behind the pin. For
+example, the 0.14 ns edge of ``sg13g2_buf_4`` at ``line_clk`` makes every
+``line_clk`` arc about 0.05 ns later at slow than the model gives.
 
 Abstract
 ~~~~~~~~
@@ -255,16 +257,16 @@ Each clock is buffered inside the block from its pin to its registers. The
 mean insertion below is the delay from the pin to the clock pins of the flops
 and latches in the functional mode. It was measured on run route8's final
 netlist with OpenSTA and each corner's SPEF, one corner to a session, without
-derates (``make -C checks liberty_arcs``). Plan your clock tree so that the
-chip registers that talk to the block see their clock at the block's pin plus
-this insertion.
+derates and from an ideal edge at the clock pin (``make -C checks
+liberty_arcs``). Plan your clock tree so that the chip registers that talk to
+the block see their clock at the block's pin plus this insertion.
 
 ============== ======== ============ ================= ================= =================
 Clock          Period   Pin          Slow (ns)         Typ (ns)          Fast (ns)
 ============== ======== ============ ================= ================= =================
-``line_clk``   8.0 ns   south-west   5.27 (4.82-6.21)  3.37 (3.06-3.95)  2.27 (2.09-2.58)
-``fabric_clk`` 10.0 ns  north-west   5.42 (4.47-5.72)  3.44 (2.82-3.63)  2.29 (1.90-2.41)
-``tck``        50.0 ns  west         5.46 (4.71-5.76)  3.39 (2.93-3.58)  2.25 (1.92-2.38)
+``line_clk``   8.0 ns   south-west   5.12 (4.67-6.07)  3.28 (2.98-3.87)  2.23 (2.04-2.53)
+``fabric_clk`` 10.0 ns  north-west   5.24 (4.28-5.53)  3.34 (2.71-3.53)  2.24 (1.84-2.35)
+``tck``        50.0 ns  west         5.17 (4.46-5.46)  3.24 (2.80-3.41)  2.16 (1.84-2.29)
 ============== ======== ============ ================= ================= =================
 
 The ranges are the earliest and latest flop. The figures cover 11,956 flops on

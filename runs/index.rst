@@ -258,3 +258,13 @@ the clock tree.
      - 0 router violations, DRC and LVS clean; 50 antenna nets; SIGNOFF FAIL
      - 5,931 x 1,197 um (over the frozen die), 59.4%
      - :doc:`route8`
+   * - views_route8
+     - Liberty views and netlist written again from route8's ECO database, and the Liberty arc check, no flow stage run
+     - route8's database; views and check after ``b5e94d5``
+     - not timed (views only)
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - route8's layout
+     - :doc:`views_route8`

@@ -143,7 +143,7 @@ chip straps of the integration notes pass too). The Liberty arc check, run by
 hand, fails on 9 arcs: the latest clock-to-output of ``gmii0_txd[0]`` and
 ``tx_space[0]`` is 23 to 81 ps later in the model than in the final timing at
 every corner, and three input arcs differ by 10 to 13 ps at slow. Its cause is
-not traced. Both checks now run in ``make views``.
+traced in :doc:`views_route8`. Both checks now run in ``make views``.
 
 Static IR drop at peak workload power, with the supplies ideal at the taps
 (white squares), against 1.6% at peak (the specification's 2% at 1.25 times

@@ -14,9 +14,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
-# Read the functional constraints as the sign-off does, after the tree
+# Read the functional constraints as the sign-off does, after the tree, but
+# without their driving cells
+# write_timing_model sets the loads and derates aside but keeps the driving
+# cells, so the delay of sg13g2_buf_4 into each clock pin would be in every
+# arc, and the chip's timer adds its own driver's delay into the pin on top.
 set clock_tree_built 1
+rename set_driving_cell functional_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
+rename set_driving_cell {}
+rename functional_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract this corner's parasitics
@@ -41,8 +49,23 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name davao_tas_$corner $views/davao_tas_$corner.lib
 puts "views: wrote davao_tas_$corner.lib"
 
-# Write the abstract once, from the slow session
+# Write the abstract and the netlist once, from the slow session
+# The netlist keeps the antenna diodes, which the flow's 6_final.v leaves out.
+# The SPEF names them, and a timer that reads it with a netlist without them
+# loses their pin capacitance and every wire segment that ends at one.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/davao_tas.lef
   puts "views: wrote davao_tas.lef"
+
+  set fillers {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_SPACER"} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fillers $views/davao_tas.v
+  set diodes [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+  puts "views: wrote davao_tas.v with $diodes antenna diodes"
 }

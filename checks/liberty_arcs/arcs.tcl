@@ -4,6 +4,9 @@ set side $::env(ARCS_SIDE)
 set corner $::env(ARCS_CORNER)
 
 # Load the final netlist with its parasitics, or the Liberty view in a wrapper
+# The final side reads the functional constraints without their driving
+# cells, as the views are written, so that both sides see an ideal edge at
+# every input and 20 fF at every output.
 if {$side eq "final"} {
   foreach lib $::env(ARCS_LIBS) {
     read_liberty $lib
@@ -11,7 +14,11 @@ if {$side eq "final"} {
   read_verilog $::env(ARCS_NETLIST)
   link_design davao_tas
   read_spef $::env(ARCS_SPEF)
+  rename set_driving_cell functional_driving_cell
+  proc set_driving_cell {args} {}
   read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
+  rename set_driving_cell {}
+  rename functional_driving_cell set_driving_cell
 } else {
   read_liberty $::env(ARCS_MODEL)
   read_verilog $::env(ARCS_WRAPPER)

@@ -61,6 +61,14 @@ for corner in $CORNERS; do
       || fail "sta ended with an error on the $corner $side session, see $WORK/${corner}_$side.log"
     grep -q "^liberty_arcs: $side $corner measured" "$WORK/${corner}_$side.log" \
       || fail "the $corner $side session gave no results, see $WORK/${corner}_$side.log"
+
+    # Refuse a netlist that lacks cells or nets of the SPEF, because the
+    # timer then drops their pin capacitance and the wire segments that
+    # reach them, and the final side comes out early
+    missing=$(grep -c "^Warning [0-9]*: .*\.spef line [0-9]*, \(instance\|net\|pin\) .* not found" \
+      "$WORK/${corner}_$side.log" || true)
+    [ "$missing" -eq 0 ] \
+      || fail "$missing SPEF lines name a cell, net or pin that $NETLIST lacks, see $WORK/${corner}_$side.log"
     echo "$CHECK: $corner $side timed"
   done
 done

@@ -9,8 +9,14 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(VIEW_ODB)
+
+# Read the functional constraints without their driving cells, as make views does
 set clock_tree_built 1
+rename set_driving_cell functional_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
+rename set_driving_cell {}
+rename functional_driving_cell set_driving_cell
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(VIEWS)/davao_tas_$corner.spef
 }

@@ -55,11 +55,11 @@ and cause.
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 78,777 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route8 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route8 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | every output meets its budget (route7: `rx_data` -2.334 ns); `ahb_hsel` to the address capture -0.061 ns; port register clock spread 0.898 ns on `fabric_clk` against 0.5 (open) | route8 |
-| Clock insertion | 2.5 ns or less at the slow corner | route8's final layout: mean 5.27 ns (`line_clk`), 5.42 ns (`fabric_clk`), 5.46 ns (TAP) at slow, 3.37, 3.44 and 3.39 ns at typical, 2.27, 2.29 and 2.25 ns at fast (open); trial cts3 on route7's placement, 3.50 and 3.61 ns at slow from placement parasitics, with the BIST read gate split (not yet in a full run) | route8; cts3 |
+| Clock insertion | 2.5 ns or less at the slow corner | route8's final layout, from an ideal edge at the pin: mean 5.12 ns (`line_clk`), 5.24 ns (`fabric_clk`), 5.17 ns (TAP) at slow, 3.28, 3.34 and 3.24 ns at typical, 2.23, 2.24 and 2.16 ns at fast (open); trial cts3 on route7's placement, 3.50 and 3.61 ns at slow from placement parasitics, with the BIST read gate split (not yet in a full run) | route8; cts3 |
 | Routing, LVS and DRC | clean | routing, LVS and DRC clean (DRC density not checked by the sign-off); 50 antenna nets (open) | route8 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route8 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups included | route8 |
-| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | pin order and TopMetal2 spacing pass; Liberty arcs fail on 9 arcs, 10 to 81 ps (the latest clock-to-output of `gmii0_txd[0]` and `tx_space[0]` at every corner), cause not traced (open) | route8 |
+| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | pin order and TopMetal2 spacing pass; Liberty arcs within 3 ps at every corner on views written again from route8's database (route8's own views failed on 9 arcs, up to 81 ps, because their netlist lacked the antenna diodes) | route8; views_route8 |
 
 `NUM_CLASSES` is 2, the value nearest the cell estimate within the accepted
 range of 2 to 8. The first synthesis gave about three times the estimate at
