@@ -11,6 +11,10 @@ source $::env(FLOW_DIR)/macro_clock.tcl
 set ::clock_tree_built 1
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
 
+# Keep every clock buffer within the fanout limit
+source $::env(FLOW_DIR)/clock_fanout.tcl
+split_clock_fanout
+
 # Bring the trees, the TAP branch and the strip chains to one arrival
 source $::env(FLOW_DIR)/clock_balance.tcl
 balance_clocks
