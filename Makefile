@@ -77,8 +77,8 @@ clean-flow:
 # finishing steps then give its final database, netlist and GDS
 # Each step runs in a session of its own: extraction of the routed database,
 # up to ECO_ROUNDS repair rounds (another only after a round that gained),
-# and a hold repair in scan shift mode, which is kept only if a functional
-# check finds setup and hold no worse.
+# and a recovery, setup and hold repair in scan shift mode, which is kept
+# only if a functional check finds setup and hold no worse.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/davao_tas/eco
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/davao_tas/eco

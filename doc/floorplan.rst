@@ -499,8 +499,13 @@ Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5.
 Metal4 and Metal5. Timing is repaired at every stage: setup at placement
 with ideal clocks (``flow/post_resize.tcl``), setup and hold after the tree
 (``flow/post_cts.tcl``), both again on global-route parasitics, and on
-extracted parasitics after routing (``make eco``). Two steps of the stock
-flow are left out, each with its reason in ``flow/config.mk``:
+extracted parasitics after routing (``make eco``). Scan shift timing is
+repaired only in the ECO, in a session of its own, because the functional
+constraints leave input delays with a reference pin that OpenSTA can neither
+replace nor unset. That step repairs recovery (``trst_n`` at the TAP),
+setup and hold from the shift constraints, and its result is kept only if
+functional setup and hold are no worse. Two steps of the stock flow are left
+out, each with its reason in ``flow/config.mk``:
 
 * Stopping on overflow. Global routing hands what overflow it leaves to the
   detailed router (``-allow_congestion``, also on its incremental rounds

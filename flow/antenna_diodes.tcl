@@ -47,7 +47,7 @@ proc insert_antenna_diodes {report round} {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
-      utl::error FLW 941 "Antenna diodes: no cell for pin $pin"
+      utl::error FLW 959 "Antenna diodes: no cell for pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     set diode [odb::dbInst_create $block $master "antenna_diode_${round}_$added"]

@@ -32,6 +32,10 @@ export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 # Map and size at the slow corner, where setup closes
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Estimate wires with the capacitance of each corner as the sign-off
+# extracts it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang

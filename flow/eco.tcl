@@ -8,7 +8,7 @@ eco_load $::env(ECO_RESULTS)/5_route.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_RESULTS)/eco_current.spef
+read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
 set start [summary start_$round]
 step_time "round_$round load"
 

@@ -11,7 +11,7 @@ eco_load $::env(ECO_RESULTS)/eco_shift.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_RESULTS)/eco_shift.spef
+read_corner_spefs $::env(ECO_RESULTS)/eco_shift.spef
 lassign [summary shift_func] setup tns hold
 
 set fh [open $::env(ECO_RESULTS)/eco_current.figures]
@@ -25,7 +25,7 @@ puts "ECO shift: functional setup WNS [format %.3f $setup] ns (step $label [form
 # picosecond
 if {$setup >= $setup_before - 0.001 && $hold >= $hold_before - 0.001} {
   file copy -force $::env(ECO_RESULTS)/eco_shift.odb $::env(ECO_RESULTS)/5_route.odb
-  puts "ECO shift: kept; the final database has the shift-mode hold repair"
+  puts "ECO shift: kept; the final database has the shift-mode repair"
 } else {
-  puts "ECO shift: dropped; the final database is that of step $label, without the shift-mode hold repair"
+  puts "ECO shift: dropped; the final database is that of step $label, without the shift-mode repair"
 }

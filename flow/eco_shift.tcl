@@ -1,4 +1,4 @@
-# Davao-TAS ECO hold repair in scan shift mode
+# Davao-TAS ECO repair in scan shift mode
 
 # The shift constraints are read into a session of their own, because the
 # functional ones leave input delays with a reference pin that OpenSTA can
@@ -9,7 +9,7 @@ file delete $::env(ECO_RESULTS)/eco_shift.odb
 eco_load $::env(ECO_RESULTS)/5_route.odb
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_shift.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_RESULTS)/eco_current.spef
+read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
 summary shift_start
 step_time "shift load"
 
@@ -21,7 +21,11 @@ source $::env(FLOW_DIR)/antenna_diodes.tcl
 set diodes [insert_antenna_diodes $::env(ECO_REPORTS)/eco_antennas_start_shift.log eco_shift]
 step_time "shift antenna diodes"
 
+# Repair recovery and setup, then hold
+# The recovery of trst_n at the TAP's falling-edge registers has half a tck
+# period less its input budget, and only this mode times it.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 summary shift_repaired
 step_time "shift repair"

@@ -12,7 +12,7 @@ proc eco_load {odb} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/set_rc.tcl
   define_process_corner -ext_model_index 0 X
   set ::clock_tree_built 1
 }
@@ -25,12 +25,39 @@ proc step_time {label} {
   set ::eco_clock $now
 }
 
+# Read extracted parasitics at each corner, with the capacitance unit
+# scaled as the sign-off scales it (flow/set_rc.tcl)
+proc read_corner_spefs {spef} {
+  dict for {corner scale} $::corner_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+        set found 1
+        break
+      }
+      puts $out $line
+    }
+    if {!$found} {
+      utl::error FLW 960 "ECO: $spef has no C_UNIT line"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
 # Parasitics from the routed wires
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_RESULTS)/$name.spef
   file delete $::env(DESIGN_NAME).totCap
-  read_spef $::env(ECO_RESULTS)/$name.spef
+  read_corner_spefs $::env(ECO_RESULTS)/$name.spef
 }
 
 # Print and return setup WNS, TNS, hold WNS and the design-rule count

@@ -87,7 +87,7 @@ products go to `build/`.
 | `make synth`, `make floorplan`, `make place` | flow stages, see [doc/floorplan.rst](doc/floorplan.rst) |
 | `make ci-flow` | synthesis to global placement from an empty flow build, with the floorplan, constraint and early sign-off checks |
 | `make cts`, `make route`, `make final` | the later flow stages |
-| `make eco` | repair on the routed database as the flow variant `eco`: up to three rounds that route only the nets they touch, then a hold repair in scan shift mode kept only if functional timing holds (see [runs/eco4.rst](runs/eco4.rst)); part of `make signoff` |
+| `make eco` | repair on the routed database as the flow variant `eco`: up to three rounds that route only the nets they touch, then a recovery, setup and hold repair in scan shift mode kept only if functional timing holds (see [runs/eco4.rst](runs/eco4.rst)); part of `make signoff` |
 | `make signoff` | the flow to GDS, the ECO, the whole sign-off with `--record`, the own gate-level checks on the final netlist, and the views |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SDC, SPEF, GDS and UPF |
 | `make -C checks all` | the project's own gate-level checks, see [checks/README.rst](checks/README.rst) |
