@@ -465,9 +465,14 @@ reason is listed below. You can repeat the check with::
    * - Port 1 template fetch: every word counts as a first word
      - Each port asks for its next template word exactly three cycles after its
        last grant, and the macro grants one word per cycle, so later words of
-       the two ports never wait in the same cycle and no grant moves. Only a
-       list memory test can hold both fetches at once, and what a frame sent
-       during the test carries is left open by the specification.
+       the two ports never wait in the same cycle and no grant moves. Only the
+       end of a list memory test can hold both at once. The mutant then
+       changes the grant order of the two held words, and with it the wait
+       states of a list read that reaches the macro within about 25 fabric
+       cycles (27 against 26 in one case). Frames, status and list contents
+       stay the same. The specification fixes no wait count there and leaves
+       the grant order between the two ports open, so no test may expect
+       either order.
    * - Port 0 GMII clamp: its copy of the clamp register never closes
      - The port drains before the datapath clocks stop, and the clamps close
        four fabric cycles after that. At wake they open one fabric cycle after
