@@ -292,3 +292,48 @@ completes at E2 with one wait state.
      - Pipeline only inside the datapath of a decision (CRC, byte mux), delaying ``gmiiN_txd`` and ``gmiiN_tx_en`` alike, or change the specification first. Compare against the remaining window less the added stages. Update ``model/murphi/merge_pipeline.m`` and run ``make model`` if the selector or merge timing moves. Test ``gate_latency_cycles``, the ``preempt`` vectors, a frame whose line time equals its window and one byte longer, and same-cycle starts on both ports of a list macro.
      - Open. Not started, as planned: the merge and selector paths are
        unchanged.
+
+Review of the list mailbox reset fix
+------------------------------------
+
+A fabric reset that cut a list access held by a memory test left the line
+side of the mailbox in ``LINE_LIST`` with its request open, decoding the pair
+and word from the held registers. The next access then loaded new words under
+that request, so a write to port 1 word 7 landed in port 3 word 7 and the
+access hung until a line reset. The first fix raised the acknowledge at once
+when the request fell. Before it was committed, it was checked against
+:doc:`interface` and :doc:`plan` with a unit bench of ``tas_config_sync``,
+both list memories, the list memory test and the reset synchronisers at the
+pins. That check found the cases below, and the fix was replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 40 15
+
+   * - Case
+     - Failing case
+     - Fix and test
+     - Status
+   * - 1
+     - A mailbox read whose address phase ends at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises got ERROR, because the line-up synchroniser, cleared by the fabric reset, still read 0. Clocks and resets in :doc:`interface` says such a transfer is served. The fault was in the RTL before any fix.
+     - A two-flop register marks when the synchroniser has refilled, and a request waits until then. Unit benches ``list_mailbox`` and ``tas_config_sync`` read a list word, a statistic, ``TIME_LO``, ``PORT_STATUS`` and ``LIST_STATUS`` at the third edge.
+     - Fixed
+   * - 2
+     - With the early acknowledge, every mailbox access after such a reset waited for the whole memory test (5,037 line cycles), and a list access during a test always did. Both break the bound of 64 line cycles in the AHB-Lite slave section of :doc:`interface` and the rule that the side that stays up clears its end of every handshake.
+     - A list access during a list memory test ends with ERROR, and a fabric reset or a starting test withdraws a waiting request, which ends with ERROR two line cycles later unless the macro had granted it. The ERROR rule and the cut-write rule are in :doc:`interface`. Unit benches ``list_mailbox`` and ``tas_config_sync`` cover an access during a test, a test starting in each cycle of a write, cut reads and writes, a sweep of 12 reset releases, a line reset and both resets.
+     - Fixed
+   * - 3
+     - A status read queued behind the held access kept the power sequencer draining for the length of the test, past the drain bound of Power control in :doc:`interface`.
+     - Removed by case 2.
+     - Fixed, not simulated with the sequencer
+   * - 4
+     - A write cut by the reset still landed about 40 us later, after checks made before the test.
+     - Such a write is dropped unless the macro had taken it (case 2).
+     - Fixed
+   * - 5
+     - The reasons of the mailbox request and response crossings, and the Crossings section of :doc:`plan`, said the words are decoded only at the start and answered before the acknowledge.
+     - Both reworded to the live decode in ``LINE_LIST`` and the withdrawn request.
+     - Reworded, the crossings check not yet run on a layout
+
+The top-level bench does not yet exercise these cases. Runs route8 and route10
+were built from the RTL before this fix.

@@ -376,9 +376,17 @@ port clocks       port register arrivals spread 0.898 ns on ``fabric_clk``
                   (limit 0.5 ns); ``tck`` in shift is within its limit
 layout            50 nets over an antenna ratio, and 49 pins over the slew limit
                   and 91 over the capacitance limit at slow
-list memory test  a fabric reset that cuts a list read held by a memory test
-                  sends the next list write of port 1 to port 3, and that access
-                  hangs until a line reset (found by simulation, not fixed)
+list mailbox      run route8 and every earlier run were built before the list
+                  mailbox fix and still have these faults. A list access during
+                  a list memory test holds the bus until the end of the test
+                  (5,124 line cycles, 41 us) instead of ending with ERROR. When
+                  a fabric reset cuts such an access, the next list write of
+                  port 1 goes to port 3 and hangs until a line reset. A mailbox
+                  read whose address phase ends at the third ``fabric_clk`` edge
+                  after ``fabric_rst_n`` rises ends with ERROR. Until you take a
+                  database built from the fixed RTL, start no list memory test
+                  while software can reach the list memory, and wait two more
+                  cycles before the first mailbox read after a fabric reset
 ================= ==================================================================
 
 The views add these limits of their own:

@@ -50,7 +50,16 @@ an asynchronous clear. The side that stays up behaves as follows.
 and the time increment to their reset values, while the fabric copy keeps the
 committed values. Write ``COMMIT`` again after such a reset. While the line
 domain is in reset, mailbox accesses end with ERROR and a ``COMMIT`` is
-dropped.
+dropped. The fabric side sees the end of a line reset late, so an access or
+``COMMIT`` whose address phase ends less than 60 ns after ``line_rst_n`` rises
+may still be refused in this way. Any later one is served.
+
+``fabric_rst_n`` alone ends a mailbox access that it cuts without a response.
+A list memory write cut this way is dropped when its macro has not yet taken
+it, and done otherwise, so its word holds either its old or its new value and
+no other word changes. A read cut this way has no effect. The next list
+access is served normally and completes within the bound that the AHB-Lite
+slave section gives.
 
 No port accepts a transfer while the logic behind it is in reset or powered
 down: ``tx_ready`` and ``tx_space`` are low, ``rx_valid`` is low, the AHB slave
@@ -59,8 +68,10 @@ leave reset at the second rising edge of ``fabric_clk`` at which
 ``fabric_rst_n`` is sampled high. A transfer whose address phase ends while
 ``fabric_rst_n`` is low, or at the first or second of those edges, completes
 with the two-cycle ERROR and has no effect. One that ends at the third edge or
-later is served. While the bus is idle in reset, ``ahb_hreadyout`` is high
-and ``ahb_hresp`` low from the first rising edge of ``fabric_clk`` after
+later is served, and this includes list memory, statistics, ``TIME_LO``,
+``PORT_STATUS`` and ``LIST_STATUS`` reads through the mailbox when the line
+domain is not in reset. While the bus is idle in reset, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low from the first rising edge of ``fabric_clk`` after
 ``fabric_rst_n`` falls.
 
 Transmit stream
@@ -335,6 +346,8 @@ Accesses with an ERROR response:
 * A write to a template of a class whose gate can open in the operational list
   (its longest window is not 0) while the port is enabled.
 * ``LIST_COMMIT`` while a switch is already pending.
+* A list memory read or write while the list memory test runs, and one that is
+  still waiting for its macro when the test starts.
 
 A refused write changes nothing. The ERROR response takes two cycles: the
 first with ``ahb_hresp`` high and ``ahb_hreadyout`` low, the second with both
@@ -352,7 +365,8 @@ high. Where the first cycle falls depends on the refusal, counted from the
    * - unmapped address, write to a read-only register, statistics while
        powered down or waking
      - the second cycle after E0
-   * - list word, template or ``LIST_COMMIT`` refused, or line domain in reset
+   * - list word, template or ``LIST_COMMIT`` refused, list memory test
+       running, or line domain in reset
      - the cycle after the line domain has answered
 
 A transfer whose address phase ends with the second ERROR cycle is served
@@ -362,8 +376,10 @@ When two requests meet on one resource, the outcome is as follows.
 
 * A list memory access from the AHB waits behind the template fetches and the
   walkers of both ports of its macro. It always completes within 64 line
-  cycles. The order between the AHB and the hardware on one word is free: the
-  error rules above keep them on different words.
+  cycles, and this includes the ERROR of an access that a starting list
+  memory test refuses. An access that its macro took before the test started
+  completes with OKAY, and the test then overwrites the word. The order between the AHB and the hardware on one
+  word is free: the error rules above keep them on different words.
 * A ``COMMIT`` that arrives during a list switch takes effect after the switch.
   The register copy happens once per ``COMMIT``, in the order written.
 * A ``LIST_COMMIT`` takes effect at the switch instant that List switch (in
@@ -632,6 +648,8 @@ Each of the two controllers runs March C- (10n operations) on its macros at
 checkerboard backgrounds. The list controller tests the two list macros, the
 buffer controller the twelve buffer macros. A run destroys the macros'
 contents. Start one with ``MBIST_CONTROL`` or the ``MBIST`` instruction. The
+list test owns both list macros for 5,124 line cycles, and list memory
+accesses from the AHB end with ERROR in that time (see AHB-Lite slave). The
 buffer test needs the datapath on. A run request that is still high when
 ``line_rst_n`` is released starts the test again, so clear it before you load
 the lists.

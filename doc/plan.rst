@@ -86,14 +86,22 @@ buffer release counts         Gray count, one ``tas_sync`` per bit
 received word counts          Gray count, one ``tas_sync`` per bit
 frame descriptors and markers ``tas_async_fifo`` with Gray pointers
 window figures                held words behind a synchronised request and acknowledge toggle
-committed configuration       held words behind a synchronised toggle
-AHB mailbox                   held words behind a synchronised toggle, answered the same way
+committed configuration       held words behind a synchronised request level
+AHB mailbox                   held words behind a synchronised request level, answered by an acknowledge level
 ============================= ===================================================
 
 Every crossing is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` at the faster clock's period. Held words stay stable
-from the toggle until the acknowledge returns, so their bound only has to be
+from the request until the acknowledge returns, so their bound only has to be
 shorter than the two-flop synchroniser delay.
+
+The mailbox's line side decodes the port pair, the list address and the write
+data from the held words for as long as its list request is up, and the list
+macro reads them when it grants that request. A fabric reset clears the fabric
+end of the handshake at once and would let the next access load new words.
+The line side therefore withdraws its list request when the synchronised
+request falls, and a memory test that starts does the same, so no request
+stays up for longer than the wait behind the walkers and template fetches.
 
 Resets
 ------
@@ -112,9 +120,21 @@ follows. The reset synchroniser takes 2 cycles of its own clock, the level into
 the other domain 2 more cycles of that clock, and the other side then needs up
 to 16 line cycles to finish a transfer and end its frames, a total of 34 line
 cycles (272 ns). Twice that margin, rounded up to a whole number of fabric
-cycles, gives 640 ns. ``trst_n`` only clears the TAP, whose registers have an
-asynchronous clear, and 5 ``tck`` cycles cover the synchronisers of the MBIST
-status bits.
+cycles, gives 640 ns.
+
+The mailbox fits inside this because its line side never waits for the list
+macro after a fabric reset. It needs 2 line cycles to see the request fall, 1
+to withdraw the list request, 2 for an access that the macro has already
+granted to return and 1 to raise and drop its acknowledge, 6 line cycles in
+all. A list memory test cannot hold the handshake either. It takes 5,124
+line cycles, far longer than any reset, so the line side refuses list
+accesses while it runs and ends a waiting one with ERROR when it starts. After
+a fabric reset the line-up level reads 0 until its synchroniser has refilled,
+so the fabric side holds a mailbox request for those 2 cycles instead of
+refusing it.
+
+``trst_n`` only clears the TAP, whose registers have an asynchronous clear,
+and 5 ``tck`` cycles cover the synchronisers of the MBIST status bits.
 
 Modes
 -----

@@ -392,6 +392,88 @@ confined to the check named, so you can change it in one place.
   ``0xAAAAAAAA`` in alternate words). The check ``list memory holds a test
   background after MBIST`` reads words 0 to 7 of ports 0 and 2.
 
+List mailbox unit benches
+-------------------------
+
+The unit bench ``list_mailbox`` tests the path from the mailbox to the list
+macros while a memory test runs and while one domain is reset. It connects
+``tas_config_sync``, both ``tas_list_memory`` instances with the kit's SRAM
+model and the list instance of ``tas_mbist`` as ``davao_tas`` does, and drives
+both resets at their pins through ``tas_reset_sync``. ``line_clk`` runs at
+8.0 ns and ``fabric_clk`` at 10.0 ns with unrelated phases. Each reset is held
+for its minimum of 64 fabric cycles and released 1 ns after an edge of its own
+clock. The first access after a fabric reset is presented in the cycle after
+the third edge that samples the pin high, as the registers present a transfer
+whose address phase ends at that edge. To make a list access wait, the bench
+can keep a macro busy with both template fetches and walker 0 asking in every
+cycle, which leaves the mailbox no grant. No list runs and no port is enabled,
+so every list word is writable.
+
+The bench logs every functional write that reaches a macro with its address
+and data. Each case checks that log as well as the words read back through the
+mailbox, so a write that lands in the wrong port fails even when its access
+completes.
+
+=========================================== =====================================================================
+Case                                        Checks
+=========================================== =====================================================================
+word 7 of every port                        each write reaches its pair's macro at {port bit 0, word} and reads
+                                            back
+memory test alone                           the test passes in 5,124 line cycles, and words 6 and 7 of every port
+                                            hold the background
+list accesses while the test runs           a read and a write of every port end with ERROR within 64 line
+                                            cycles, write nothing, and the test still passes
+test starts under a waiting access          a read and a write of port 2 that wait behind a busy macro end with
+                                            ERROR within 64 line cycles of the start, and write nothing
+test start in each cycle of a list write    12 starts, 0 to 11 line cycles after the request: the write ends
+                                            within 64 line cycles, and either with ERROR and no macro write or
+                                            with OKAY and one write to its own word; at least one start finds
+                                            the request not yet granted
+reads after a fabric reset                  a list read presented at the earliest cycle and 1 to 3 cycles later
+                                            ends with OKAY and the right word
+fabric reset cuts a waiting read            the line side drops its list request and acknowledge within 8 line
+                                            cycles, the next write (port 1 word 7) completes with OKAY within 64
+                                            line cycles and is the only write, and port 3 word 7 is unchanged
+fabric reset cuts a waiting write           the line side is idle within 8 line cycles, the write is dropped
+                                            when the macro is freed, and the next write lands
+fabric reset released around the macro's    12 releases from 64 line cycles before to 64 after the macro is
+release                                     freed, with the next write on either macro: it completes with OKAY
+                                            within 64 line cycles of its request or of the macro's release and
+                                            writes only its own word, and the cut access changes nothing
+fabric reset in each cycle of a list write  macros free, the reset 0 to 23 fabric cycles after the request: the
+                                            next write completes within 64 line cycles, and the cut word holds
+                                            its old or its new value
+line reset cuts a waiting read              the read ends with ERROR, so does a read during the reset, and a
+                                            write whose address phase ends 60 ns after the release lands without
+                                            starting the test again
+both resets cut a waiting write             a read at the earliest cycle after both pins rise together returns
+                                            the old word, and the cut write is dropped
+=========================================== =====================================================================
+
+The unit bench ``tas_config_sync`` covers the same rules against a model of
+the list macros that grants after a random wait, never while the test input
+is high, and answers two cycles after the grant. Its cases add the other
+mailbox reads: a list word, a statistic, ``TIME_LO``, ``PORT_STATUS`` and
+``LIST_STATUS`` presented at the earliest cycle after a fabric reset alone and
+1 to 3 cycles later all end with OKAY and the right value, and statistics and
+``TIME_LO`` reads are served while a test runs. A list write that a fabric
+reset cuts while it waits is dropped, and in 24 rounds of a reset of either
+domain at a random cycle of a write the cut word holds its old or its new
+value.
+
+On the RTL before the line side withdrew its list request and the fabric side
+waited for its view of the line domain to refill, ``list_mailbox`` fails 111
+of its checks and ``tas_config_sync`` 43. A list access during a test then
+waited for the whole test, and so did every later statistics read, a read at
+the earliest cycle after a fabric reset ended with ERROR, and after a fabric
+reset cut a waiting read of port 2 the next write of port 1 word 7 went to
+port 3 word 7.
+
+Run either from the repository root with ``tests/unit/list_mailbox/run.sh`` or
+``tests/unit/tas_config_sync/run.sh``, or with every other unit bench through
+``make units``. Each builds with Verilator under ``/tmp/tas_control_path``,
+prints one line per case and ends with its count of passed and failed checks.
+
 Not checked
 -----------
 
@@ -408,13 +490,10 @@ The bench does not check the following.
   fetches between the two ports of a list macro, the instant at which the
   datapath clocks start within a wake, and the mailbox's guard
   against a second grant.
-* List memory accesses while a memory test runs, and a reset during such an
-  access. A simulation outside the bench found a fault there, which is open:
-  when a memory test holds a list read for ports 2 and 3 and a fabric reset
-  cuts it, the next list write, to word 7 of port 1, lands in word 7 of port
-  3, and that access never completes until a line reset. The interface
-  specification asks that the side that stays up clears its end of every
-  handshake and that list accesses complete within 64 line cycles.
+* List memory accesses while a list memory test runs, a test that starts
+  under a waiting list access, and a fabric reset that cuts a list access.
+  The unit benches ``list_mailbox`` and ``tas_config_sync`` check them (see
+  List mailbox unit benches).
 * List switches with a trimmed time base. The ``switch`` run sweeps its base
   times at the nominal rate only, and the unit bench ``gate_scheduler`` repeats
   the sweep at +100 ppm.
@@ -435,7 +514,14 @@ Mutants out of reach
 --------------------
 
 Of the 30 mutants that the sign-off check draws over all modules, the bench
-catches 25, one fewer than the check asks for. The other five change nothing
+caught 25 before the list mailbox fix, one fewer than the check asks for. The
+fixed RTL gives the same draw, and the bench caught 24 of it (18 of 20 in
+control logic) in a check run beside a flow run. Its two new survivors, the
+port 0 frame-format register below and the port 0 merge's ``saved_stale``
+without reset, are mutants whose equivalence proofs ran out of time there, and
+both were proved equivalent in earlier runs. The control survivor, the port 1
+scheduler's scan condition of ``next_step`` stuck at 1, survived before the fix
+too and has not been analysed. The other five change nothing
 that a run can reach through the ports in the operation that the interface
 specification describes, so no further test catches them. Each one and its
 reason is listed below. You can repeat the check with::

@@ -412,6 +412,7 @@ module davao_tas
     .list_wdata(list_mailbox_wdata),
     .list_done(list_mailbox_done),
     .list_rdata(list_mailbox_rdata),
+    .list_bist_enable(list_bist_enable),
     .line_stat_addr(line_stat_addr),
     .line_stat_data(line_stat_data)
   );

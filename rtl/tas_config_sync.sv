@@ -45,6 +45,7 @@ module tas_config_sync
   output logic [31:0]                           list_wdata,
   input  logic [1:0]                            list_done,
   input  logic [1:0][31:0]                      list_rdata,
+  input  logic                                  list_bist_enable,
   output logic [7:0]                            line_stat_addr,
   input  logic [31:0]                           line_stat_data
 );
@@ -72,6 +73,19 @@ module tas_config_sync
     .d(line_up),
     .q(line_up_fabric)
   );
+
+  // The fabric reset also clears line_up_fabric, which then reads 0 for two
+  // cycles although the line side may be up. Mark when it has refilled, so
+  // that a mailbox access in those cycles waits instead of being refused.
+  logic [1:0] line_up_valid;
+
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      line_up_valid <= '0;
+    end else begin
+      line_up_valid <= {line_up_valid[0], 1'b1};
+    end
+  end
 
   // Commit
 
@@ -179,7 +193,7 @@ module tas_config_sync
 
   // Start once the line side has dropped the last acknowledge
   assign mailbox_start = (mailbox_request || mailbox_pending) && (mailbox_state == MAILBOX_IDLE) && !mailbox_ack_fabric && line_up_fabric;
-  assign mailbox_refuse = (mailbox_request || mailbox_pending) && (mailbox_state == MAILBOX_IDLE) && !line_up_fabric;
+  assign mailbox_refuse = (mailbox_request || mailbox_pending) && (mailbox_state == MAILBOX_IDLE) && line_up_valid[1] && !line_up_fabric;
 
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -333,7 +347,7 @@ module tas_config_sync
   assign template_can_open = 8'(class_can_open[port]);
   assign template_locked = line_cfg[port].port_enable && template_can_open[template_class];
   assign switch_refused = held_wdata[0] && switch_pending[port];
-  assign request_refused = held_write && ((access_list && (template_word ? template_locked : bank_locked)) || (list_commit && switch_refused));
+  assign request_refused = (access_list && list_bist_enable) || (held_write && ((access_list && (template_word ? template_locked : bank_locked)) || (list_commit && switch_refused)));
 
   assign line_start = (line_state == LINE_IDLE) && mailbox_held_line;
 
@@ -376,12 +390,26 @@ module tas_config_sync
           end
         end
 
-        // The request stays up until the list memory completes it
+        // The request stays up until the list memory completes it. A fabric
+        // reset or a starting memory test withdraws it. An access granted
+        // just before still returns within two cycles, so wait that long
+        // before ending with an error.
         LINE_LIST: begin
           if (list_done[pair]) begin
             line_state <= LINE_ACK;
             line_ack <= 1'b1;
             list_request <= '0;
+          end else if (list_request == '0) begin
+            if (statistic_wait == 2'd0) begin
+              line_state <= LINE_ACK;
+              line_ack <= 1'b1;
+              line_error <= 1'b1;
+            end else begin
+              statistic_wait <= statistic_wait - 2'd1;
+            end
+          end else if (!mailbox_held_line || list_bist_enable) begin
+            list_request <= '0;
+            statistic_wait <= 2'd1;
           end
         end
 

@@ -81,7 +81,7 @@ scheme = "qualified"
 from = ["u_config_sync.held_addr", "u_config_sync.list_wdata", "u_config_sync.list_write"]
 to = ["u_config_sync.*", "g_list_memory[*].u_list_memory.*"]
 gated_by = ["u_config_sync.u_mailbox_request_sync"]
-reason = "Mailbox words are loaded with the request level and held until the acknowledge has fallen again. The line side decodes them only from line_start, and the list memory takes them only while its mailbox request is granted, both after the synchronised request."
+reason = "Mailbox words are loaded at the fabric side's start and held until the acknowledge has fallen again. The line side decodes them from line_start on, and decodes the pair, list_addr, list_write and list_wdata live for as long as list_request is up. The list memory takes them when it grants that request. A fabric reset clears the fabric side at once, but the line side withdraws list_request and returns to idle within 6 line cycles of the reset, well inside the minimum reset length of 64 fabric cycles, so the words cannot change under an open list request."
 
 # Mailbox response words
 [[crossing]]
@@ -89,7 +89,7 @@ scheme = "qualified"
 from = ["u_config_sync.line_response", "u_config_sync.line_time_high", "u_config_sync.line_error"]
 to = ["u_ahb_slave.*", "u_registers.*"]
 gated_by = ["u_config_sync.u_mailbox_ack_sync"]
-reason = "Response, time and error words are loaded on the line side before the acknowledge rises and held until the next request. The fabric side uses them on mailbox_done, which follows the synchronised acknowledge. hrdata also loads them in the wait cycles before, which the master ignores."
+reason = "Response, time and error words are loaded on the line side no later than the edge at which line_ack rises, whether the access completes or is withdrawn with an error, and change again only at the next line_start or, for a list access withdrawn by a fabric reset, while the fabric side is in reset. The fabric side uses them on mailbox_done, which follows the synchronised acknowledge. hrdata also loads them in the wait cycles before, which the master ignores."
 
 # Window snapshot
 [[crossing]]

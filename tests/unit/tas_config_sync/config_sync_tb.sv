@@ -50,6 +50,7 @@ module config_sync_tb;
   logic [31:0]                           list_wdata;
   logic [1:0]                            list_done = '0;
   logic [1:0][31:0]                      list_rdata = '0;
+  logic                                  list_test = 1'b0;
   logic [7:0]                            line_stat_addr;
   logic [31:0]                           line_stat_data;
 
@@ -107,6 +108,7 @@ module config_sync_tb;
     .list_wdata(list_wdata),
     .list_done(list_done),
     .list_rdata(list_rdata),
+    .list_bist_enable(list_test),
     .line_stat_addr(line_stat_addr),
     .line_stat_data(line_stat_data)
   );
@@ -122,8 +124,10 @@ module config_sync_tb;
     line_stat_data <= stat_stage;
   end
 
-  // List memories: answer a held request after a random wait. The model drives
-  // 1 ns after the clock edge, as a flop would, to keep clear of the edge.
+  // List memories: grant a request after a random wait, never while a memory
+  // test runs, and answer two cycles after the grant as the macro does. The
+  // model drives 1 ns after the clock edge, as a flop would, to keep clear of
+  // the edge.
   logic [31:0] list_memory [2][256];
   int          list_delay = 0;
   int          list_accesses = 0;
@@ -134,16 +138,26 @@ module config_sync_tb;
         @(posedge line_clk);
         if (list_request[pair] && line_rst_n) begin
           automatic int wait_cycles = (list_delay > 0) ? list_delay : $urandom_range(1, 24);
-          repeat (wait_cycles) begin
+          automatic logic granted = 1'b0;
+          automatic logic [31:0] grant_data;
+          while (!granted && list_request[pair] && line_rst_n) begin
             @(posedge line_clk);
+            #1;
+            if (wait_cycles > 1) begin
+              wait_cycles--;
+            end else if (list_request[pair] && !list_test) begin
+              granted = 1'b1;
+            end
           end
-          #1;
-          if (list_request[pair]) begin
+          if (granted) begin
             list_accesses++;
             if (list_write) begin
               list_memory[pair][list_addr] = list_wdata;
             end
-            list_rdata[pair] = list_memory[pair][list_addr];
+            grant_data = list_memory[pair][list_addr];
+            @(posedge line_clk);
+            #1;
+            list_rdata[pair] = grant_data;
             list_done[pair] = 1'b1;
             @(posedge line_clk);
             #1;
@@ -215,7 +229,10 @@ module config_sync_tb;
     mailbox_wdata = wdata;
     @(negedge fabric_clk);
     mailbox_request = 1'b0;
-    while (!mailbox_done) @(negedge fabric_clk);
+    while (!mailbox_done && line_cycles - start < 2000) @(negedge fabric_clk);
+    if (!mailbox_done) begin
+      check(1'b0, $sformatf("mailbox access to 0x%04x ends within 2,000 line cycles", addr));
+    end
     rdata = mailbox_rdata;
     error = mailbox_error;
     high = '0;
@@ -244,6 +261,10 @@ module config_sync_tb;
   function automatic logic [31:0] memory_word(input int port, input int word);
     return list_memory[port / 2][{port[0], 7'(word)}];
   endfunction
+
+  task automatic memory_write(input int port, input int word, input logic [31:0] value);
+    list_memory[port / 2][{port[0], 7'(word)}] = value;
+  endtask
 
   logic [31:0] data;
   logic [31:0] high;
@@ -445,20 +466,92 @@ module config_sync_tb;
     mailbox_addr = 16'h0;
     mailbox_wdata = 32'h0;
     repeat (64) @(negedge fabric_clk);
-    check(list_accesses == list_before + 1 && memory_word(3, 5) == 32'h7777_0000 && list_request == '0, "line side finishes the access it had started");
+    check(list_accesses == list_before && memory_word(3, 5) != 32'h7777_0000 && list_request == '0, "line side drops the list write that the reset cut");
     check(u_config_sync.line_ack == 1'b0, "line side drops its acknowledge");
     fabric_rst_n = 1'b1;
     list_delay = 0;
     @(negedge fabric_clk);
     list_access(1'b0, 3, 5, 32'h0, 1'b0, data);
-    check(data == 32'h7777_0000, "mailbox works in the first cycles after the fabric reset");
+    check(data != 32'h7777_0000, "mailbox works in the first cycles after the fabric reset");
     check(line_cfg[0].port_enable, "fabric reset leaves the line configuration");
+
+    // Mailbox reads at the earliest cycles after a fabric reset alone. The
+    // registers present a transfer whose address phase ends at the third edge
+    // after the pin rises in the cycle after the second edge that samples
+    // this synchronised reset high.
+    $display("config sync: mailbox reads in the first cycles after a fabric reset");
+    memory_write(1, 33, 32'h0133_0133);
+    verify_state = {2'd1, 2'd2, 2'd3, 2'd1};
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        automatic logic [15:0] addresses [5] = '{16'h8000 + 16'h200 + 16'd33 * 4, 16'h2114, 16'h0020, 16'h1114, 16'h1128};
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        repeat (64) @(posedge fabric_clk);
+        #1;
+        fabric_rst_n = 1'b1;
+        @(posedge fabric_clk);
+        repeat (delay) @(negedge fabric_clk);
+        mailbox(1'b0, addresses[kind], 32'h0, data, error, high, cycles);
+        check(!error, $sformatf("read of 0x%04x presented %0d cycles after the earliest ends with OKAY", addresses[kind], delay));
+        check(cycles < 64, $sformatf("read of 0x%04x within 64 line cycles (%0d)", addresses[kind], cycles));
+        if (kind == 0) begin
+          check(data == 32'h0133_0133, $sformatf("list word reads 0x%08x", data));
+        end else if (kind == 1) begin
+          check(data == {8'hA0, 2'd1, 2'b00, 4'd5, 16'h1234}, $sformatf("statistic reads 0x%08x", data));
+        end else if (kind == 3) begin
+          check(data == 32'd3, $sformatf("PORT_STATUS of port 1 reads %0d", data));
+        end
+      end
+    end
+    verify_state = '0;
+
+    // List accesses while a memory test holds the macros
+    $display("config sync: list accesses during a memory test");
+    list_test = 1'b1;
+    repeat (2) @(negedge line_clk);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      list_before = list_accesses;
+      memory_write(port, 34, 32'h0034_0034);
+      list_access(1'b0, port, 34, 32'h0, 1'b1, data);
+      list_access(1'b1, port, 34, 32'h3434_0000, 1'b1, data);
+      check(list_accesses == list_before && memory_word(port, 34) == 32'h0034_0034, $sformatf("port %0d: refused accesses reach no list memory", port));
+    end
+    mailbox(1'b0, 16'h2304, 32'h0, data, error, high, cycles);
+    check(!error && cycles < 64, "statistics read is served during a memory test");
+    mailbox(1'b0, 16'h0020, 32'h0, data, error, high, cycles);
+    check(!error && cycles < 64, "TIME_LO read is served during a memory test");
+    list_test = 1'b0;
+    repeat (2) @(negedge line_clk);
+
+    // A memory test that starts while a list access waits for its grant
+    $display("config sync: memory test starts under a waiting list access");
+    for (int write = 0; write < 2; write++) begin
+      list_delay = 40;
+      list_before = list_accesses;
+      memory_write(2, 35, 32'h0035_0035);
+      fork
+        mailbox(write[0], 16'h8000 + 16'h400 + 16'd35 * 4, 32'h3535_0000, data, error, high, cycles);
+        begin
+          repeat (12) @(negedge line_clk);
+          list_test = 1'b1;
+        end
+      join
+      check(error && cycles < 64, $sformatf("waiting %s ends with ERROR within 64 line cycles (%0d)", write ? "write" : "read", cycles));
+      repeat (40) @(negedge line_clk);
+      check(list_accesses == list_before && memory_word(2, 35) == 32'h0035_0035, "the waiting access reaches no list memory");
+      list_test = 1'b0;
+      list_delay = 0;
+      list_access(1'b0, 2, 35, 32'h0, 1'b0, data);
+      check(data == 32'h0035_0035, "list access served once the test has ended");
+    end
 
     // Resets at random points of transfers
     $display("config sync: resets at random points");
     for (int round = 0; round < 24; round++) begin
       automatic int delay = $urandom_range(0, 40);
       automatic logic line_side = round[0];
+      automatic logic [31:0] old_word = memory_word(round % 4, 64);
       traffic_done = 1'b0;
       fork
         begin
@@ -485,6 +578,8 @@ module config_sync_tb;
       line_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
       repeat (8) @(negedge fabric_clk);
+      check(memory_word(round % 4, 64) == old_word || memory_word(round % 4, 64) == 32'(round),
+            $sformatf("round %0d: the cut write leaves its old or its new word", round));
       list_access(1'b1, round % 4, 70, 32'(round + 1000), 1'b0, data);
       list_access(1'b0, round % 4, 70, 32'h0, 1'b0, data);
       check(data == 32'(round + 1000), $sformatf("round %0d: mailbox recovers", round));
