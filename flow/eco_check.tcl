@@ -22,8 +22,13 @@ puts "ECO shift: functional setup WNS [format %.3f $setup] ns (step $label [form
   hold WNS [format %.3f $hold] ns ([format %.3f $hold_before])"
 
 # Keep the repair only if functional setup and hold WNS are no worse, to the
-# picosecond
-if {$setup >= $setup_before - 0.001 && $hold >= $hold_before - 0.001} {
+# picosecond, where they miss
+# A positive slack counts as 0: on route8's database the shift repair moved
+# functional hold from +0.030 to +0.013 ns, and a strict compare dropped it
+# with its shift hold repair of -0.483 ns (trial eco5).
+set setup_kept [expr {min($setup, 0.0) >= min($setup_before, 0.0) - 0.001}]
+set hold_kept [expr {min($hold, 0.0) >= min($hold_before, 0.0) - 0.001}]
+if {$setup_kept && $hold_kept} {
   file copy -force $::env(ECO_RESULTS)/eco_shift.odb $::env(ECO_RESULTS)/5_route.odb
   puts "ECO shift: kept; the final database has the shift-mode repair"
 } else {

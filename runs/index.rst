@@ -268,3 +268,13 @@ the clock tree.
      - not checked
      - route8's layout
      - :doc:`views_route8`
+   * - eco5
+     - ``make eco`` end to end on route8's routed database (trial)
+     - route8's database, ECO scripts of ``b5e94d5``
+     - -1.457 before; -1.179, -0.914, -0.249 after rounds 1 to 3 (nominal capacitance)
+     - -30.5; -18.1; -4.1; -1.3
+     - -0.447; -0.134; -0.027; +0.030; shift hold -0.483 to +0.030, dropped by the functional check
+     - not rerouted globally
+     - 0 router violations; 1 antenna net after round 3
+     - route8's layout
+     - :doc:`eco5`
