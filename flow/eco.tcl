@@ -22,7 +22,7 @@ step_time "round_$round antenna diodes"
 
 # Repair design rules, then setup, then hold, against the extracted wires
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length 600
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 summary repaired_$round
