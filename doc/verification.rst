@@ -149,7 +149,23 @@ Run           What it checks
               first, second or third edge that samples the pin high. The first two end with the
               two-cycle ERROR and leave ``SCRATCH`` at 0, the third is served. A write and a read
               presented while the pin is low end with ERROR, and ``ahb_hreadyout`` must be high
-              with ``ahb_hresp`` low just after the first edge in reset.
+              with ``ahb_hresp`` low just after the first edge in reset. At 1.0, 5.5 and 9.5 ns,
+              mailbox reads of a list word, ``TX_FRAMES``, ``TIME_LO``, ``PORT_STATUS`` and
+              ``LIST_STATUS`` whose address phase ends at the third edge, or one to three cycles
+              later, must end with OKAY and the value read before the resets (``TIME_LO`` within
+              the bench's time). ``fabric_rst_n`` is asserted 0 to 15 cycles after the address
+              phase of a list write ends. The cut word must then hold its old or its new value
+              (the new one when the write completed first), the same word of the other three
+              ports must be unchanged, and a list write of the next port at the third edge after
+              the release must end with OKAY within 64 line cycles and change only its own word.
+              ``line_rst_n`` alone is released at each of the five line phases of the 40 ns clock
+              pattern, once with a list read and once with a stepping ``COMMIT`` whose address
+              phase ends at the first fabric edge 60 ns or more after the release. The read must
+              return its template word, and the ``COMMIT`` must step ``TIME_HI`` to 1. Last, both
+              functional resets are released together with a list read at the third fabric edge.
+              That edge comes less than 60 ns after ``line_rst_n`` rises, so the read may end with
+              ERROR, but when it is served, and in the read after it, the word written before
+              the resets must come back.
 ``power``     Sleep in mid-traffic with a frame arriving: drain bound, the open frame ended with
               ``rx_last`` and ``rx_error`` before ``pm_sleep_ack``, ports clamped while asleep,
               statistics refused with ERROR at once, the stream ports low until ``pm_sleep_ack``
@@ -170,8 +186,12 @@ Run           What it checks
               ``0001``, BYPASS and an unused code, ``tdo`` changing only on the falling edge,
               ``tdo_en`` only in Shift-IR and Shift-DR, and memory BIST of both controllers started
               through the TAP and read back through the TAP and ``MBIST_STATUS``, after which
-              the list macros hold one of the test's backgrounds. The ``TEST`` register read
-              back. In test mode with ``SCAN`` and the fabric capture bit, an AHB read of ``ID``
+              the list macros hold one of the test's backgrounds. While the TAP starts the tests,
+              list reads run back to back over the four ports until 12 have ended after the
+              Update-DR. Each must return its word or end with the two-cycle ERROR within 64 line
+              cycles. At least one must be served and the last refused. A list write of every
+              port during the test must end with ERROR and leave the background. The ``TEST``
+              register read back. In test mode with ``SCAN`` and the fabric capture bit, an AHB read of ``ID``
               that stays in its address phase while no capture clock comes and completes after
               two passes through Capture-DR. In test mode with ``SCAN`` and no capture bit, no
               output of the fabric or line domain may change after a rising ``tck`` edge outside
@@ -208,6 +228,16 @@ Run           What it checks
               statistics while asleep) followed at once by a read and by a write of ``SCRATCH``:
               the first ERROR cycle where the AHB-Lite slave section puts it, ``ahb_hresp`` low
               before it, the target unchanged and the next transfer served.
+              During the list memory test that the ``MBIST_CONTROL`` field checks start, a list
+              read and a list write of every port must end with the two-cycle ERROR within 64
+              line cycles, while ``TX_FRAMES`` of every port and ``TIME_LO`` are served with the
+              values that they hold after the test. The test must still pass, and the refused
+              words must hold its background afterwards. After a reset, four more tests follow,
+              each with one list access over the four ports, reads and writes in turn. The first
+              access ends back to back before the ``MBIST_CONTROL`` write and must return its
+              word. The others end 0 to 2 fabric cycles after the edge that completes the write,
+              and each must end with OKAY or the two-cycle ERROR within 64 line cycles, a served
+              read with its word. Every test must pass.
 ``review``    R2 (sizes 41, 42, 125 and a truncating ``rx_ready`` pause), receive errors (a wrong
               FCS, ``gmiiN_rx_er``, frames of 44 and 1,604 bytes and a wrong mCRC, each counted in
               ``RX_CRC_ERRORS``, a wrong fragment count and a wrong ``SMD-C`` frame count counted
@@ -262,6 +292,16 @@ mode, a register write that waits while a ``COMMIT`` is busy, the time at just
 under 1 ns per cycle across 2^40 ns, resets that cut a list read and a
 ``TIME_LO`` read, which end with ERROR, and list reads of all four ports at
 each clock phase while the list macros are idle.
+
+On the RTL from before the list mailbox fix, the list mailbox cases fail 15
+checks in ``resets``, where every mailbox read at the third edge after a
+fabric release ends with ERROR, 16 in ``ahb`` and 21 in ``tap``. In these two
+a list access during a test waits past the bench's limit of 2,000 wait states,
+or is served with OKAY, so that a read returns test data and a write lands in
+the list memory. The cut list writes, the accesses 60 ns after a line release
+and the read after both resets pass on that RTL as well. Its other faults need
+a list access held behind a busy macro, and its ERROR at the third edge after
+both resets is allowed by the 60 ns rule.
 
 On the final netlist of run route3, ``tap`` used to fail from all four starts
 on three of its checks. They expected one Shift-DR cycle of ``SCAN`` in test
@@ -318,7 +358,7 @@ SRAM kit models (with ``FUNCTIONAL``) and the bench with Verilator into
 ``+period_ns=8``, keeps its log there, and prints its last lines and wall time.
 It exits non-zero when any run fails. The build takes about three minutes on
 three threads (set ``BENCH_JOBS`` for another count), and the nine runs
-together take about 22 s.
+together take about 30 s.
 
 Traffic classes
 ---------------
@@ -387,6 +427,10 @@ confined to the check named, so you can change it in one place.
   while neither list macro has any, a list read takes the same number of wait
   states on every port when it starts at the same phase of the two clocks
   (check ``idle list macros answer every port alike``).
+* Neither functional reset clears the list memory, because Clocks and resets
+  does not name it among what either reset clears. List words must therefore
+  read back unchanged after ``fabric_rst_n``, ``line_rst_n`` or both (check
+  ``list word kept through both resets``).
 * A memory test ends on a read of its last background, so after a run each
   list macro holds all zeros or a checkerboard (``0x55555555`` and
   ``0xAAAAAAAA`` in alternate words). The check ``list memory holds a test
@@ -490,10 +534,12 @@ The bench does not check the following.
   fetches between the two ports of a list macro, the instant at which the
   datapath clocks start within a wake, and the mailbox's guard
   against a second grant.
-* List memory accesses while a list memory test runs, a test that starts
-  under a waiting list access, and a fabric reset that cuts a list access.
-  The unit benches ``list_mailbox`` and ``tas_config_sync`` check them (see
-  List mailbox unit benches).
+* A list memory test that starts while a list access waits behind busy
+  macros, and a fabric reset that cuts a list access in that wait. The ports
+  cannot keep a list macro busy for long, so the ``ahb``, ``tap`` and ``resets``
+  runs meet these rules only with the macros serving the walkers of the
+  running lists, or nothing. The unit benches ``list_mailbox`` and
+  ``tas_config_sync`` check the waiting cases (see List mailbox unit benches).
 * List switches with a trimmed time base. The ``switch`` run sweeps its base
   times at the nominal rate only, and the unit bench ``gate_scheduler`` repeats
   the sweep at +100 ppm.

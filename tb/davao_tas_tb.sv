@@ -1547,7 +1547,55 @@ module davao_tas_tb;
     tap.shift_ir(4'b0101, captured);
     tap.shift_dr(64'h0, 4, out);
     check(out[3:0] == 4'b0000, "MBIST status after reset", $sformatf("captured %b", out[3:0]));
-    tap.shift_dr(64'h3, 4, out);
+
+    // Read list words back to back while the TAP starts the tests, and go on for 12 reads after the Update-DR
+    begin
+      logic [31:0] known [NUM_PORTS];
+      bit started;
+      int served;
+      int refused;
+      transfer_t items[$];
+      for (int p = 0; p < NUM_PORTS; p++)
+        ahb.read_ok(list_word(p, 8 + p), known[p]);
+      started = 0;
+      served = 0;
+      refused = 0;
+      fork
+        begin
+          tap.shift_dr(64'h3, 4, out);
+          started = 1;
+        end
+        begin
+          int after;
+          int port;
+          after = 0;
+          while (after < 12) begin
+            port = (served + refused) % NUM_PORTS;
+            items = {transfer(0, list_word(port, 8 + port))};
+            ahb.run_sequence(items);
+            check(items[0].shape_ok && (items[0].error || items[0].rdata == known[port]),
+                  "list read across a list memory test started through the TAP",
+                  $sformatf("port %0d expected %08x, read %08x; %s", port, known[port], items[0].rdata, response_text(items[0])));
+            expect_list_bound(items[0], "list read across a TAP start within 64 line cycles");
+            if (items[0].error)
+              refused++;
+            else
+              served++;
+            if (started)
+              after++;
+          end
+        end
+      join
+      note($sformatf("%0d list reads served and %0d refused across the TAP start", served, refused));
+      check(served > 0 && refused > 0 && items[0].error, "list reads refused once the TAP starts the list memory test",
+            $sformatf("%0d reads served and %0d refused, the last %s", served, refused, response_text(items[0])));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        items = {transfer(1, list_word(p, 8 + p), 32'hBAD0_0800 | 32'(p))};
+        ahb.run_sequence(items);
+        expect_refused(items[0], -1, "list write during a list memory test started through the TAP");
+        expect_list_bound(items[0], "list write refused within 64 line cycles");
+      end
+    end
     polls = 0;
     do begin
       tap.idle(300);
@@ -1568,6 +1616,14 @@ module davao_tas_tb;
         check(is_background(even_word, odd_word), "list memory holds a test background after MBIST",
               $sformatf("port %0d words %0d and %0d read %08x %08x", p, w, w + 1, even_word, odd_word));
       end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [31:0] even_word;
+      logic [31:0] odd_word;
+      ahb.read_ok(list_word(p, (8 + p) & ~1), even_word);
+      ahb.read_ok(list_word(p, (8 + p) | 1), odd_word);
+      check(is_background(even_word, odd_word), "refused list write leaves the test background",
+            $sformatf("port %0d words %0d and %0d read %08x %08x", p, (8 + p) & ~1, (8 + p) | 1, even_word, odd_word));
+    end
 
     note("TEST register read back");
     tap.shift_ir(4'b0110, captured);
@@ -2175,6 +2231,112 @@ module davao_tas_tb;
       expect_read(items[3], 32'h0, 32'hFFFF_FFFF, "MBIST_CONTROL read right after it is cleared");
     end
 
+    // The field checks above started a list test. Lists still run on ports 0 to 2, but every list access must
+    // be refused until the test ends, whatever the bank.
+    note("list accesses while the list memory test runs");
+    begin
+      transfer_t items[$];
+      logic [31:0] frames [NUM_PORTS];
+      logic [31:0] time_during;
+      logic [31:0] time_after;
+      longint during_cycle;
+      wait_line(100);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        items = {transfer(0, list_word(p, 16 + p))};
+        ahb.run_sequence(items);
+        expect_refused(items[0], -1, "list read while the list memory test runs");
+        expect_list_bound(items[0], "list read refused within 64 line cycles");
+        items = {transfer(1, list_word(p, 16 + p), 32'hBAD0_1600 | 32'(p))};
+        ahb.run_sequence(items);
+        expect_refused(items[0], -1, "list write while the list memory test runs");
+        expect_list_bound(items[0], "list write refused within 64 line cycles");
+        items = {transfer(0, stat_reg(p, TX_FRAMES))};
+        ahb.run_sequence(items);
+        expect_served(items[0], "statistics read while the list memory test runs");
+        frames[p] = items[0].rdata;
+      end
+      items = {transfer(0, REG_TIME_LO)};
+      ahb.run_sequence(items);
+      during_cycle = line_cycle;
+      time_during = items[0].rdata;
+      expect_served(items[0], "TIME_LO read while the list memory test runs");
+
+      // The test itself finds a word that a refused write changed
+      for (int i = 0; i < 40; i++) begin
+        ahb.read_ok(REG_MBIST_STATUS, status);
+        if (status[0])
+          break;
+        wait_line(200);
+      end
+      check(status[1:0] == 2'b01, "list memory test passes with refused list accesses", $sformatf("MBIST_STATUS %08x", status));
+      ahb.read_ok(REG_TIME_LO, time_after);
+      end_cycle = line_cycle;
+      check(time_after - time_during >= 8 * (end_cycle - during_cycle - 40) && time_after - time_during <= 8 * (end_cycle - during_cycle),
+            "TIME_LO read while the list memory test runs",
+            $sformatf("TIME_LO %0d during the test and %0d after it, %0d line cycles later", time_during, time_after,
+                      end_cycle - during_cycle));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] even_word;
+        logic [31:0] odd_word;
+        ahb.read_expect(stat_reg(p, TX_FRAMES), frames[p], 32'hFFFF_FFFF, "statistics read while the list memory test runs");
+        ahb.read_ok(list_word(p, (16 + p) & ~1), even_word);
+        ahb.read_ok(list_word(p, (16 + p) | 1), odd_word);
+        check(is_background(even_word, odd_word), "refused list write leaves the test background",
+              $sformatf("port %0d words %0d and %0d read %08x %08x", p, (16 + p) & ~1, (16 + p) | 1, even_word, odd_word));
+      end
+    end
+
+    // Start from a reset, so that no list runs and every list word can be written. At offset -1 the access
+    // ends before the write's address phase, and at offset 0 it ends at the edge at which the write takes effect.
+    note("list accesses whose address phase ends -1 to 2 cycles from the MBIST_CONTROL write");
+    reset_all();
+    for (int offset = -1; offset < 3; offset++) begin
+      transfer_t items[$];
+      transfer_t access;
+      int port;
+      int word;
+      logic [31:0] known;
+      port = (offset + 1) % NUM_PORTS;
+      word = 24 + offset + 1;
+      known = 32'h2400_0000 | 32'(word);
+      ahb.write_ok(list_word(port, word), known);
+      ahb.write_ok(REG_MBIST_CONTROL, 32'h0);
+      access = transfer(bit'((offset + 1) % 2), list_word(port, word), 32'hB0B0_0000 | 32'(word));
+      @(posedge fabric_clk);
+      if (offset == -1) begin
+        items = {access, transfer(1, REG_MBIST_CONTROL, 32'h1)};
+        ahb.run_sequence(items);
+        start_cycle = line_cycle;
+        access = items[0];
+        expect_read(access, known, 32'hFFFF_FFFF, "list read just before the list memory test starts");
+      end
+      else if (offset == 0) begin
+        items = {transfer(1, REG_MBIST_CONTROL, 32'h1), access};
+        ahb.run_sequence(items);
+        start_cycle = line_cycle;
+        access = items[1];
+      end
+      else begin
+        items = {transfer(1, REG_MBIST_CONTROL, 32'h1)};
+        ahb.run_sequence(items);
+        start_cycle = line_cycle;
+        repeat (offset - 1)
+          @(posedge fabric_clk);
+        items = {access};
+        ahb.run_sequence(items);
+        access = items[0];
+      end
+      note($sformatf("%0d cycles from the write: %s", offset, response_text(access)));
+      check(access.shape_ok, "list access at the list memory test start ends with OKAY or ERROR", response_text(access));
+      expect_list_bound(access, "list access at the list memory test start within 64 line cycles");
+      if (!access.write)
+        check(access.error || access.rdata == known, "list read at the list memory test start returns its word",
+              $sformatf("expected %08x; %s, data %08x", known, response_text(access), access.rdata));
+      wait_line_cycle(start_cycle + 5124 + 64);
+      ahb.read_expect(REG_MBIST_STATUS, 32'h1, 32'h3, "list memory test passes with a list access at its start");
+    end
+    ahb.write_ok(REG_MBIST_CONTROL, 32'h0);
+
     // Start again from a reset, because the memory tests just started destroy the lists. The new base time
     // differs from the time by 2^32 ns and 30 us, so only the upper words of the two tell that it is far ahead.
     note("a list based 2^32 ns ahead stays pending");
@@ -2419,6 +2581,170 @@ module davao_tas_tb;
                     $sformatf("SCRATCH after a write at edge %0d after the release", release_edge));
   endtask
 
+  // Every list memory access, ERROR included, ends within 64 line cycles of its address phase
+  function automatic void expect_list_bound(transfer_t item, string name);
+    check(real'(item.waits + 1) * FABRIC_PERIOD <= 64.0 * LINE_PERIOD, name,
+          $sformatf("%s, more than 64 line cycles", response_text(item)));
+  endfunction
+
+  // Release fabric_rst_n at a phase of the fabric period, with one read whose address phase ends at the given edge
+  // that samples the pin high
+  task automatic mailbox_release_case(input real phase, input int release_edge, input logic [15:0] address,
+                                      output transfer_t item, output longint first_cycle, output longint last_cycle);
+    transfer_t items[$];
+    hold_fabric_reset();
+    @(posedge fabric_clk);
+    ahb_idle_required = 0;
+    fork
+      begin
+        #(phase) fabric_rst_n = 1;
+        wait_fabric(8);
+        tx_blocked_required = 0;
+      end
+      begin
+        repeat (release_edge - 1) @(posedge fabric_clk);
+        items = {transfer(0, address)};
+        first_cycle = line_cycle;
+        ahb.run_sequence(items);
+        last_cycle = line_cycle;
+      end
+    join
+    item = items[0];
+    sink.protocol_checked = 1;
+  endtask
+
+  // Cut a list write of one port with fabric_rst_n, then write another port's word at the third edge after the release
+  task automatic list_write_cut_case(input int offset);
+    int port;
+    int other;
+    int word;
+    int other_word;
+    bit completed;
+    string outcome;
+    logic [31:0] status;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] next_value;
+    logic [31:0] value;
+    logic [31:0] same_word [NUM_PORTS];
+    logic [31:0] next_word [NUM_PORTS];
+    transfer_t cut[$];
+    transfer_t next[$];
+
+    // Pick a word of each admin bank, so that both writes are allowed
+    port = offset % NUM_PORTS;
+    other = (port + 1) % NUM_PORTS;
+    ahb.read_ok(port_reg(port, LIST_STATUS), status);
+    word = 48 * int'(status[2] && !status[0]) + 40 + offset % 4;
+    ahb.read_ok(port_reg(other, LIST_STATUS), status);
+    other_word = 48 * int'(status[2] && !status[0]) + 47 - offset % 4;
+    old_value = 32'h0A00_0000 | (32'(offset) << 8) | 32'(port);
+    new_value = 32'h0B00_0000 | (32'(offset) << 8) | 32'(port);
+    next_value = 32'h0C00_0000 | (32'(offset) << 8) | 32'(other);
+    ahb.write_ok(list_word(port, word), old_value);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ahb.read_ok(list_word(p, word), same_word[p]);
+      ahb.read_ok(list_word(p, other_word), next_word[p]);
+    end
+
+    // Assert the reset just after the edge that lies offset cycles past the end of the address phase
+    @(posedge fabric_clk);
+    fork
+      begin
+        cut = {transfer(1, list_word(port, word), new_value)};
+        ahb.run_sequence(cut);
+        completed = (fabric_rst_n === 1'b1);
+      end
+      begin
+        repeat (offset + 1) @(posedge fabric_clk);
+        hold_fabric_reset();
+      end
+    join
+    @(posedge fabric_clk);
+    ahb_idle_required = 0;
+    fork
+      begin
+        #(INPUT_SKEW) fabric_rst_n = 1;
+        wait_fabric(8);
+        tx_blocked_required = 0;
+      end
+      begin
+        repeat (2) @(posedge fabric_clk);
+        next = {transfer(1, list_word(other, other_word), next_value)};
+        ahb.run_sequence(next);
+      end
+    join
+    sink.protocol_checked = 1;
+    outcome = completed ? "completed" : "cut";
+    note($sformatf("port %0d word %0d, fabric_rst_n %0d cycles after the address phase (write %s), port %0d word %0d written at the third edge",
+                   port, word, offset, outcome, other, other_word));
+
+    // Check the next write, the cut word and the same words of the other ports
+    expect_served(next[0], "list write at the third edge after a fabric reset cut a list write");
+    expect_list_bound(next[0], "list write after a cut list write within 64 line cycles");
+    if (completed)
+      check(!cut[0].error, "list write completed before the fabric reset", response_text(cut[0]));
+    ahb.read_ok(list_word(port, word), value);
+    check(value == new_value || (!completed && value == old_value), "list word cut by a fabric reset holds its old or new value",
+          $sformatf("port %0d word %0d reads %08x, old %08x new %08x, write %s", port, word, value, old_value, new_value,
+                    outcome));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != port)
+        ahb.read_expect(list_word(p, word), same_word[p], 32'hFFFF_FFFF, "same word of the other ports kept by a cut list write");
+      ahb.read_expect(list_word(p, other_word), (p == other) ? next_value : next_word[p], 32'hFFFF_FFFF,
+                      "list write after a cut list write lands at its own word");
+    end
+  endtask
+
+  // Hold line_rst_n alone for its minimum length and release it after the given line edge, then place an access whose
+  // address phase ends at the first fabric edge 60 ns or more after the release
+  task automatic line_release_case(input int line_edges, input bit commit_case);
+    real released;
+    real ended;
+    int port;
+    string kind;
+    transfer_t items[$];
+    port = line_edges % NUM_PORTS;
+    #0.7 line_rst_n = 0;
+    wait_line(1);
+    for (int p = 0; p < NUM_PORTS; p++)
+      set_quiet(p, 1);
+    wait_fabric(6);
+    tx_blocked_required = 1;
+    wait_fabric(RESET_FABRIC_CYCLES - 6);
+    for (int p = 0; p < NUM_PORTS; p++)
+      set_quiet(p, 0);
+    wait_line(line_edges);
+    release_line_reset();
+    released = $realtime;
+    resync_after_reset(1);
+    fork
+      begin
+        wait_fabric(8);
+        tx_blocked_required = 0;
+      end
+    join_none
+    while ($realtime + FABRIC_PERIOD < released + 60.0)
+      @(posedge fabric_clk);
+    ended = $realtime + FABRIC_PERIOD;
+    if (commit_case) begin
+      items = {transfer(1, REG_COMMIT, 32'h3)};
+      ahb.run_sequence(items);
+      expect_served(items[0], "COMMIT 60 ns after a line release");
+      wait_commit();
+      ahb.read_ok(REG_TIME_LO, items[0].rdata);
+      ahb.read_expect(REG_TIME_HI, 32'h1, 32'hFFFF_FFFF, "COMMIT 60 ns after a line release steps the time");
+    end
+    else begin
+      items = {transfer(0, list_word(port, 96 + 4 * EXPRESS))};
+      ahb.run_sequence(items);
+      expect_read(items[0], template_words[port][EXPRESS][0], 32'hFFFF_FFFF, "list read 60 ns after a line release");
+    end
+    kind = commit_case ? "COMMIT" : "list read";
+    note($sformatf("line_rst_n released %0d line edges on, %s address phase ended %0.1f ns after the release", line_edges,
+                   kind, ended - released));
+  endtask
+
   task automatic run_resets();
     logic [63:0] out;
     logic [31:0] value;
@@ -2528,6 +2854,123 @@ module davao_tas_tb;
     recover(1, "all resets");
     check(tap.tdo_en_errors == 0 && tap.tdo_edge_errors == 0, "TAP output timing around resets",
           $sformatf("%0d tdo_en and %0d tdo edge faults", tap.tdo_en_errors, tap.tdo_edge_errors));
+
+    note("mailbox reads at the third edge after a fabric release and one to three cycles later");
+    begin
+      real phases [3];
+      string names [5];
+      logic [31:0] frames [NUM_PORTS];
+      logic [31:0] list_status [NUM_PORTS];
+      phases = '{1.0, 5.5, 9.5};
+      names = '{"list word", "statistic", "TIME_LO", "PORT_STATUS", "LIST_STATUS"};
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        read_stat(p, TX_FRAMES, frames[p]);
+        ahb.read_ok(port_reg(p, LIST_STATUS), list_status[p]);
+      end
+      foreach (phases[i])
+        for (int delay = 0; delay < 4; delay++)
+          for (int target = 0; target < 5; target++) begin
+            transfer_t item;
+            longint first_cycle;
+            longint last_cycle;
+            logic [15:0] address;
+            logic [31:0] expected;
+            string name;
+            int port;
+            port = (i + delay + target) % NUM_PORTS;
+            case (target)
+              0: begin
+                address = list_word(port, 96 + 4 * EXPRESS);
+                expected = template_words[port][EXPRESS][0];
+              end
+              1: begin
+                address = stat_reg(port, TX_FRAMES);
+                expected = frames[port];
+              end
+              2: address = REG_TIME_LO;
+              3: begin
+                address = port_reg(port, PORT_STATUS);
+                expected = 32'h0;
+              end
+              default: begin
+                address = port_reg(port, LIST_STATUS);
+                expected = list_status[port];
+              end
+            endcase
+            mailbox_release_case(phases[i], 3 + delay, address, item, first_cycle, last_cycle);
+            name = (delay == 0) ? "mailbox read at the third edge after a fabric release"
+                                : "mailbox read after the third edge after a fabric release";
+            if (target == 2)
+              check(!item.error && item.shape_ok && real'(item.rdata) >= time_at(first_cycle) - 16.0 &&
+                    real'(item.rdata) <= time_at(last_cycle) + 16.0, name,
+                    $sformatf("TIME_LO at edge %0d after a release %0.1f ns into the cycle: %0d ns, bench time %0d to %0d ns; %s",
+                              3 + delay, phases[i], item.rdata, longint'(time_at(first_cycle)),
+                              longint'(time_at(last_cycle)), response_text(item)));
+            else
+              check(!item.error && item.shape_ok && item.rdata == expected, name,
+                    $sformatf("%s of port %0d at edge %0d after a release %0.1f ns into the cycle: expected %08x, read %08x; %s",
+                              names[target], port, 3 + delay, phases[i], expected, item.rdata, response_text(item)));
+          end
+    end
+
+    note("fabric_rst_n asserted in each cycle of a list write");
+    for (int offset = 0; offset < 16; offset++)
+      list_write_cut_case(offset);
+
+    note("line_rst_n alone, then an access and a COMMIT 60 ns after the release");
+    ahb.write_ok(REG_TIME_OFFSET_LO, 32'h0);
+    ahb.write_ok(REG_TIME_OFFSET_HI, 32'h1);
+    for (int line_edges = 0; line_edges < 5; line_edges++) begin
+      line_release_case(line_edges, 0);
+      line_release_case(line_edges, 1);
+    end
+    ahb.write_ok(REG_TIME_OFFSET_HI, 32'h0);
+
+    // The third fabric edge comes less than 60 ns after line_rst_n rises, so the read may still be refused there.
+    // A read served there, and the next one in any case, must return the word written before the resets.
+    note("both functional resets released together, a list read at the third fabric edge");
+    begin
+      transfer_t items[$];
+      logic [31:0] kept;
+      kept = 32'h5EED_0345;
+      ahb.write_ok(list_word(3, 45), kept);
+      #0.9;
+      line_rst_n = 0;
+      fabric_rst_n = 0;
+      sink.drop_open();
+      sink.protocol_checked = 0;
+      wait_fabric(1);
+      tx_blocked_required = 1;
+      ahb_idle_required = 1;
+      wait_fabric(RESET_FABRIC_CYCLES);
+      ahb_idle_required = 0;
+      @(posedge fabric_clk);
+      fork
+        begin
+          #(INPUT_SKEW);
+          fabric_rst_n = 1;
+          line_rst_n = 1;
+          time_base_cycle = line_cycle + 3;
+          time_base_ns = 0.0;
+          time_rate_ns = 8.0;
+          wait_fabric(8);
+          tx_blocked_required = 0;
+        end
+        begin
+          repeat (2) @(posedge fabric_clk);
+          items = {transfer(0, list_word(3, 45))};
+          ahb.run_sequence(items);
+        end
+      join
+      resync_after_reset(1);
+      note($sformatf("list read at the third edge after both releases: %s", response_text(items[0])));
+      check(items[0].shape_ok && (items[0].error || items[0].rdata == kept), "list word kept through both resets",
+            $sformatf("expected %08x, read %08x; %s", kept, items[0].rdata, response_text(items[0])));
+      expect_list_bound(items[0], "list read after both resets within 64 line cycles");
+      ahb.read_expect(list_word(3, 45), kept, 32'hFFFF_FFFF, "list word kept through both resets");
+      sink.protocol_checked = 1;
+    end
+    recover(1, "mailbox reset cases");
     finish_run();
   endtask
 
@@ -3852,7 +4295,7 @@ module davao_tas_tb;
       "resets":   begin watchdog_ns = 0.8e6; fork run_resets(); join_none end
       "power":    begin watchdog_ns = 0.4e6; fork run_power(); join_none end
       "tap":      begin watchdog_ns = 2.0e6; fork run_tap(); join_none end
-      "ahb":      begin watchdog_ns = 0.3e6; fork run_ahb(); join_none end
+      "ahb":      begin watchdog_ns = 0.8e6; fork run_ahb(); join_none end
       "review":   begin watchdog_ns = 1.4e6; fork run_review(); join_none end
       "switch":   begin watchdog_ns = 0.8e6; fork run_switch(); join_none end
       default: begin
