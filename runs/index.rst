@@ -278,3 +278,13 @@ the clock tree.
      - 0 router violations; 1 antenna net after round 3
      - route8's layout
      - :doc:`eco5`
+   * - rc1
+     - global routing (trial)
+     - ``bcf1dca`` with the long-wire repair of ``dd621db``
+     - -0.660 placed; -0.505 after the tree; -0.316 at global routing (slow corner at 1.12 times the capacitance)
+     - -10.0; -18.7; -2.4
+     - +0.030 after the tree; +0.018 at global routing
+     - none
+     - not routed
+     - not measured
+     - :doc:`rc1`
