@@ -21,6 +21,16 @@ balance_clocks
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
+# Repair the nets that case analysis holds constant once more
+# The copies of the split clock gates join the test enable nets after the
+# placement repair, and in run route10 the enables of the 14 read gate copies
+# carried 3.53 ns of slew.
+source $::env(DAVAO_CONSTRAINTS)/davao_tas_control.sdc
+unset_case_analysis $test_mode_pin
+unset_case_analysis $scan_enable_pin
+repair_design -verbose -max_wire_length 600 -match_cell_footprint
+read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
+
 repair_timing_helper
 
 source $::env(FLOW_DIR)/domain_cells.tcl

@@ -41,6 +41,14 @@ capacitance at the slow corner, the tree and global-routing repairs reached
 about the same worst slack as route10 at nominal capacitance, with less
 total negative slack after the tree, and global routing had no overflow.
 
+The repair warned that repeaters on wires under 1,399 um add delay::
+
+  [WARNING RSZ-0065] max wire length less than 1399u increases wire delays.
+
+That figure is the delay-optimal spacing for strong buffers. The limit of
+600 um is aimed at the weak gates that drove 1.1 mm nets in route8 and eco5,
+and was not varied in this trial.
+
 Not checked
 -----------
 
