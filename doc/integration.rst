@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-Davao-TAS is delivered as one flat hard macro, ``davao_tas``, of 5,914.08 by
+Davao-TAS is delivered as one flat hard macro, ``davao_tas``, of 5,915.04 by
 1,192.74 um, placed between the fabric (north) and the PHY block (south). It
 takes a switched supply for its datapath, an always-on supply for everything
 else, and three asynchronous clocks, and it is tested through its own TAP. This
 page tells you what the chip must provide and what you get back. Every figure
-on it comes from run route8 (commit ``b349e5c``), which is not signed off (see
-"Known misses").
+on it comes from run route10 (commit ``b5e94d5``), which is not signed off
+(see "Known misses"), unless it names another run.
 
 Hand-off views
 --------------
@@ -85,7 +85,8 @@ Output                          Clock      Slow (ns)  Fast (ns)  Model, slow
 ``make -C checks liberty_arcs`` times a few ports of every interface on the
 final netlist with each corner's SPEF and on that corner's model, at the same
 load and with ideal inputs. The check fails beyond 10 ps. On run route8's
-database every arc agrees within 3 ps at every corner.
+database every arc agrees within 3 ps at every corner, and on route10's
+within 10 ps at slow and fast (typical not run).
 
 A pin's own edge rate is not in the model, because its arcs are single values
 at an ideal edge. A slower edge lengthens the first cells behind the pin. For
@@ -130,27 +131,26 @@ Net         Use                                                         Taps on 
 
 The block's grid uses Metal1 rails, Metal5 straps and vertical TopMetal1
 straps 4 um wide, in pairs 4 um apart every 50 um. Over the always-on region
-(x = 12.8 to 1,124.8 um) each pair is ``VSS`` then ``VDD_AON`` and runs the full
-height. Over the switched region (x = 1,162.52 to 5,924.52 um) each pair is
-``VSS`` then ``VDD_SW`` and runs between the strips (y = 29.54 to 1,168.72 um).
+(from x = 12.8 um to the switched region) each pair is ``VSS`` then
+``VDD_AON`` and runs the full height. Over the switched region (x = 1,143.36
+to 5,910.24 um in run route10) each pair is ``VSS`` then ``VDD_SW`` and runs
+between the strips (y = 29.54 to 1,164.94 um).
 Short ``VDD_AON`` and ``VSS`` pieces over the north and south strips feed the
 clamps and port buffers there. The switch for ``VDD_SW`` is the chip's
 regulator, so the block contains no switch cell.
 
-The supplies enter at the 16 taps below, at y = 598.93 to 599.33 um on the
-TopMetal1 strap of their net. These are run route8's. The outline frozen at
-the RTL freeze, which the flow builds from commit ``6d1710c`` on, moves the
-switched region 3.84 um east, and with it the ``VDD_SW`` and ``VSS`` taps
-over it, and puts every tap at y = 597.24 um. The committed taps are already
-those of that outline, taken from its floorplan. They are the sign-off's power sources
-(``signoff/davao_tas_power.toml``, written by ``make power-sources``). With
-ideal sources there, run route8's sign-off found a static drop of 1.47% on
-``VSS``, 1.24% on ``VDD_AON`` and 0.47% on ``VDD_SW``, against the block's
-limit of 1.6%. Your grid's drop to the taps adds to it. At the peak workload
-and the typical corner run route8's sign-off found 125.9 mW in all, 72.5 mW
-of it in the clock network. Run route5 split its total as 82.1 mW from
-``VDD_SW`` and 40.4 mW from ``VDD_AON`` (68 and 34 mA at 1.2 V), and route8's
-split was not measured.
+The supplies enter at the 16 taps below, at y = 597.24 um on the TopMetal1
+strap of their net. They are those of the outline frozen at the RTL freeze,
+which run route10 is the first full run to build, and the sign-off's power
+sources (``signoff/davao_tas_power.toml``, written by ``make
+power-sources``). With ideal sources there, run route10's sign-off found a
+static drop of 1.64% on ``VSS``, 1.49% on ``VDD_AON`` and 0.46% on
+``VDD_SW``, against the block's limit of 1.6%, so ``VSS`` is over it at the
+south edge between its two eastern taps. Your grid's drop to the taps adds to
+it. At the peak workload and the typical corner run route8's sign-off found
+125.9 mW in all, 72.5 mW of it in the clock network. Run route5 split its
+total as 82.1 mW from ``VDD_SW`` and 40.4 mW from ``VDD_AON`` (68 and 34 mA
+at 1.2 V), and the later runs' split was not measured.
 
 Chip TopMetal2 straps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ tap's TopMetal1 strap with a TopVia2 array centred on the tap. The kit's rule
 TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for more than 50 um. A strap is therefore 10 um wide
 unless another strap stands within 15 um. No two taps are that close: the
-nearest, ``VSS`` at x = 1,464.52 um and ``VDD_SW`` at 1,522.52 um, are 58 um
+nearest, ``VSS`` at x = 1,468.36 um and ``VDD_SW`` at 1,526.36 um, are 58 um
 apart, so every strap is 10 um wide and 48 um or more from the next.
 
 A TopVia2 is 0.9 um square with 1.06 um between vias and 0.5 um of TopMetal1
@@ -179,18 +179,18 @@ Net         Tap x (um) Strap x (um)       Width (um) TopVia2
 ``VDD_AON`` 422.80     417.80-427.80      10.0       2 x 10
 ``VSS``     514.80     509.80-519.80      10.0       2 x 10
 ``VDD_AON`` 722.80     717.80-727.80      10.0       2 x 10
-``VDD_AON`` 972.80     967.80-977.80      10.0       2 x 10
-``VSS``     1,464.52   1,459.52-1,469.52  10.0       2 x 10
-``VDD_SW``  1,522.52   1,517.52-1,527.52  10.0       2 x 10
-``VDD_SW``  2,322.52   2,317.52-2,327.52  10.0       2 x 10
-``VSS``     2,464.52   2,459.52-2,469.52  10.0       2 x 10
-``VDD_SW``  3,122.52   3,117.52-3,127.52  10.0       2 x 10
-``VSS``     3,464.52   3,459.52-3,469.52  10.0       2 x 10
-``VDD_SW``  3,922.52   3,917.52-3,927.52  10.0       2 x 10
-``VSS``     4,464.52   4,459.52-4,469.52  10.0       2 x 10
-``VDD_SW``  4,722.52   4,717.52-4,727.52  10.0       2 x 10
-``VSS``     5,414.52   5,409.52-5,419.52  10.0       2 x 10
-``VDD_SW``  5,522.52   5,517.52-5,527.52  10.0       2 x 10
+``VDD_AON`` 1,022.80   1,017.80-1,027.80  10.0       2 x 10
+``VSS``     1,468.36   1,463.36-1,473.36  10.0       2 x 10
+``VDD_SW``  1,526.36   1,521.36-1,531.36  10.0       2 x 10
+``VDD_SW``  2,326.36   2,321.36-2,331.36  10.0       2 x 10
+``VSS``     2,468.36   2,463.36-2,473.36  10.0       2 x 10
+``VDD_SW``  3,126.36   3,121.36-3,131.36  10.0       2 x 10
+``VSS``     3,468.36   3,463.36-3,473.36  10.0       2 x 10
+``VDD_SW``  3,926.36   3,921.36-3,931.36  10.0       2 x 10
+``VSS``     4,418.36   4,413.36-4,423.36  10.0       2 x 10
+``VDD_SW``  4,726.36   4,721.36-4,731.36  10.0       2 x 10
+``VSS``     5,418.36   5,413.36-5,423.36  10.0       2 x 10
+``VDD_SW``  5,526.36   5,521.36-5,531.36  10.0       2 x 10
 =========== ========== ================== ========== ==========
 
 ``make -C checks tm2_chip_straps`` draws these straps and vias from the taps
@@ -255,19 +255,22 @@ Clocks and resets
 
 Each clock is buffered inside the block from its pin to its registers. The
 mean insertion below is the delay from the pin to the clock pins of the flops
-and latches in the functional mode. It was measured on run route8's final
+and latches in the functional mode. It was measured on run route10's final
 netlist with OpenSTA and each corner's SPEF, one corner to a session, without
 derates and from an ideal edge at the clock pin (``make -C checks
-liberty_arcs``). Plan your clock tree so that the chip registers that talk to
+liberty_arcs CORNERS="slow fast"`` on views written again from route10's
+database by the present ``scripts/write_views.tcl``). The typical corner was
+not measured on route10; route8's typical figures were 3.28, 3.34 and
+3.24 ns. Plan your clock tree so that the chip registers that talk to
 the block see their clock at the block's pin plus this insertion.
 
-============== ======== ============ ================= ================= =================
-Clock          Period   Pin          Slow (ns)         Typ (ns)          Fast (ns)
-============== ======== ============ ================= ================= =================
-``line_clk``   8.0 ns   south-west   5.12 (4.67-6.07)  3.28 (2.98-3.87)  2.23 (2.04-2.53)
-``fabric_clk`` 10.0 ns  north-west   5.24 (4.28-5.53)  3.34 (2.71-3.53)  2.24 (1.84-2.35)
-``tck``        50.0 ns  west         5.17 (4.46-5.46)  3.24 (2.80-3.41)  2.16 (1.84-2.29)
-============== ======== ============ ================= ================= =================
+============== ======== ============ ================= =================
+Clock          Period   Pin          Slow (ns)         Fast (ns)
+============== ======== ============ ================= =================
+``line_clk``   8.0 ns   south-west   4.65 (3.95-5.73)  1.97 (1.72-2.41)
+``fabric_clk`` 10.0 ns  north-west   4.71 (4.26-6.02)  2.01 (1.81-2.47)
+``tck``        50.0 ns  west         4.40 (3.92-4.60)  1.84 (1.65-1.93)
+============== ======== ============ ================= =================
 
 The ranges are the earliest and latest flop. The figures cover 11,956 flops on
 ``line_clk``, 6,362 on ``fabric_clk`` and the TAP's 72 on ``tck``. The TAP's
@@ -361,22 +364,25 @@ access port" and "Memory BIST".
 Known misses
 ------------
 
-Run route8 is not signed off. The project's pending list holds every open
+Run route10 is not signed off. The project's pending list holds every open
 item with its best figure. These affect you at the chip:
 
 ================= ==================================================================
-Item              Run route8
+Item              Run route10
 ================= ==================================================================
-setup and hold    functional setup -1.857 ns at slow inside a port's merge on
-                  ``line_clk`` (170 endpoints), and ``ahb_hsel`` misses its input
-                  budget by 0.061 ns; hold -0.065 ns at one receive buffer input;
-                  in shift, recovery -0.653 ns from ``trst_n`` and hold -0.245 ns
-                  at fast into the list macros
-port clocks       port register arrivals spread 0.898 ns on ``fabric_clk``
-                  (limit 0.5 ns); ``tck`` in shift is within its limit
-layout            50 nets over an antenna ratio, and 49 pins over the slew limit
-                  and 91 over the capacitance limit at slow
-list mailbox      run route8 and every earlier run were built before the list
+setup and hold    functional setup -0.986 ns at slow (238 endpoints, the worst
+                  from the clamp enable into the list macro address, the AHB read
+                  path and a drain synchroniser into a port's merge), recovery
+                  -0.126 ns at one configuration register, hold -0.041 ns at
+                  fast at four endpoints; in shift, hold -0.339 ns into the list
+                  macros, recovery met; every port budget is met
+supply            ``VSS`` drop 1.64% at the south edge between the two eastern
+                  ``VSS`` taps (limit 1.6%)
+layout            66 nets over an antenna ratio, and 50 pins over the slew limit,
+                  81 over the capacitance limit and 47 clock buffers over the
+                  fanout limit at slow; at typical and fast the clock pins of
+                  two receive buffer macros are over their slew limit
+list mailbox      run route10 and every earlier run were built before the list
                   mailbox fix and still have these faults. A list access during
                   a list memory test holds the bus until the end of the test
                   (5,124 line cycles, 41 us) instead of ending with ERROR. When

@@ -288,3 +288,13 @@ the clock tree.
      - not routed
      - not measured
      - :doc:`rc1`
+   * - route10
+     - GDS, the ECO, the whole sign-off with ``--record``, the own checks and the views, by one ``make signoff`` from a clean checkout, run alone
+     - ``b5e94d5``
+     - -0.551 placed; -0.496 after the tree; -0.170 at global routing; -0.961 own extraction, -0.536 after ECO round 1; sign-off -0.986 func
+     - -4.8; -48.2; -0.8; -26.5; -7.9; sign-off -52.1
+     - +0.030 after the tree; sign-off -0.041 func fast, -0.339 shift
+     - 9 tracks
+     - 0 router violations; DRC and LVS clean; 66 antenna nets
+     - the frozen die, 5,915.04 x 1,192.74 um
+     - :doc:`route10`

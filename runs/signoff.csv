@@ -7,16 +7,16 @@ davao_tas,bench_workload_end_ns,457878
 davao_tas,bench_workload_frames,244
 davao_tas,bench_workload_line_busy_percent,89
 davao_tas,bench_workload_start_ns,9038
-davao_tas,cell_area_um2,2.26056e+06
-davao_tas,core_area_um2,7.0057e+06
-davao_tas,die_area_um2,7.09642e+06
-davao_tas,excepted_endpoints,5393
+davao_tas,cell_area_um2,2.26146e+06
+davao_tas,core_area_um2,6.96464e+06
+davao_tas,die_area_um2,7.0551e+06
+davao_tas,excepted_endpoints,5401
 davao_tas,exceptions,29
-davao_tas,hold_slack_ns,-0.245135
+davao_tas,hold_slack_ns,-0.339333
 davao_tas,max_delays_ns,68
 davao_tas,period_ns,8
-davao_tas,power_mw,125.884
-davao_tas,setup_slack_ns,-1.85725
+davao_tas,power_mw,125.85
+davao_tas,setup_slack_ns,-0.986494
 davao_tas,synth_cells,167163
-davao_tas,timed_endpoints,115493
-davao_tas,wire_length_um,9.06593e+06
+davao_tas,timed_endpoints,115523
+davao_tas,wire_length_um,9.61765e+06
