@@ -116,6 +116,17 @@ address them (see :doc:`eco5` and :doc:`rc1`), together with the split read
 gate's test enables (commit ``f53cd46``) and the clock buffers over the fanout
 limit (commit ``ffa2664``).
 
+Own checks
+----------
+
+The make then ran the own checks on the ECO's netlist: four-state (2,118
+samples of 20 control outputs, none unknown in or after reset), power-cycle
+(78,366 switched bits unknown while asleep, 0 always-on flops and 0 outputs
+unknown, 8 frames before and after on all four ports) and scan shift (each of
+the 8 chains, longest 2,748, and ``SCAN_ALL`` in 18,318 shifts) all pass.
+The memory BIST, the measurements and ``make views`` were still running when
+this record was written.
+
 Clocks
 ------
 
