@@ -123,9 +123,12 @@ The make then ran the own checks on the ECO's netlist: four-state (2,118
 samples of 20 control outputs, none unknown in or after reset), power-cycle
 (78,366 switched bits unknown while asleep, 0 always-on flops and 0 outputs
 unknown, 8 frames before and after on all four ports) and scan shift (each of
-the 8 chains, longest 2,748, and ``SCAN_ALL`` in 18,318 shifts) all pass.
-The memory BIST, the measurements and ``make views`` were still running when
-this record was written.
+the 8 chains, longest 2,748, and ``SCAN_ALL`` in 18,318 shifts), the memory
+BIST (March C- on all 14 macros through the TAP, ``MBIST_STATUS`` 0x5 over
+AHB) and the measurements (59.8% utilization, 86.6% of flops behind clock
+gates) all pass. ``make views`` was still running when this record was
+written; its Liberty arc check runs the scripts of ``b5e94d5``, which the
+commits after it correct (see :doc:`views_route8`).
 
 Clocks
 ------

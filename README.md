@@ -58,7 +58,7 @@ in `signoff/pending` with its figures and cause.
 | Setup and hold, every mode, both corners, on the layout | no negative slack | func slow setup -0.986 ns (the clamp enable into the list macro 1 address; 238 endpoints), recovery -0.126 ns, hold -0.015 ns at slow and -0.041 ns at fast; shift hold -0.339 ns, shift recovery met; powerdown setup -0.967 ns (open; route8: -1.857, -0.065, -0.245, -0.653, -0.998 ns) | route10 |
 | Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.64% (19.7 mV, open), `VDD_AON` 1.49% (17.9 mV), `VDD_SW` 0.46% (5.5 mV), with the taps of the frozen outline | route10 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 78,366 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route10 |
-| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route8 |
+| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route10 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | every input and output meets its budget, and every clock check passes, the port register arrivals included (route8: `ahb_hsel` -0.061 ns, `fabric_clk` spread 0.898 ns) | route10 |
 | Clock insertion | 2.5 ns or less at the slow corner | route10's final layout, from an ideal edge at the pin: mean 4.65 ns (`line_clk`), 4.71 ns (`fabric_clk`), 4.40 ns (TAP) at slow, 1.97, 2.01 and 1.84 ns at fast (open; route8: 5.12, 5.24 and 5.17 ns at slow) | route10, views written again by the present scripts |
 | Routing, LVS and DRC | clean | routing, LVS and DRC clean (DRC density not checked by the sign-off); 66 antenna nets (open) | route10 |
