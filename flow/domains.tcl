@@ -108,6 +108,24 @@ proc dummy_load {inst} {
   return 1
 }
 
+# A cell that stands in the always-on area west of the switched region
+# An always-on cell may drive switched and strip cells, so a cell placed there
+# that only its loads tie to another group stays always-on where the tool put
+# it. Moved to the other group's nearest edge, such a cell stretched its input
+# net over up to 1.1 mm in run route11: the datapath fabric clock gate's root
+# buffer went 1,030 um east of its gate (1.0 ns at the gate, and 1.1 ns of
+# fabric_clk port skew after routing, since the clock balance had measured the
+# buffer beside the gate), and a repair buffer on the clamp register's input
+# went to the south strip (4.39 ns of slew).
+proc always_on_area {inst west} {
+  if {![$inst isPlaced]} {
+    return 0
+  }
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  return [expr {$x < $west}]
+}
+
 # Give cells that a tool added, named without a path or a number from
 # synthesis, the group of their neighbours (PD_SW, or a strip group for the cells
 # at the pins)
@@ -117,6 +135,7 @@ proc dummy_load {inst} {
 # datapath clock trees in the strips that way.
 proc assign_added_cells {group} {
   set name [$group getName]
+  set west [lindex [datapath_box] 0]
   set joined 0
   set changed 1
   while {$changed} {
@@ -126,7 +145,8 @@ proc assign_added_cells {group} {
         continue
       }
       set loads [lmap cell [neighbours $inst loads] {expr {[dummy_load $cell] ? [continue] : $cell}}]
-      if {[all_members $loads $name] || [all_members [neighbours $inst drivers] $name]} {
+      set by_loads [expr {[all_members $loads $name] && ![always_on_area $inst $west]}]
+      if {$by_loads || [all_members [neighbours $inst drivers] $name]} {
         $group addInst $inst
         incr joined
         set changed 1
