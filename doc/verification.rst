@@ -215,8 +215,11 @@ Run           What it checks
               pending (R17), mailbox reads of line statistics, ``TIME_LO``, ``TIME_HI``, the
               increment and a step.
               With ``TIME_INCR_NS`` at 0 the time stands still, and each of three steps (one of
-              them negative) must add ``TIME_OFFSET`` exactly. After a reset, a list whose base
-              time lies 2^32 ns and 30 us ahead must still be pending on every port 60 us later.
+              them negative) must add ``TIME_OFFSET`` exactly. From that stopped time, whose
+              fraction is 0, about 200 line cycles at a ``TIME_INCR_FRAC`` of ``0xFFFFFF00`` and
+              then more than twice as many at ``0x80`` must leave the time exactly 1 ns later than
+              the first phase did. After a reset, a list whose base time lies 2^32 ns and 30 us
+              ahead must still be pending on every port 60 us later.
               Back-to-back transfers, each address phase ending with the data phase before it: a
               write and a read of ``SCRATCH``, ``PORT_CONTROL`` of port 2, ``ADMIN_BASE_LO``,
               ``TIME_INCR_NS``, ``REGION_0`` and ``MBIST_CONTROL``, two writes and a read, a list
@@ -303,9 +306,19 @@ Later cases cover what mutants showed to be untested: an unsolicited respond
 mPacket (``RX_RESPOND``), a verify mPacket held behind a maximum express frame,
 TAP pause states and ``SCAN_ALL``, Shift-DR clocking the fabric domain in test
 mode, a register write that waits while a ``COMMIT`` is busy, the time at just
-under 1 ns per cycle across 2^40 ns, resets that cut a list read and a
-``TIME_LO`` read, which end with ERROR, and list reads of all four ports at
-each clock phase while the list macros are idle.
+under 1 ns per cycle across 2^40 ns, a fraction carried into the ns at 128
+units of 2^-32 ns per cycle, resets that cut a list read and a ``TIME_LO``
+read, which end with ERROR, and list reads of all four ports at each clock
+phase while the list macros are idle.
+
+Fraction bit 7 of the time base (2^-25 ns) stuck at 0 does show at the ports.
+The time then loses 128 units in each cycle in which the bit should be set,
+and with most increments it reads 1 ns low in single cycles just after an ns
+boundary within 50,000 line cycles (from cycle 3 at ``0x55555556``, and every
+1,250 cycles at +100 ppm). A ``TIME_LO`` read cannot tell one such cycle from
+its own capture latency. At 128 units per cycle the faulty time stands still,
+so after the carry of the ``ahb`` case it stays 1 ns low, and the stopped time
+holds the difference for the read.
 
 On the RTL from before the list mailbox fix, the list mailbox cases fail 15
 checks in ``resets``, where every mailbox read at the third edge after a

@@ -2170,6 +2170,47 @@ module davao_tas_tb;
             $sformatf("%016x stepped by %016x reads %016x", time_before, offset, time_after));
     end
 
+    // Only whole-ns increments have been committed since the reset, so the fraction is 0 here. After k cycles
+    // at 2^32 - 256 units the time stands 256 k units short of k ns on, and 128 units per cycle then carry it
+    // into that ns after exactly 2 k cycles. A fraction other than 0 at the start would move the carry.
+    note("a fraction of 128 units per cycle carries into the ns");
+    begin
+      logic [63:0] start_time;
+      logic [63:0] middle_time;
+      logic [63:0] final_time;
+      longint      first_cycle;
+      longint      gap;
+      int          first_cycles;
+
+      // Run just under 1 ns per cycle for about 200 cycles
+      ahb.read_ok(REG_TIME_LO, start_time[31:0]);
+      ahb.read_ok(REG_TIME_HI, start_time[63:32]);
+      first_cycle = line_cycle;
+      ahb.write_ok(REG_TIME_INCR_FRAC, 32'hFFFF_FF00);
+      commit();
+      wait_line(200);
+      ahb.write_ok(REG_TIME_INCR_FRAC, 32'h0);
+      commit();
+      gap = line_cycle - first_cycle;
+      ahb.read_ok(REG_TIME_LO, middle_time[31:0]);
+      ahb.read_ok(REG_TIME_HI, middle_time[63:32]);
+      check(middle_time - start_time >= 64'd100 && middle_time - start_time < 64'(gap),
+            "time at 2^32 - 256 units per cycle",
+            $sformatf("%016x to %016x in at most %0d line cycles", start_time, middle_time, gap));
+
+      // Add 128 units per cycle for more than the 2 k cycles that the carry needs
+      first_cycles = int'(middle_time - start_time) + 1;
+      ahb.write_ok(REG_TIME_INCR_FRAC, 32'h80);
+      commit();
+      wait_line(2 * first_cycles + 200);
+      ahb.write_ok(REG_TIME_INCR_FRAC, 32'h0);
+      commit();
+      ahb.read_ok(REG_TIME_LO, final_time[31:0]);
+      ahb.read_ok(REG_TIME_HI, final_time[63:32]);
+      check(final_time == middle_time + 64'd1, "fraction carried into the ns",
+            $sformatf("%016x after %0d cycles at 2^32 - 256 units, then %016x", middle_time, first_cycles, final_time));
+    end
+
     // The copy of a COMMIT holds the values written before it, so an increment written while it is busy
     // waits in its data phase and leaves the time standing until the next COMMIT
     note("a committed register written while a COMMIT is busy joins the next copy");
