@@ -26,3 +26,9 @@ keep_cells {tas_gate_scheduler*/c:$driver$data_units}
 
 # Express split need, whose low four bits equal the express head's need
 keep_cells {tas_tx_selector*/c:$driver$express_split_need} {tas_tx_selector*/c:$driver$head_need*}
+
+# Synchroniser flops, each beside its own loads
+# The four ports' drain synchronisers take the same input and were merged into
+# one pair, whose output then crossed the strip to every port (-0.77 ns at
+# placement in run route12, from port 1's copy into port 2's selector).
+keep_cells {tas_sync*/c:$driver$stage1} {tas_sync*/c:$driver$stage2}
