@@ -32,11 +32,23 @@ signoff-function:
 	signoff run signoff/davao_tas.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Everything that CI runs
+# The sign-off of the RTL and the flow to global placement share no files, so
+# they run side by side, each into its own log, which follows once both end.
 ci:
-	@passed=0; failed=0; \
-	for step in units formal signoff-function ci-flow; do \
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	for step in units formal; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: signoff-function and ci-flow side by side"; \
+	$(MAKE) --no-print-directory signoff-function > $(BUILD)/ci/signoff-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci/ci-flow.log 2>&1; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	for step in signoff-function ci-flow; do \
+	  echo "ci: $$step"; \
+	  cat $(BUILD)/ci/$$step.log; \
+	  if [ $$step = ci-flow ]; then status=$$flow_status; else status=$$function_status; fi; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
