@@ -649,13 +649,16 @@ its reason is listed below. You can repeat the check with::
        never exceeds 13.
    * - Port 2 selector: its fabric-up copy loses its reset
      - The copy can differ from its reset value only between an asynchronous
-       datapath reset and the next datapath line edge. The datapath line clock
-       runs through a line reset, so the copy takes the synchroniser's 0 at
-       the first edge. Through a sleep it keeps a stale 1, and the first edge
-       after the wake finds the selector, its descriptor FIFOs and the merge
-       at their reset values, where no start, pop, drop or buffer release
-       depends on the copy. From that edge on the copy follows the
-       synchroniser.
+       datapath reset and the next datapath line edge. A line reset is
+       released only by two ``line_clk`` edges at the datapath reset
+       synchroniser, and the datapath clock enable resets high, so the
+       datapath sees both edges while still in reset. The copy therefore
+       takes the synchroniser's 0 even when ``line_clk`` stops for the whole
+       reset. Through a sleep, or a ``fabric_rst_n`` while asleep, it keeps a
+       stale 1, and the first edge after the release finds the selector, its
+       descriptor FIFOs and the merge at their reset values. No start, pop,
+       drop or buffer release then depends on the copy, and from that edge on
+       the copy follows the synchroniser.
    * - Port 1 template fetch: every word counts as a first word
      - Each port asks for its next template word exactly four cycles after its
        last grant, and the macro grants one word per cycle, so later words of
@@ -672,7 +675,10 @@ its reason is listed below. You can repeat the check with::
        The port drains before the datapath clocks stop, the clamps close four
        fabric cycles after that, and the datapath reset then holds the
        outputs at 0. At wake the clamps open one fabric cycle after the clocks
-       start, before the first datapath line edge.
+       start, before the first datapath line edge. Test mode holds every
+       clamp open, as the mutant does, and the drain request stays high
+       through sleep and wake, so no port starts a frame on test clocks
+       while the block sleeps.
 
 The scan mutant loads ``next_step`` in every cycle from the word that the
 list macro of ports 0 and 1 read last, until the scan's own first read
@@ -687,8 +693,8 @@ therefore commits a one-entry list of 400 units just before class 0 opens for
 window later in the list. With the mutant applied to a copy of the RTL, the
 port 1 trials that commit 4, 5, 5, 7, 9, 9 and 10 line cycles before the
 opening see a window of 400, the frame starts there and runs into the closed
-entry, and the run fails 14 checks. Without the mutant the run passes. The full
-mutant check has not been run with this case yet.
+entry, and the run fails 14 checks. Without the mutant the run passes, and
+the mutant check in CI now catches it in this run.
 
 The mailbox guard of the list macro of ports 2 and 3 used to stand in this
 list, on the reasoning that its set value never acts. The mutant inverts the
@@ -698,6 +704,27 @@ List reads of ports 2 and 3 then take one wait state more than those of ports
 0 and 1 at three of the four clock phases, which the ``ahb`` run now checks.
 
 The clamp mutant shows only when the switched supply is really lost. The bench
-may not reach inside the block to force that state, so the power-cycle check in
-``checks/`` covers it on the netlist, where every block output must stay known
-while the datapath is off.
+cannot force that state. The sign-off's bench rules forbid any reference into
+``dut``, and its mutant check simulates the RTL flattened by Yosys, in which
+the datapath registers have lost their names and only kit cells such as the
+clamps keep theirs. The power-cycle check in ``checks/`` covers it on the
+netlist instead, where every block output must stay known while the datapath
+is off. On a copy of run route11's final netlist with the enable of the nine
+port 0 GMII clamps tied high, it fails with 415 unknown output samples while
+asleep, and the unchanged netlist passes.
+
+Both mutants were also simulated in lockstep with the unmutated design, on the
+netlist that the mutant check simulates, with every block output compared every
+0.5 ns. Besides the nine runs, the extra cases were these:
+
+* a line reset with ``line_clk`` stopped from before the assertion until
+  after the release, while port 2 held frames behind closed gates, and one
+  with the clock stopped only around the release
+* ``fabric_rst_n`` while asleep, and a line reset while asleep with
+  ``line_clk`` stopped
+* test mode entered while asleep with line and fabric captures, left by
+  Test-Logic-Reset while asleep and at eight points of a wake
+
+In these cases the fabric-up copy differed from the unmutated one for
+14.7 us in all and the clamp enable for 15.1 us, and no output differed in
+any run.
