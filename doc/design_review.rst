@@ -435,3 +435,29 @@ and a mailbox access in scratch benches.
 The ``list_mailbox`` bench held a macro busy with both template requests and
 walker 0 asking in every cycle. With the extra cycle that leaves the mailbox
 every fourth cycle, so both walkers now ask there as well.
+
+Fabric reset during power-down
+------------------------------
+
+The analysis of the clamp-copy mutants traced a case that the specification
+left open. The sequencer resets to its running state, so a ``fabric_rst_n``
+while ``pm_sleep_ack`` is high opens the clamps and drops ``pm_sleep_ack`` at
+once, and its release lets the datapath reset go and starts the datapath
+clocks, even while ``VDD_SW`` is off. The unpowered datapath then drives the
+block's outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 40 15
+
+   * - Case
+     - Failing case
+     - Fix and test
+     - Status
+   * - 1
+     - ``fabric_rst_n`` asserted while the block is asleep and ``VDD_SW`` is off.
+     - Power control in :doc:`interface` and the integration notes now require
+       ``fabric_rst_n`` to stay high while ``VDD_SW`` is off. The RTL is
+       unchanged, and no bench run asserts ``fabric_rst_n`` while asleep with
+       the supply removed.
+     - Open

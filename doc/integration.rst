@@ -230,6 +230,11 @@ stay idle until ``pm_sleep_ack`` has fallen. Buffers and statistics start
 empty, and registers, lists, templates and the time survive. The cycle-level
 sequence is in :doc:`interface`, "Power control".
 
+Keep ``fabric_rst_n`` high while ``VDD_SW`` is off. A fabric reset restarts
+the sequencer in its running state, which opens the clamps and drops
+``pm_sleep_ack`` at once, so the unpowered datapath would drive the block's
+outputs.
+
 While the clamps are closed, every output of the switched domain is held by an
 always-on AND gate beside its pin. The other outputs come from the always-on
 domain and keep working.

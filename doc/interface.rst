@@ -607,6 +607,12 @@ Verification starts again after wake as after a reset, so with
 ``VERIFY_ENABLE`` set preemption is used again only once a new verification
 has succeeded.
 
+A fabric reset puts the sequencer in its running state. The clamps open and
+``pm_sleep_ack`` falls as soon as ``fabric_rst_n`` asserts, and the datapath
+reset and clocks follow its release. ``fabric_rst_n`` must therefore stay high
+while ``VDD_SW`` is off. Restore ``VDD_SW`` and wait for ``pm_power_good``
+before you assert it.
+
 Test access port
 ----------------
 
