@@ -338,3 +338,13 @@ the clock tree.
      - 0 router violations; 74 antenna nets
      - the frozen die, 5,915.04 x 1,192.74 um
      - :doc:`route11`
+   * - route12
+     - the ECO's three rounds by one ``make signoff`` from a clean checkout; its shift repair, antenna step and sign-off were still running at this record
+     - ``c223d6a``
+     - -0.64 line and -1.29 fabric placed; -1.132 after the tree; -1.29 at global routing; -1.598 extracted; -0.817 after ECO round 3
+     - -23.3 at global routing; -34.7 extracted; -4.0 after ECO round 3
+     - +0.030 after the tree; -0.346 extracted; -0.024 after ECO round 3
+     - 49 at global routing, cleared by the router
+     - 0 router violations; 55 antenna nets, 0 after ECO round 3
+     - the frozen die, 5,915.04 x 1,192.74 um
+     - :doc:`route12`

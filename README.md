@@ -8,13 +8,12 @@ reassembles preempted frames on the receive side. It is one flat block,
 `davao_tas`, in IHP SG13G2 at 125 MHz, with 14 SRAM macros, a switched datapath
 supply (`VDD_SW`) and an always-on domain (`VDD_AON`).
 
-![Final layout, run route10](runs/route10_layout.png)
+![Routed layout, run route12](runs/route12_layout.png)
 
-*Final layout of run route10 after its ECO (commit `b5e94d5`; the frozen die
-of 5,915.04 x 1,192.74 um): the always-on region at the west end, twelve
-buffer macros in two rows facing the logic band with the wide stream channel
-in the north row, TopMetal1 straps over all. See
-[runs/route10.rst](runs/route10.rst).*
+*Routed layout of run route12 before its ECO (commit `c223d6a`; the frozen
+die of 5,915.04 x 1,192.74 um): the always-on region at the west end,
+twelve buffer macros in two rows facing the logic band, TopMetal1 straps over
+all. See [runs/route12.rst](runs/route12.rst).*
 
 **The design is not signed off, and release 1.0 has not been made.** Run
 route10 (commit `b5e94d5`) is the last whole run with a sign-off verdict: one
@@ -28,54 +27,56 @@ electrical limits, 66 antenna nets, `VSS` drop (1.64% against 1.6%) and the
 mutants (25 of 30). Every failing check stands in `signoff/pending` with its
 figures and cause.
 
-Run route11 (commit `cbe5197`), the next whole run, is the first with the
-sign-off's wire capacitance in every estimate, long-wire repeaters and the
-clock fanout split ([runs/route11.rst](runs/route11.rst)). Its placement put
-port 3's transmit logic far from its port (-1.99 ns placed, -1.70 ns after
-global routing, inside the schedulers' ripple carries), and its first ECO
-round was dropped at -5.511 ns because the ECO's wire length limit put weak
-repeaters on buffered nets. Its sign-off was killed by the machine's memory
-limit after 24 checks, because other jobs ran beside it, and the remaining
-checks ran again on the same build with `--only`, so the run has no verdict.
-Against route10 it gained shift hold (-0.339 to -0.002 ns), the fanout and
-macro clock slew limits and most slew and capacitance misses, and lost
-setup (-1.554 ns) and the `fabric_clk` port skew (1.127 ns against 0.5).
+Run route11 (commit `cbe5197`) had no verdict, because the machine's memory
+limit killed its sign-off ([runs/route11.rst](runs/route11.rst)). Its
+`fabric_clk` port skew of 1.127 ns was traced to the datapath clock gate's root
+buffer, which the domain legalisation had moved 1,030 um from its gate.
 
-The commits after route11 answer its findings, and none of them has run in a
-whole run yet: the template request registered beside the
-list macro, the schedulers' and time base's sums rebuilt from carry-select
-parts, the ECO without the wire length limit and with a last antenna step
-([runs/ant1.rst](runs/ant1.rst): 66 to 3 nets on route10's database), a
-buffer at far macro clock pins, the strips' ground joined to the switched
-straps ([runs/ir1.rst](runs/ir1.rst): `VSS` 0.97% on route10's database), and
-a fix of the gate scheduler's windows during a list switch, which bench run
-`switch` and the scheduler's unit bench now check.
+Run route12 (commit `c223d6a`) is the latest whole run
+([runs/route12.rst](runs/route12.rst)). It keeps tool-added cells in the
+always-on area where the tool put them, so the clock roots stay beside their
+gates, and keeps every synchroniser's flops apart in synthesis. The
+always-on and datapath registers of `fabric_clk` now arrive within about
+0.25 ns of each other (1.1 ns in route11). Placement reached -0.64 ns on
+`line_clk` and -1.29 ns on `fabric_clk`, global routing -1.29 ns with 49
+overflows that the router cleared, and detailed routing ended with no
+violation. The ECO kept all three rounds and took setup from -1.598 to
+-0.817 ns (TNS -34.7 to -4.0 ns), hold from -0.346 to -0.024 ns and the
+antenna nets from 55 to 0, by its own extraction. The six endpoints left are
+a scheduler's window arithmetic. Its sign-off was still running at this
+writing, so route12 has no verdict yet.
+
+The commits after route12 have not run in a whole run: the fix of the
+windows and commits around a time step (open case 4 of the list switch
+review, and cases 5 to 16 that two reviews of the fix found), a bench case
+that catches the time base's fraction-bit mutant, and the line-up level
+retimed beside the receive units.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
-| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | sign-off bench in CI, `c3de2c8` |
-| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | CI, `c3de2c8` |
-| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | CI, `c3de2c8` |
+| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | sign-off bench, check on `6858166` |
+| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | check on `6858166` |
+| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | check on `6858166` |
 | Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix) | sign-off bench, `5b1144a` |
-| Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` with its commits around an opening included | sign-off bench, `5b1144a` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches, five exclusions with reasons | CI, `c3de2c8` |
-| Mutants | 26 of 30, 14 of 20 | 23 of 30 and 19 of 20 on the present RTL and bench (open: the new draw after the scheduler and time base changes adds a time base fraction bit that only a run of some 2^24 cycles reaches; the scheduler's new settle count is caught by the switch run's settle case); 25 of 30 and 18 of 20 after the scheduler fix alone; 25 and 19 on route10's commit; the scheduler's scan-condition survivor is now caught by bench run `switch` (reasons for every survivor in `signoff/pending`) | CI on `f97df59`, `1a669fc` and `dbaac4c`; route10 `b5e94d5` |
+| Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` with its commits around an opening and its time steps included | sign-off bench, check on `6858166` |
+| Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | check on `6858166`; CI `c3de2c8` |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30 and 19 of 20 (open). The time base fraction bit and the scheduler's scan condition and settle count are now caught. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | check on `6858166`; CI on `3c40534` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route10 |
 | Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 59.8% of the core in cells and macros on the final layout | route10 |
 | Always-on region | at most 1,220 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,133.1 um (route11); 1,204.7 um at the CI floorplan of the present RTL | route11 `cbe5197`; CI `1a669fc` |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
-| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.551 ns line on the time base count (route10, line open); -0.660 ns at the sign-off's capacitance with long-wire repeaters (trial rc1); -1.99 ns line and -0.99 ns fabric (route11, open: port 3's template address register beside the list macros, trial gp2) | route6 `f437e1c`, route10 `b5e94d5`, rc1, route11 `cbe5197` |
+| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.64 ns line and -1.29 ns fabric (route12, open: the line-up synchroniser's 2.4 ns wire into the receive egress, retimed after it); -1.99 ns line and -0.99 ns fabric (route11) | route6 `f437e1c`, route12 `c223d6a`, route11 `cbe5197` |
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` (18,320 shifts) pass on the final netlist | route11 |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route11 |
 | Clock-domain crossings | every crossing listed | 30 of 30 | route11 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route11: func slow setup -1.554 ns (a 32-bit ripple carry in a scheduler; 157 endpoints), func and shift hold -0.002 ns at fast (one endpoint), shift recovery met, powerdown setup -1.554 ns and hold -0.108 ns at the AHB write data inputs (open); route10: func slow setup -0.986 ns (the clamp enable into the list macro 1 address; 238 endpoints), recovery -0.126 ns, hold -0.015 ns at slow and -0.041 ns at fast; shift hold -0.339 ns, shift recovery met; powerdown setup -0.967 ns | route11 `cbe5197`, sign-off killed after 24 checks and the rest run again with `--only`; route10 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route12, by the ECO's own extraction: func setup -0.817 ns (a scheduler's window arithmetic, six endpoints, TNS -4.0 ns) and hold -0.024 ns after its third round, sign-off not finished at this writing (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route12 `c223d6a`; route11 `cbe5197`; route10 |
 | Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.64% (19.7 mV, open), `VDD_AON` 1.49% (17.9 mV), `VDD_SW` 0.46% (5.5 mV), with the taps of the frozen outline; route11 with the taps its own flow wrote: `VDD_SW` 0.461%, `VDD_AON` 1.318%, `VSS` 1.506% (its committed taps lie on no strap of its grid, so the sign-off's own run could not measure `VDD_SW` and `VSS`); with the grid of `1cb19c6` rebuilt on route10's database, 0.968%, 1.162% and 0.457% (no full run yet) | route10; route11; trial ir1 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 81,587 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route11 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route11 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every input and output meets its setup budget, but the `fabric_clk` port skew is 1.127 ns against 0.5 (the AHB slave's registers clocked 1.1 ns early; open, not traced); route10 met every clock check | route11; route10 |
-| Clock insertion | 2.5 ns or less at the slow corner | route11's final layout: mean 4.549 ns (`line_clk`), 4.786 ns (`fabric_clk`), 4.658 ns (TAP) at slow, 1.935, 1.976 and 1.905 ns at fast (open); route10's final layout, from an ideal edge at the pin: mean 4.65 ns (`line_clk`), 4.71 ns (`fabric_clk`), 4.40 ns (TAP) at slow, 1.97, 2.01 and 1.84 ns at fast (open; route8: 5.12, 5.24 and 5.17 ns at slow) | route11 views; route10 |
-| Routing, LVS and DRC | clean | route11: routing and LVS clean, DRC not finished at this writing, 74 antenna nets (open); route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets; 3 after the ECO's antenna step on route10's database (trial ant1) | route11; route10; ant1 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every budget met, but the `fabric_clk` port skew was 1.127 ns against 0.5, traced to a datapath clock root buffer moved 1,030 um from its gate; route12 keeps it beside the gate, and its always-on and datapath registers arrive within about 0.25 ns of each other before the ECO (own measurement; its clock checks not finished at this writing) | route12; route11; route10 |
+| Clock insertion | 2.5 ns or less at the slow corner | route12's routed database before the ECO (own extraction, nominal capacitance): mean about 3.9 to 4.3 ns (`line_clk`) and 4.1 to 4.4 ns (`fabric_clk`) by unit at slow (open); route11's final layout: mean 4.549 ns (`line_clk`), 4.786 ns (`fabric_clk`), 4.658 ns (TAP) at slow, 1.935, 1.976 and 1.905 ns at fast. The always-on registers beside the clock pins wait behind about 20 delay buffers (2 ns) that balance them with the datapath up to 5.9 mm east | route12; route11 views |
+| Routing, LVS and DRC | clean | route12: 0 router violations, 55 antenna nets after routing and 0 after the ECO by its own check (sign-off not finished); route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route12; route11; route10 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route11 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route11 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route11's views: pin order, TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps pass; earlier, pin order and TopMetal2 spacing pass; Liberty arcs within 3 ps at every corner on views written again from route8's database (route8's own views failed on 9 arcs, up to 81 ps, because their netlist lacked the antenna diodes) | route11; route8; views_route8 |
