@@ -106,6 +106,9 @@ Before (routed database)          -1.598                   -34.7       -0.346   
 Round 1 (933 cells, 1,070 nets)   -0.840, kept             -4.7        -0.058      21      21
 Round 2 (71 cells, 128 nets)      -0.846, kept             -4.0        -0.014      16      5
 Round 3 (8 cells, 66 nets)        -0.817, kept             -4.0        -0.024      16      0
+Shift repair, shift mode          -0.914 to +0.030         -6.9 to 0   -0.427 to   16      9
+                                                                       -0.122
+Shift repair, functional mode     -0.814, kept             -4.3        +0.026      16      9
 ================================  =======================  ==========  ==========  ======  =======
 
 Round 1 of route11 had been dropped at -5.511 ns. Without the wire length
@@ -119,8 +122,11 @@ RTL.
 Open at this record
 -------------------
 
-The ECO's shift repair, its antenna step and the whole sign-off with
-``--record`` were still running when this record was written, so route12 has
-no sign-off verdict here, and its IR drop, DRC, LVS, gate-level and view
+The shift repair (790 hold buffers in shift mode) left shift hold at
+-0.122 ns by the ECO's estimate and 9 antenna nets, which its antenna step
+was treating when this record was written. The whole sign-off with
+``--record`` had not started, so route12 has no sign-off verdict here, and its IR drop, DRC, LVS, gate-level and view
 figures are not yet known. The figures above are the flow's and the ECO's own,
 not the sign-off's.
+
+The commits after ``c223d6a`` are not in this run.

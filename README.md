@@ -48,9 +48,11 @@ writing, so route12 has no verdict yet.
 
 The commits after route12 have not run in a whole run: the fix of the
 windows and commits around a time step (open case 4 of the list switch
-review, and cases 5 to 16 that two reviews of the fix found), a bench case
-that catches the time base's fraction-bit mutant, and the line-up level
-retimed beside the receive units.
+review, and cases 5 to 16 that two reviews of the fix found) and a bench
+case that catches the time base's fraction-bit mutant. The line-up level
+retimed beside the receive units (commit `d9fd5c9`) was reverted, because
+with both changes the switched fence lands where the power grid leaves a
+channel unconnected. It returns once the grid handles that position.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
