@@ -123,8 +123,9 @@ Open at this record
 -------------------
 
 The shift repair (790 hold buffers in shift mode) left shift hold at
--0.122 ns by the ECO's estimate and 9 antenna nets, which its antenna step
-was treating when this record was written. The whole sign-off with
+-0.122 ns by the ECO's estimate and 9 antenna nets, and the ECO's last
+antenna step took those to 0 by its own check, with 16 design rule
+violations left. The whole sign-off with
 ``--record`` had not started, so route12 has no sign-off verdict here, and its IR drop, DRC, LVS, gate-level and view
 figures are not yet known. The figures above are the flow's and the ECO's own,
 not the sign-off's.
