@@ -72,7 +72,7 @@ channel unconnected. It returns once the grid handles that position.
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` (18,320 shifts) pass on the final netlist | route11 |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route11 |
 | Clock-domain crossings | every crossing listed | 30 of 30 | route11 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route12, by the ECO's own extraction: func setup -0.817 ns (a scheduler's window arithmetic, six endpoints, TNS -4.0 ns) and hold -0.024 ns after its third round, sign-off not finished at this writing (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route12 `c223d6a`; route11 `cbe5197`; route10 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route12, by the ECO's own extraction on its final database: func setup -0.812 ns (a scheduler's window arithmetic, TNS -4.3 ns), func hold +0.026 ns, shift hold -0.122 ns, sign-off not finished at this writing (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route12 `c223d6a`; route11 `cbe5197`; route10 |
 | Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.64% (19.7 mV, open), `VDD_AON` 1.49% (17.9 mV), `VDD_SW` 0.46% (5.5 mV), with the taps of the frozen outline; route11 with the taps its own flow wrote: `VDD_SW` 0.461%, `VDD_AON` 1.318%, `VSS` 1.506% (its committed taps lie on no strap of its grid, so the sign-off's own run could not measure `VDD_SW` and `VSS`); with the grid of `1cb19c6` rebuilt on route10's database, 0.968%, 1.162% and 0.457% (no full run yet) | route10; route11; trial ir1 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 81,587 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route11 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route11 |
