@@ -1,5 +1,5 @@
 Run route12: the datapath clock roots beside their gates and one synchroniser per port
-=====================================================================================
+======================================================================================
 
 Run ``route12`` is one uninterrupted ``make signoff NUM_CORES=12`` of commit
 ``c223d6a`` in a clean clone. It is the first whole run of the RTL after
@@ -74,16 +74,16 @@ Clock arrivals
 Mean clock arrival at the slow corner on the routed database before the ECO
 (its own extraction, nominal capacitance), by unit:
 
-===============================  ========  ========  ========
-Registers                        Mean      Min       Max
-===============================  ========  ========  ========
-``fabric_clk``, AHB slave        4.162     4.073     4.267
-``fabric_clk``, registers        4.212     3.987     5.763
-``fabric_clk``, datapath ports   4.37-4.43 3.770     4.718
-``line_clk``, schedulers         3.94-4.01 3.646     4.172
-``line_clk``, datapath ports     4.23-4.24 3.770     4.460
-``line_clk``, configuration      4.300     3.895     5.771
-===============================  ========  ========  ========
+===============================  ==========  ========  ========
+Registers                        Mean        Min       Max
+===============================  ==========  ========  ========
+``fabric_clk``, AHB slave        4.162       4.073     4.267
+``fabric_clk``, registers        4.212       3.987     5.763
+``fabric_clk``, datapath ports   4.37-4.43   3.770     4.718
+``line_clk``, schedulers         3.94-4.01   3.646     4.172
+``line_clk``, datapath ports     4.23-4.24   3.770     4.460
+``line_clk``, configuration      4.300       3.895     5.771
+===============================  ==========  ========  ========
 
 The always-on and datapath registers of ``fabric_clk`` now lie within about
 0.25 ns of each other, against 1.1 ns in route11. The latest registers of
