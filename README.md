@@ -78,7 +78,7 @@ channel unconnected. It returns once the grid handles that position.
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route11 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every budget met, but the `fabric_clk` port skew was 1.127 ns against 0.5, traced to a datapath clock root buffer moved 1,030 um from its gate; route12 keeps it beside the gate, and its always-on and datapath registers arrive within about 0.25 ns of each other before the ECO (own measurement; its clock checks not finished at this writing) | route12; route11; route10 |
 | Clock insertion | 2.5 ns or less at the slow corner | route12's routed database before the ECO (own extraction, nominal capacitance): mean about 3.9 to 4.3 ns (`line_clk`) and 4.1 to 4.4 ns (`fabric_clk`) by unit at slow (open); route11's final layout: mean 4.549 ns (`line_clk`), 4.786 ns (`fabric_clk`), 4.658 ns (TAP) at slow, 1.935, 1.976 and 1.905 ns at fast. The always-on registers beside the clock pins wait behind about 20 delay buffers (2 ns) that balance them with the datapath up to 5.9 mm east | route12; route11 views |
-| Routing, LVS and DRC | clean | route12: 0 router violations, 55 antenna nets after routing and 0 after the ECO by its own check (sign-off not finished); route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route12; route11; route10 |
+| Routing, LVS and DRC | clean | route12: 0 router violations; 55 antenna nets after routing, and none in the sign-off's antenna check after the ECO (met); LVS and DRC not finished at this writing; route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route12; route11; route10 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route11 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route11 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route11's views: pin order, TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps pass; earlier, pin order and TopMetal2 spacing pass; Liberty arcs within 3 ps at every corner on views written again from route8's database (route8's own views failed on 9 arcs, up to 81 ps, because their netlist lacked the antenna diodes) | route11; route8; views_route8 |
