@@ -124,23 +124,23 @@ Sign-off so far
 
 The sign-off (``--record``) started after the ECO. Its lines at this record:
 
-================  ======  =====================================================
-Check             Result  Note
-================  ======  =====================================================
-antenna           FAIL    no net over the rule; fails only because the pending
-                          row ``davao_tas:antenna`` had nothing left to excuse
-                          (the row is removed after this run)
-electrical        OPEN    8 slew pins (buffer macro inputs, worst ``A_ADDR[5]``
-                          0.634 ns against 0.595) and 8 capacitance pins
-                          (buffer macro data outputs, worst 76.7 fF against 64)
-                          at slow in func and shift
-rebuilt, design,  PASS
+==================  ======  =====================================================
+Check               Result  Note
+==================  ======  =====================================================
+antenna             FAIL    no net over the rule; fails only because the pending
+                            row ``davao_tas:antenna`` had nothing left to excuse
+                            (the row is removed after this run)
+electrical          OPEN    8 slew pins (buffer macro inputs, worst ``A_ADDR[5]``
+                            0.634 ns against 0.595) and 8 capacitance pins
+                            (buffer macro data outputs, worst 76.7 fF against 64)
+                            at slow in func and shift
+rebuilt, design,    PASS
 placement, size,
 structure, bench,
 equiv, grid,
 macros, coverage,
 parasitics
-================  ======  =====================================================
+==================  ======  =====================================================
 
 So the antenna class is closed in route12: 55 nets after routing, 0 after
 the ECO, and none in the sign-off's own check.
