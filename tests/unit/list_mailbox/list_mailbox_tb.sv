@@ -115,7 +115,6 @@ module list_mailbox_tb;
     .switch_base_time(switch_base_time),
     .switch_length(switch_length),
     .switch_pending('0),
-    .switch_settling('0),
     .running_bank('1),
     .list_running('0),
     .current_entry('0),
