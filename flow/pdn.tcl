@@ -69,9 +69,118 @@ add_pdn_connect -grid always_on -layers {Metal5 TopMetal1}
 define_pdn_grid -name switched -voltage_domains PD_SW -pins TopMetal1
 add_pdn_stripe -grid switched -layer Metal1 -width $rail_width -followpins
 lassign [datapath_box] dp_xl dp_yl dp_xh dp_yh
+set switched_offset [expr {$top_pitch - fmod($dp_xl - $xl - $top_offset, $top_pitch)}]
 add_pdn_stripe -grid switched -layer TopMetal1 -width $top_width -spacing $top_spacing \
-  -pitch $top_pitch -offset [expr {$top_pitch - fmod($dp_xl - $xl - $top_offset, $top_pitch)}]
+  -pitch $top_pitch -offset $switched_offset
+
+# Channel straps: each channel of a buffer macro row carries Metal1 rails of
+# both nets, which reach the grid only through a TopMetal1 strap of the same
+# net that lies wholly over the channel. The pairs above are in line with
+# the always-on pairs, so whether a channel gets one depends on where the
+# fence falls: with the fence at 1,219.2 um the west channel of the north
+# row had none, and the grid builder could not repair it (PDN-0179); at
+# 1,224.0 um a VDD_SW strap overlapped the east end of a north channel by
+# 1.2 um, took no vias there, and the placed grid check found that channel's
+# VDD_SW rails unconnected (PSM-0069). A strap of the missing net is added
+# in each such channel, as near its middle as the spacing to every other
+# TopMetal1 strap allows.
+set channel_margin 0.5
+set ::macro_halo 2.0
+
+# West edges of the straps of one net: the pattern of a grid's pairs, which
+# start with VSS
+proc pattern_straps {first last offset pitch shift} {
+  set edges {}
+  for {set x [expr {$first + $offset + $shift}]} {$x <= $last} {set x [expr {$x + $pitch}]} {
+    lappend edges $x
+  }
+  return $edges
+}
+
+# Free spans of Metal1 rail between the buffer macros of one row, west to east
+proc macro_row_channels {row_yl row_yh} {
+  lassign [datapath_box] dp_xl dp_yl dp_xh dp_yh
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::buffer_macro} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y_mid [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+    if {$y_mid > $row_yl && $y_mid < $row_yh} {
+      lappend edges [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set channels {}
+  set west $dp_xl
+  foreach macro [lsort -real -index 0 $edges] {
+    lassign $macro macro_xl macro_xh
+    lappend channels [list $west [expr {$macro_xl - $::macro_halo}]]
+    set west [expr {$macro_xh + $::macro_halo}]
+  }
+  lappend channels [list $west $dp_xh]
+  return $channels
+}
+
+set vss_straps [pattern_straps $dp_xl [expr {$dp_xh - $top_width}] $switched_offset $top_pitch 0.0]
+set vdd_straps [pattern_straps $dp_xl [expr {$dp_xh - $top_width}] $switched_offset $top_pitch \
+  [expr {$top_width + $top_spacing}]]
+set taken [concat $vdd_straps $vss_straps \
+  [pattern_straps $xl $xh $top_offset $top_pitch 0.0] \
+  [pattern_straps $xl $xh $top_offset $top_pitch [expr {$top_width + $top_spacing}]]]
+set top_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set top_spacing_min [microns [$top_layer getSpacing]]
+set channel_straps 0
 lassign [master_size $::buffer_macro] macro_width macro_height
+foreach row_yl [list $dp_yl [expr {$dp_yh - $macro_height}]] {
+  foreach channel [macro_row_channels $row_yl [expr {$row_yl + $macro_height}]] {
+    lassign $channel a b
+    set a [expr {$a + $channel_margin}]
+    set b [expr {$b - $channel_margin}]
+    foreach net {VDD_SW VSS} edges [list $vdd_straps $vss_straps] {
+      set whole 0
+      foreach x $edges {
+        if {$x >= $a && $x + $top_width <= $b} {
+          set whole 1
+        }
+      }
+      if {$whole} {
+        continue
+      }
+      # Nearest free place to the middle, at the grid's spacing, else at the
+      # layer's minimum spacing, on a 0.04 um step
+      set best {}
+      foreach spacing [list $top_spacing $top_spacing_min] {
+        for {set x [expr {ceil($a / 0.04) * 0.04}]} {$x + $top_width <= $b} {set x [expr {$x + 0.04}]} {
+          set free 1
+          foreach other $taken {
+            if {$x < $other + $top_width + $spacing && $other < $x + $top_width + $spacing} {
+              set free 0
+              break
+            }
+          }
+          set distance [expr {abs($x + $top_width / 2.0 - ($a + $b) / 2.0)}]
+          if {$free && ($best eq {} || $distance < [lindex $best 1])} {
+            set best [list $x $distance]
+          }
+        }
+        if {$best ne {}} {
+          break
+        }
+      }
+      if {$best eq {}} {
+        error [format "Grid: no room for a %s strap in the channel %.2f to %.2f um" $net $a $b]
+      }
+      set x [lindex $best 0]
+      add_pdn_stripe -grid switched -layer TopMetal1 -width $top_width -nets $net \
+        -pitch [expr {$dp_xh - $dp_xl}] -offset [expr {$x - $dp_xl + $top_width / 2.0}] -number_of_straps 1
+      lappend taken $x
+      incr channel_straps
+      puts [format "Grid: %s strap added at x = %.2f um in the channel %.2f to %.2f um" $net $x $a $b]
+    }
+  }
+}
+puts "Grid: $channel_straps channel straps added"
 set pair_rows 6
 foreach row_bottom [list $dp_yl [expr {$dp_yh - $macro_height}]] {
   set first [expr {2 * int(ceil(($row_bottom - $dp_yl + 2.0) / $::row_height / 2))}]

@@ -8,6 +8,10 @@
 # the sign-off found 601 mV of drop on VSS at the west edge (run route3).
 # Each always-on VSS rail that ends at the gap is continued on Metal1 to the
 # switched rail at the same height. VDD_AON and VDD_SW stay apart.
+# A rail ends at the gap, or inside it where the grid builder ran it on to
+# an always-on VSS strap that lies over the gap: with the fence at
+# 1,219.2 um the rails reached the strap's east edge at 1,216.8 um, and an
+# exact match at the gap's start joined none of them.
 
 source $::env(FLOW_DIR)/geometry.tcl
 source $::env(FLOW_DIR)/rows.tcl
@@ -32,18 +36,18 @@ foreach swire [$ground getSWires] {
 set bridges {}
 foreach swire [$ground getSWires] {
   foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $metal1 || [$box xMax] != $gap_start} {
+    if {[$box isVia] || [$box getTechLayer] ne $metal1 || [$box xMax] < $gap_start || [$box xMax] >= $edge} {
       continue
     }
     if {[dict exists $switched [$box yMin]] && [dict get $switched [$box yMin]] == [$box yMax]} {
-      lappend bridges [list [$box yMin] [$box yMax]]
+      lappend bridges [list [$box xMax] [$box yMin] [$box yMax]]
     }
   }
 }
 set wire [odb::dbSWire_create $ground ROUTED]
 foreach bridge $bridges {
-  lassign $bridge y_low y_high
-  odb::dbSBox_create $wire $metal1 $gap_start $y_low $edge $y_high STRIPE
+  lassign $bridge x_low y_low y_high
+  odb::dbSBox_create $wire $metal1 $x_low $y_low $edge $y_high STRIPE
 }
 puts "Grid: [llength $bridges] VSS rails joined across the domain gap"
 
