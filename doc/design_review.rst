@@ -302,7 +302,11 @@ RTL of ``tas_gate_scheduler`` and the window compare of ``tas_tx_selector``.
 A review that had no part in the fix then compared every window with the true
 count to the earlier of the gate's close and the switch instant, over 818
 switches at each of -100, 0 and +100 ppm of trim and a sweep aimed at cut
-entries, and found case 2, which the RTL had before the fix as well.
+entries, and found case 2, which the RTL had before the fix as well. A
+further review of the fix of case 4, worked through ``tas_config_sync``, the
+scheduler and the unit benches, found cases 5 to 10. A second review of that
+fix, with its own probes of the scheduler, ``tas_config_sync`` and the top
+level, found cases 11 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +329,57 @@ entries, and found case 2, which the RTL had before the fix as well.
      - None needed. No window was over the true count at -100, 0, +100, +300 and +1,000 ppm of trim, except the cut of case 2.
      - No fault
    * - 4
-     - A time step of +240 ns during the set-up. ``tas_config_sync`` passes a ``COMMIT`` during a list switch straight on, although the interface specification's access rules say that it takes effect after the switch. Windows then read up to 30 cycles too long for 1 to 3 cycles, where the RTL before the fix read 0. The RTL before the fix shows the same 1 to 3 cycles of stale windows after a step later on, because the compare pipeline lags.
-     - Not fixed. A longer-lived case (an advance into a stale entry after a step) was not built.
-     - Open
+     - A time step of +240 ns during the set-up. ``tas_config_sync`` passes a ``COMMIT`` during a list switch straight on, although the access rules of AHB-Lite slave in :doc:`interface` say that it takes effect after the switch. Windows then read up to 30 cycles too long for 1 to 3 cycles, where the RTL before the fix read 0. The RTL before the fix shows the same 1 to 3 cycles of stale windows after a step later on, because the compare pipeline lags. Two longer-lived cases follow from a step forward. A target left more than 4,096 cycles behind saturated at -4,096, so the advance into a long entry gave a window of up to 3,629 cycles for a class whose gate had closed. A step over a pending base time made the scan cut the entry in the cycle before its advance, and that advance was held only by the count to the base time, which the step had made stale.
+     - The scheduler holds every window at 0 in the 3 cycles after a step in which its compare still has the old time, drops the count to the base time to 0 at a step, and saturates a time far past its target at -16,378 cycles, so that no step or look-ahead offset lifts that window above 0. ``tas_config_sync`` holds a ``COMMIT`` while the switch of any port settles (base time compared and the running entry clamped, and a look-ahead made before the request done again, at most 200 line cycles). List switch and Time step (in Gate schedule) in :doc:`interface` now give the settling rule and what a step does to gates, windows and the gate latency. The unit bench ``gate_scheduler`` compares every window after a step with the count to the earlier of the close and the switch instant, for steps of 8 ns to 30 us in both directions around an opening, steps before a request and after a switch has settled (case 10) and steps over a pending base time, at -100, 0 and +100 ppm. It fails on the RTL before the fix (1,078, 1,008 and 1,001 windows over, by up to 4,095 cycles), without the hold (1,127, 1,057 and 1,054), without the drop of the count (6, 6 and 4) and without the new saturation (42, 42 and 40), and passes with all three (about 472,000 windows each). The unit bench ``tas_config_sync`` commits with a step 0 to 15 fabric cycles after a ``LIST_COMMIT``. Before the fix 23 of the 32 commits were copied while the switch settled, and now none is. Bench run ``switch`` steps the time at the ports, on running lists and 0 to 3 fabric cycles after a ``LIST_COMMIT``. On the RTL before the fix it fails only at its step of +52 us over a whole class 0 entry (2 checks), because the ports place a step only to within about 15 line cycles and so cannot show the 1 to 3 cycles of stale windows.
+     - Fixed
+   * - 5
+     - Medium. A ``LIST_COMMIT`` that reaches the line domain in the cycle of a ``COMMIT``'s copy or in the next. ``tas_config_sync`` held a ``COMMIT`` only while a switch was requested or settling, so the base time compare of such a switch returned while the scheduler still held its windows for the step. Its count to the base time then stayed 0 for the whole set-up, and every window of the port read 0 for up to 145 line cycles in the unit bench (26 at top level), against 6 with the request 2 or more cycles after the step. With a set-up as long as the 200 line cycles of List switch in :doc:`interface`, that breaks the gate latency that Time step promises from 160 cycles after a step. The base time was also compared with the time before or after the step, depending on one cycle, so a +1,000 ns step over a base time 368 ns ahead was decided future with the request in the step cycle and past one cycle later. At top level a ``LIST_COMMIT`` for port 0, a stepping ``COMMIT`` and a ``LIST_COMMIT`` for port 1 written 9 to 10 fabric cycles later put port 1's request in the step cycle or the next in 26 of 64 trials.
+     - The line side of the mailbox holds a ``LIST_COMMIT`` from the cycle in which it sees a ``COMMIT`` until that commit's acknowledge falls (case 6). The switch request then comes at least 6 line cycles after the step, where the scheduler needs only 2. The unit bench ``tas_config_sync`` writes a ``LIST_COMMIT`` 1 to 16 fabric cycles after a stepping ``COMMIT`` in 64 trials. Before the fix 12 requests came within 4 line cycles of the step, the closest 1 cycle after it, and now the closest comes 6 cycles after it. The unit bench ``gate_scheduler`` requests 2 to 8 cycles after the step (case 10). With the request 0 or 1 cycle after the step instead, 18 base times at each rate were compared with the old time, and windows read 0 for up to 145 cycles in a long set-up.
+     - Fixed
+   * - 6
+     - Medium to low. A ``COMMIT`` that waits for the switch of port A to settle, then a ``LIST_COMMIT`` for port B. The switch of port B was accepted first, its base time compared with the time before the step, and the ``COMMIT`` then waited for port B to settle as well, so a run of ``LIST_COMMIT`` writes could hold it without bound.
+     - The hold of case 5 starts as soon as the line domain sees the ``COMMIT``, so the ``LIST_COMMIT`` waits in its data phase until the ``COMMIT`` has taken effect, and the two take effect in the order written. The ``COMMIT`` waits only for switches accepted before it, so neither can wait for the other. The access rules of AHB-Lite slave in :doc:`interface` state it. The unit bench ``tas_config_sync`` commits while port 0 settles for 60 to 200 cycles and then writes ``LIST_COMMIT`` for ports 1, 2 and 3, in 24 trials. Before the fix all 24 commits also waited for the later switches, and all 72 of those were requested before the step or less than 5 line cycles after it. Now every commit is copied as soon as port 0 has settled, and every later switch is requested 5 or more line cycles after the step.
+     - Fixed
+   * - 7
+     - Low. A ``LIST_COMMIT`` during the list memory test was accepted, although the scheduler gets no list reads while the test runs. A port then settled for 1,700 line cycles with ``STATUS`` bit 2 at 1, and a write to a committed register held ``ahb_hreadyout`` low for about 1,400 fabric cycles, against the bound of 200 line cycles in List switch.
+     - A ``LIST_COMMIT`` during the test ends with ERROR, as a list memory access does. List switch in :doc:`interface` now states that a switch whose set-up meets a test settles only after it, up to 5,124 line cycles, and that a ``COMMIT``, a write to a committed register and a later ``LIST_COMMIT`` wait as long. The unit bench ``tas_config_sync`` writes a ``LIST_COMMIT`` during a test. It was accepted before the fix and is refused now.
+     - Fixed. A test that starts during a set-up is specified, not simulated
+   * - 8
+     - Low. Three statements did not match the RTL. The register map did not mark ``TIME_OFFSET_LO`` and ``TIME_OFFSET_HI`` as committed, although a write to them waits while a ``COMMIT`` is busy. List switch said that a switch settles until the look-ahead from the running entry has been done again, but when the next entry had not yet been scanned at the request, settling ends at the clamp after the base time compare. The reason of the committed configuration crossing said that the copy pulse follows the synchronised commit request, but it can now come a whole settle after it.
+     - The register map marks both registers as committed, and List switch gives both ends of settling. The reasons of the committed configuration and time offset crossings now say that the copy comes while the synchronised request is up, up to a settle after it, and the reason of the mailbox request words names the decode of the hold of case 5.
+     - Fixed. The crossings check has not yet run on this RTL
+   * - 9
+     - Low. A fabric reset while ``STATUS`` bit 2 reads 1 drops a ``COMMIT`` that still waits for a settling switch, and Clocks and resets in :doc:`interface` did not say so.
+     - Clocks and resets now states that such a reset can drop the ``COMMIT``, and that a copy made in the 2 line cycles in which the line domain still sees the request can take reset values, with no step.
+     - Specified, not simulated
+   * - 10
+     - Low. The unit bench ``gate_scheduler`` stepped 1 to 17 cycles after a request, which the held ``COMMIT`` no longer produces, and neither covered the orders that remain nor checked how long windows read 0 in a set-up.
+     - The bench steps 2 to 8 cycles before a late request around an opening and 0 to 16 cycles after the switch of a request in time has settled, with every read delayed, future and past base times and steps of -240 to +1,000 ns, at -100, 0 and +100 ppm. About 363,000 windows at each rate are within the true count, every base time is compared with the stepped time, and 140 trials at each rate are checked exactly from 160 cycles after the step. Under the longest look-ahead of list M, with 3-cycle reads, both orders give set-ups of up to 144 cycles, gates and windows are exact from 160 cycles after the step, and no window reads 0 beyond the 3 cycles of the step and the 5 of the set-up (6 at most, 145 with the request 0 or 1 cycle after the step). The set-up sweep checks that no window reads 0 for more than the 5 cycles of List switch (5 at most).
+     - Fixed
+   * - 11
+     - High, in the RTL before the fix of case 4 as well. A step forward over the end of an entry in which a class opens and stays open for more than 4,100 units. The look-ahead gave a class still open at its scan limit an offset of ``OFFSET_MAX`` (8,191) to mean "at least 4,100 units". That is safe only while the count in the entry is -5 or more, and a step that leaves the time past the entry end by less than 4,096 cycles lifted the window to 4,095 through the walk. With class 0 open in entry 0 (1,000 units) and entries 1 to 27 (160 units each) and closed in entry 28, a +40,000 ns step 8 cycles after entry 0 starts closes class 0 306 cycles later, but its window read 4,095 from cycle 5 to about cycle 180.
+     - A class still open at the scan limit takes the sum of the intervals scanned (at least 4,100 units), a true lower bound of its close, in place of ``OFFSET_MAX``. Time step in :doc:`interface` states that a class open across the walk counts no further than its close. The unit bench ``gate_scheduler`` steps +24, +36 and +40 us at 9 points from 8 cycles before entry 0 of that list to 120 cycles into it. Before the fix 2,751 of 14,072 windows were over the true count, by up to 4,031 cycles, and now none is.
+     - Fixed. From 160 cycles after each walk this sweep also finds 11,783 gate edges and 6,105 windows off the bench's model, the first of them at the same instants as before the fix. They are printed, not counted, and not yet explained
+   * - 12
+     - Medium. A ``fabric_rst_n`` while a ``LIST_COMMIT`` waits behind a ``COMMIT``. Both requests fall at the reset, but their synchronisers can show it a line cycle apart. When the commit side was seen first, the hold ended with the acknowledge still low and the line side started the ``LIST_COMMIT`` with the reset values of the list switch registers (base time 0, length 1 entry), although the fabric side had withdrawn it. The hold of case 5 widened this from about 2 line cycles to its whole length.
+     - The line side marks a commit request that falls before its copy, and keeps a held ``LIST_COMMIT`` from starting until it sees the mailbox request fall. Clocks and resets in :doc:`interface` gives the outcome of a ``LIST_COMMIT`` cut by a fabric reset. The unit bench ``tas_config_sync`` resets the fabric side under a held ``LIST_COMMIT`` with one synchroniser forced to fall 1 to 3 line cycles ahead of the other, both ways. Before the fix all three trials with the commit side first started a switch, and now none does.
+     - Fixed. Not simulated at top level
+   * - 13
+     - Medium to low. A step forward after a ``LIST_COMMIT`` in time can leave less time before the base time than the longest-window computation needs. With a 48-entry list, 3-cycle reads and the commit 2,100 cycles ahead, a step right after settling made the switch 205 cycles late at +12 us and 563 at +15 us.
+     - Specified. Time step in :doc:`interface` treats such a step as a late commit (second row of the table in List switch), and gives the lead to keep after a step. Holding the ``COMMIT`` until the computation ends would delay every commit by up to 2,000 line cycles.
+     - Specified, not simulated
+   * - 14
+     - Low. A ``LIST_COMMIT`` written during the list memory test, but held behind a ``COMMIT`` whose switch waits for the test, completes with OKAY, although Memory BIST said that it ends with ERROR.
+     - Memory BIST in :doc:`interface` now says that the refusal is decided in the line cycle in which the line domain takes the ``LIST_COMMIT``, after any wait behind a ``COMMIT``, and that such a one completes with OKAY.
+     - Specified
+   * - 15
+     - Low. A switch accepted just before a list memory test can settle during the test and then run the test's pattern (``0x5555_5555`` and ``0xAAAA_AAAA`` in the admin bank).
+     - Specified. Memory BIST in :doc:`interface` says that the test leaves its pattern in both banks and that a switch pending across the test runs it, so the lists are loaded and committed after the test. Cancelling the switch would add a rule to the switch and status logic for a sequence that already needs a reload.
+     - Specified
+   * - 16
+     - Low. Three crossing reasons did not match the RTL. The committed configuration reason bounded the copy at a settle (200 line cycles), but with a memory test it came 5,093 cycles after the request. The list switch values reason said the registers cannot change while the mailbox access is open, but a fabric reset changes them (case 12). The mailbox words reason did not say why the rising order of the two requests is safe or how the falling order at a fabric reset is handled.
+     - The committed configuration reason now allows up to the end of a memory test (5,124 line cycles). The list switch values reason names the fabric reset and its outcome. The mailbox words reason says that ``commit_held`` rises at least a fabric cycle before ``mailbox_held`` and how case 12 keeps the cut ``LIST_COMMIT`` held.
+     - Reworded. The crossings check has not yet run on this RTL
 
 Review of the list mailbox reset fix
 ------------------------------------

@@ -61,6 +61,22 @@ no other word changes. A read cut this way has no effect. The next list
 access is served normally and completes within the bound that the AHB-Lite
 slave section gives.
 
+A ``fabric_rst_n`` that asserts while ``STATUS`` bit 2 reads 1 can drop the
+``COMMIT`` in flight, for example one that waits for a settling list switch.
+The line copy and the time then keep their values. If the line domain makes
+the copy in the 2 line cycles in which it still sees the request, the copy can
+take reset values of the committed registers, and the time is not stepped.
+Write the committed registers and ``COMMIT`` again after such a reset.
+
+A ``LIST_COMMIT`` that a ``fabric_rst_n`` cuts takes effect with the base
+time and length that you wrote if the line domain had taken it before the
+reset asserted. It has no effect if it waits behind a ``COMMIT`` (see AHB-Lite
+slave), or if the line domain sees the reset first. The line domain can still
+take one that reaches it in the 2 line cycles after the reset asserts, and the
+switch then gets the reset values of the list switch registers (base time 0
+and a length of 1 entry). Read ``LIST_STATUS`` after such a reset, and write
+the list switch registers and ``LIST_COMMIT`` again if a switch is pending.
+
 No port accepts a transfer while the logic behind it is in reset or powered
 down: ``tx_ready`` and ``tx_space`` are low, ``rx_valid`` is low, the AHB slave
 answers with an error, and ``gmiiN_tx_en`` is low. The slave and the registers
@@ -345,7 +361,8 @@ Accesses with an ERROR response:
   switch will make running.
 * A write to a template of a class whose gate can open in the operational list
   (its longest window is not 0) while the port is enabled.
-* ``LIST_COMMIT`` while a switch is already pending.
+* ``LIST_COMMIT`` while a switch is already pending or the list memory test
+  runs.
 * A list memory read or write while the list memory test runs, and one that is
   still waiting for its macro when the test starts.
 
@@ -380,8 +397,16 @@ When two requests meet on one resource, the outcome is as follows.
   memory test refuses. An access that its macro took before the test started
   completes with OKAY, and the test then overwrites the word. The order between the AHB and the hardware on one
   word is free: the error rules above keep them on different words.
-* A ``COMMIT`` that arrives during a list switch takes effect after the switch.
-  The register copy happens once per ``COMMIT``, in the order written.
+* A ``COMMIT`` that arrives while the list switch of any port settles (see
+  List switch in Gate schedule) takes effect once every switch has settled.
+  ``STATUS`` bit 2 reads 1 until then, and a write to a committed register
+  waits for it. The register copy happens once per ``COMMIT``, in the order
+  written.
+* A ``LIST_COMMIT`` written while ``STATUS`` bit 2 reads 1 waits in its data
+  phase until that ``COMMIT`` has taken effect, so its base time is compared
+  with the time after any step, and the two take effect in the order written.
+  A ``COMMIT`` waits only for switches accepted before it, so neither can wait
+  for the other.
 * A ``LIST_COMMIT`` takes effect at the switch instant that List switch (in
   Gate schedule) defines for its base time.
 * A stream transfer in the cycle a reset or a sleep request arrives completes
@@ -404,8 +429,8 @@ Address   Name                  Access Reset      Content
 0x000C    ``SCRATCH``           RW     0          no effect
 0x0010    ``TIME_INCR_NS``      RW     8          integer ns added per line cycle (committed)
 0x0014    ``TIME_INCR_FRAC``    RW     0          fraction of ns per line cycle, in units of 2^-32 ns (committed)
-0x0018    ``TIME_OFFSET_LO``    RW     0          two's complement step, ns, bits 31:0
-0x001C    ``TIME_OFFSET_HI``    RW     0          bits 63:32
+0x0018    ``TIME_OFFSET_LO``    RW     0          two's complement step, ns, bits 31:0 (committed)
+0x001C    ``TIME_OFFSET_HI``    RW     0          bits 63:32 (committed)
 0x0020    ``TIME_LO``           RO     0          reading captures the time; gives ns bits 31:0
 0x0024    ``TIME_HI``           RO     0          bits 63:32 of the last capture
 0x0028    ``MBIST_CONTROL``     RW     0          bit 0: run list memory test; bit 1: run buffer test (a rising edge starts)
@@ -562,6 +587,57 @@ switch, the scheduler walks through the entries that have ended, at up to
 120 line cycles each and with their windows closed, until it reaches the
 entry that the table's phase gives.
 
+A switch settles from the ``LIST_COMMIT`` until the scheduler has compared the
+base time with the time and has limited the running entry's windows to the
+switch instant. If the scheduler had already looked ahead over the next entry
+before the ``LIST_COMMIT``, the switch settles only when it has looked ahead
+over that entry again. Settling takes at most 200 line cycles (1.6 us). A
+``COMMIT`` that arrives in that time waits, because a step would make the
+comparison stale.
+
+Once the scheduler has taken a ``LIST_COMMIT``, every window of its port reads
+0 until the base time comparison returns, for at most 5 line cycles. The
+windows then count again, each bounded by the switch instant.
+
+The scheduler reads no list entry while the list memory test runs. A switch
+whose set-up meets a test therefore settles only after the test has ended, up
+to 5,124 line cycles later, and a ``COMMIT``, a write to a committed register
+and a later ``LIST_COMMIT`` wait as long.
+
+Time step
+~~~~~~~~~
+
+A ``COMMIT`` with bit 1 set adds ``TIME_OFFSET`` to the time. The gates then
+follow the stepped time, and no window counts beyond the close that the
+stepped time gives.
+
+* In the first 3 line cycles with the stepped time, every class's current
+  window is 0, so no frame starts in them. The gates still follow the time
+  before the step in these cycles.
+* After a step forward, the entries that have ended by the new time end one
+  after another, at up to 120 line cycles each and with their windows closed,
+  until the scheduler reaches the entry in which the new time falls. A class
+  that stays open from those entries into that one keeps a window no longer
+  than the count from the new time to its close, also while the walk runs.
+* After a step back, the running entry lasts until the time reaches its end
+  again. The list is not walked back, and the windows of the running entry
+  count to its scheduled end.
+* A pending switch keeps its switch instant. After a step forward over that
+  instant, the list switches through the walk above.
+* A step forward counts as a late ``LIST_COMMIT`` for a pending switch whose
+  computation has not ended. When the stepped time leaves less time before the
+  base time than the computation still needs, the switch comes at the end of
+  the computation, as in the second row of the table in List switch. A
+  48-entry list whose entries take 3 cycles to read can miss its base time by
+  several hundred line cycles in this way. Leave the 2,000 line cycles of lead
+  after the step as well, or step before you write ``LIST_COMMIT``.
+
+The gate latency of 5 line cycles holds again for instants that the time
+reaches 160 line cycles or more after the step, or after the walk when a step
+forward passes the end of an entry. Before that an entry can end late, because
+its look-ahead may not yet be done, and an instant that a step passes over is
+not a scheduled instant.
+
 Power control
 -------------
 
@@ -655,7 +731,17 @@ checkerboard backgrounds. The list controller tests the two list macros, the
 buffer controller the twelve buffer macros. A run destroys the macros'
 contents. Start one with ``MBIST_CONTROL`` or the ``MBIST`` instruction. The
 list test owns both list macros for 5,124 line cycles, and list memory
-accesses from the AHB end with ERROR in that time (see AHB-Lite slave).
+accesses and ``LIST_COMMIT`` from the AHB end with ERROR in that time (see
+AHB-Lite slave). A ``LIST_COMMIT`` is refused when the test runs in the line
+cycle in which the line domain takes it, after any wait behind a ``COMMIT``.
+One written during the test that waits behind a ``COMMIT`` until the test has
+ended completes with OKAY.
+
+The test leaves its checkerboard background in both banks (words
+``0x5555_5555`` and ``0xAAAA_AAAA``). A switch that is pending across the test
+runs that pattern, so load both banks and write ``LIST_COMMIT`` only after the
+test has ended.
+
 Disable the ports before a list test. A frame that starts while it runs, or
 within 3 line cycles after it ends, carries undefined header words, because
 its template fetch can take a word that an earlier fetch left waiting. The

@@ -77,6 +77,14 @@ first cycle whose time is at least the scheduled instant to the cycle in which
 its base time, above the 16 us lead that the specification asks for, except
 the late commits that the ``switch`` run makes on purpose.
 
+A time step shows at the ports only as a range of line cycles, from the edge
+that completes its ``COMMIT`` to the ``STATUS`` read that finds bit 2 low
+(about 15 line cycles when no switch settles). A byte in that range may be
+judged by either time. A frame that may have started before the step is
+judged by the time before it, because it started in a window of that time.
+After a step back the bench keeps the running entry's gates until its
+scheduled end, as Time step in the interface specification requires.
+
 Reference model
 ---------------
 
@@ -292,6 +300,24 @@ Run           What it checks
               waits. The frame, which would end 5 line cycles after the base time, must not
               start in the cut window and must start within 5 line cycles of the new list's
               opening 400 units after the base time.
+              Four time steps follow on running lists, each a ``COMMIT`` with bit 1 placed at a known
+              line cycle. A step of +400 ns lands 15 to 49 units into port 0's 300-unit class 0 window,
+              where a waiting frame of 290 line cycles no longer fits, opens port 1's express gate 250
+              line cycles after the step, and passes the base time of port 2's pending list. A step of
+              -400 ns takes port 3 back before a 286-unit class 0 window, too short for its frame, that
+              it had entered. The running entry must then last to its scheduled end, so the frame starts
+              in it and the express opening after it comes 50 line cycles later than without the step.
+              A step of +3 us passes port 2's pending base time into a 160-unit class 0 window of the
+              new list, and a step of +52 us passes the whole of a 6,000-unit class 0 entry on port 1
+              with a maximum frame waiting. Every waiting frame must start within 5 line cycles of the
+              next opening that it fits in the stepped time. Last, each port commits its running list
+              again 20, 30, 40 or 60 line cycles before a class 0 opening, with a ``COMMIT`` that steps
+              the time by +400 ns 0 to 3 fabric cycles after the ``LIST_COMMIT``. A maximum class 0
+              frame waits that fits the window to the new base time only in the time before the step.
+              ``STATUS`` bit 2 must read 1 after the ``COMMIT`` and 0 within 200 line cycles of the
+              ``LIST_COMMIT`` plus 50 for the ``COMMIT`` itself, the time must read 400 ns ahead, the
+              new list's express opening must be met within 5 line cycles, and a frame that has not
+              started before the step was seen done must wait for the new list's class 0 window.
 ============= =====================================================================================
 
 ``tb/run.sh`` and the sign-off bench of ``design.json`` both run all nine.
@@ -372,6 +398,20 @@ set-up had ended, and an entry that started in that time began it again, so
 the frame started up to 8 (past) and 10 (future) line cycles late and the run
 failed 52 checks. No byte was sent while a gate was closed, then or now.
 
+The time steps in ``switch`` were also run on the RTL before the settling
+fix (case 4 of Windows through a switch set-up in :doc:`design_review`).
+There the run fails 2 checks, both at the step of +52 us. The scheduler gave
+the 6,000-unit class 0 entry, which had ended in the stepped time, a window
+of about 1,900 line cycles as it walked through it, so the maximum frame
+started there and ran 1,526 line cycles into the closed entry after it.
+Every other step case passes on that RTL. Its ``COMMIT`` right after a
+``LIST_COMMIT`` reads done 19 to 23 line cycles after the ``LIST_COMMIT``,
+against 30 to 53 with the fix, but the interface specification gives the
+settling no lower bound, so the bench cannot fail the earlier copy. The
+count that such a step leaves too long bounds only the windows of an entry
+that starts during the settling, and that entry has no look-ahead yet (its
+window counts its own 160 units), so no waiting frame can use the count.
+
 Findings R12 to R14 concern scan, the floorplan and layout timing, and are
 covered outside this bench. R18 is covered by ``gate_latency_cycles``.
 
@@ -414,7 +454,7 @@ SRAM kit models (with ``FUNCTIONAL``) and the bench with Verilator into
 ``+period_ns=8``, keeps its log there, and prints its last lines and wall time.
 It exits non-zero when any run fails. The build takes about three minutes on
 three threads (set ``BENCH_JOBS`` for another count), and the nine runs
-together take about 30 s.
+together take about 37 s.
 
 Traffic classes
 ---------------
@@ -476,6 +516,10 @@ confined to the check named, so you can change it in one place.
   mPacket from then on, as after a reset, so ``gmiiN_tx_en`` is allowed high
   from 18 fabric cycles before ``pm_sleep_ack`` falls (check ``GMII quiet until
   the clamps open``).
+* ``STATUS`` bit 2 falls within 50 line cycles after a ``COMMIT`` takes
+  effect, so a stepping ``COMMIT`` that meets a settling switch reads done
+  within 250 line cycles of the ``LIST_COMMIT`` (check ``stepping COMMIT done
+  within its bound``).
 * The datapath drains an idle sleep in the same number of fabric cycles
   whenever the request comes at the same phase of ``line_clk``, so the clock
   stop found from one sleep places the statistics reads of the next.
@@ -599,6 +643,22 @@ The bench does not check the following.
 * List switches with a trimmed time base. The ``switch`` run sweeps its base
   times at the nominal rate only, and the unit bench ``gate_scheduler`` repeats
   the sweep at +100 ppm.
+* Every window after a time step, a ``COMMIT`` that meets a settling switch,
+  and a ``LIST_COMMIT`` that meets a busy ``COMMIT`` or the list memory test.
+  The ``switch`` run sees a window only through the frames that it lets
+  start, and a step only as a range of line cycles, so a window that reads
+  too long in the first 3 line cycles after a step cannot be told from one
+  read just before the step. The unit benches check these rules (Time step in
+  :doc:`interface`). ``gate_scheduler`` compares every window after a step
+  with the true count, steps shortly before a request and shortly after a
+  switch has settled, and steps forward past the end of an entry whose class
+  stays open beyond the scan limit. It checks the gates again from 160 line
+  cycles after the step. ``tas_config_sync`` checks that no ``COMMIT`` is
+  copied while a switch settles, that a ``LIST_COMMIT`` written after a
+  ``COMMIT`` takes effect after it and 5 or more line cycles after its step,
+  that a ``LIST_COMMIT`` during the list memory test is refused, and that a
+  fabric reset under a held ``LIST_COMMIT`` starts no switch whichever
+  request the line domain sees fall first.
 * The express-arrival instant of R18. The descriptor's arrival at the selector
   is not visible at the ports, and the ``preempt`` vectors are arranged so that
   no byte depends on it.

@@ -150,6 +150,7 @@ module davao_tas
   logic [NUM_PORTS-1:0][63:0]            switch_base_time;
   logic [NUM_PORTS-1:0][5:0]             switch_length;
   logic [NUM_PORTS-1:0]                  switch_pending;
+  logic [NUM_PORTS-1:0]                  switch_settling;
   logic [NUM_PORTS-1:0]                  running_bank;
   logic [NUM_PORTS-1:0]                  list_running;
   logic [NUM_PORTS-1:0][5:0]             current_entry;
@@ -401,6 +402,7 @@ module davao_tas
     .switch_base_time(switch_base_time),
     .switch_length(switch_length),
     .switch_pending(switch_pending),
+    .switch_settling(switch_settling),
     .running_bank(running_bank),
     .list_running(list_running),
     .current_entry(current_entry),
@@ -436,11 +438,13 @@ module davao_tas
       .rst_n(line_rst_n_sync),
       .test_mode(test_mode),
       .time_ns(time_ns),
+      .time_step(time_step),
       .port_enable(line_cfg[port].port_enable),
       .switch_request(switch_request[port]),
       .switch_base_time(switch_base_time[port]),
       .switch_length(switch_length[port]),
       .switch_pending(switch_pending[port]),
+      .switch_settling(switch_settling[port]),
       .running_bank(running_bank[port]),
       .list_running(list_running[port]),
       .current_entry(current_entry[port]),

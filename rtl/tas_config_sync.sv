@@ -34,6 +34,7 @@ module tas_config_sync
   output logic [NUM_PORTS-1:0][63:0]            switch_base_time,
   output logic [NUM_PORTS-1:0][5:0]             switch_length,
   input  logic [NUM_PORTS-1:0]                  switch_pending,
+  input  logic [NUM_PORTS-1:0]                  switch_settling,
   input  logic [NUM_PORTS-1:0]                  running_bank,
   input  logic [NUM_PORTS-1:0]                  list_running,
   input  logic [NUM_PORTS-1:0][5:0]             current_entry,
@@ -97,6 +98,7 @@ module tas_config_sync
   logic commit_ack;
   logic commit_ack_fabric;
   logic commit_copy;
+  logic commit_wait;
   logic commit_clk;
 
   // Raise the request
@@ -130,15 +132,20 @@ module tas_config_sync
     .q(commit_ack_fabric)
   );
 
+  // Hold a commit while a list switch settles
+  // A step in that time would leave the scheduler's base time compare and
+  // its count to the base time on the old time.
+  assign commit_wait = (switch_settling != '0) || (switch_request != '0);
+
   // Copy once per request and acknowledge
-  assign commit_copy = commit_held_line && !commit_ack;
+  assign commit_copy = commit_held_line && !commit_ack && !commit_wait;
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       commit_ack <= 1'b0;
       time_step <= 1'b0;
     end else begin
-      commit_ack <= commit_held_line;
+      commit_ack <= commit_copy || (commit_held_line && commit_ack);
       time_step <= commit_copy && commit_step_held;
     end
   end
@@ -304,6 +311,10 @@ module tas_config_sync
   logic        port_status;
   logic        list_status;
   logic        list_commit;
+  logic        list_commit_held;
+  logic        commit_waiting;
+  logic        commit_withdrawn;
+  logic        list_commit_cut;
 
   // Response capture
   logic        response_load;
@@ -346,10 +357,34 @@ module tas_config_sync
   assign bank_locked = (list_running[port] && (entry_bank == running_bank[port])) || (switch_pending[port] && (entry_bank != running_bank[port]));
   assign template_can_open = 8'(class_can_open[port]);
   assign template_locked = line_cfg[port].port_enable && template_can_open[template_class];
-  assign switch_refused = held_wdata[0] && switch_pending[port];
+  assign switch_refused = held_wdata[0] && (switch_pending[port] || list_bist_enable);
   assign request_refused = (access_list && list_bist_enable) || (held_write && ((access_list && (template_word ? template_locked : bank_locked)) || (list_commit && switch_refused)));
 
-  assign line_start = (line_state == LINE_IDLE) && mailbox_held_line;
+  // Hold a LIST_COMMIT behind a commit that the line side has seen
+  // The commit waits only for switches already accepted, so the two never
+  // wait for each other. The hold lasts until the acknowledge falls, which
+  // puts the switch request at least 6 cycles after the step, so the
+  // scheduler compares its base time with the stepped time.
+  assign list_commit_held = list_commit && held_write && (commit_held_line || commit_ack || commit_waiting || list_commit_cut);
+
+  // Drop a held LIST_COMMIT whose commit was withdrawn without a copy
+  // Only a fabric reset withdraws a commit before its copy, and it clears the
+  // mailbox request and the list switch registers as well. The two requests
+  // have their own synchronisers and can be seen falling a cycle apart, so
+  // the LIST_COMMIT stays held until the line side sees its own request fall.
+  assign commit_withdrawn = commit_waiting && !commit_held_line;
+
+  always_ff @(posedge line_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      commit_waiting <= 1'b0;
+      list_commit_cut <= 1'b0;
+    end else begin
+      commit_waiting <= commit_held_line && !commit_ack && !commit_copy;
+      list_commit_cut <= mailbox_held_line && (list_commit_cut || commit_withdrawn);
+    end
+  end
+
+  assign line_start = (line_state == LINE_IDLE) && mailbox_held_line && !list_commit_held;
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin

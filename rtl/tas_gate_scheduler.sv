@@ -7,11 +7,13 @@ module tas_gate_scheduler
   input  logic                   rst_n,
   input  logic                   test_mode,
   input  logic [63:0]            time_ns,
+  input  logic                   time_step,
   input  logic                   port_enable,
   input  logic                   switch_request,
   input  logic [63:0]            switch_base_time,
   input  logic [5:0]             switch_length,
   output logic                   switch_pending,
+  output logic                   switch_settling,
   output logic                   running_bank,
   output logic                   list_running,
   output logic [5:0]             current_entry,
@@ -140,6 +142,7 @@ module tas_gate_scheduler
   logic                         use_stepped;
   logic signed [15:0]           remaining;
   logic [1:0]                   blank;
+  logic [1:0]                   step_hold;
   logic                         unsettled;
   logic [12:0]                  settle_limit;
   logic                         end_clamp;
@@ -218,6 +221,11 @@ module tas_gate_scheduler
 
   // Accept a switch only when none is pending
   assign switch_accept = switch_request & ~switch_pending;
+
+  // Report a switch as settling until its set-up is done
+  // That is at the clamp after the base time compare, or, when the next
+  // entry was looked ahead before the request, once it is looked ahead again.
+  assign switch_settling = switch_pending & (switch_setup | unsettled | next_stale);
 
   always_comb begin
     request_entries = switch_length;
@@ -319,13 +327,17 @@ module tas_gate_scheduler
   assign exact_negative = (high_ones & ~difference_borrow) | (high_zero & difference_borrow);
   assign negative = difference_high[31] | (high_zero & difference_borrow);
 
+  // Saturate a time far past its target low enough that neither the next
+  // entry's step nor any look-ahead offset lifts its window above 0. Only a
+  // step of the time leaves the target more than 4,096 cycles behind. The
+  // value is the lowest that still takes the 6-cycle lead below in 15 bits.
   always_comb begin
     if (exact_low && (difference_low[31:16] == '0)) begin
       cycles = {2'b00, difference_low[15:3]};
     end else if (exact_negative && (&difference_low[31:15])) begin
       cycles = {3'b111, difference_low[14:3]};
     end else if (negative) begin
-      cycles = 15'sh7000;
+      cycles = 15'sh4006;
     end else begin
       cycles = 15'sh1FFF;
     end
@@ -368,8 +380,9 @@ module tas_gate_scheduler
       // Count the line cycles left to a future base time
       // Every window is held to this count until the new list is set up. It
       // starts at 0 because the base time may be due before its compare
-      // returns, and a past base time leaves it open.
-      if (switch_accept) begin
+      // returns, and a past base time leaves it open. A time step makes the
+      // count wrong, so it drops to 0 and holds every window it bounds there.
+      if (switch_accept || (step_hold != 2'd0)) begin
         settle_limit <= '0;
       end else if (difference_kind == COMPARE_PAST) begin
         settle_limit <= negative ? OFFSET_MAX : (cycles < 15'sd6) ? '0 : 13'(cycles - 15'sd6);
@@ -404,6 +417,23 @@ module tas_gate_scheduler
 
   //--------------------------------------------------------------------------
   // Gate register: entry advance, open gates and windows
+
+  // Hold every window at 0 for three cycles after a time step
+  // The time base shows the stepped time two cycles after the step, and the
+  // compare takes three more to reach the gate register, so until then the
+  // windows still count from the old time. A switch request must come two or
+  // more cycles after a step, or its base time compare may take the old time
+  // and the count to the base time stays 0 through the set-up. The list
+  // commit hold in tas_config_sync keeps them at least six cycles apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_hold <= '0;
+    end else if (time_step) begin
+      step_hold <= 2'd3;
+    end else if (step_hold != 2'd0) begin
+      step_hold <= step_hold - 2'd1;
+    end
+  end
 
   // The advance into a cut entry needs no scan, because the entry was kept at the decision
   assign advance_switch = next_new_list & ~cut_valid;
@@ -476,7 +506,7 @@ module tas_gate_scheduler
     assign bounded = ((unsettled || next_stale || (advance && cut_fresh)) && (window > $signed({4'b0, settle_limit}))) ? $signed({4'b0, settle_limit}) : window;
 
     always_comb begin
-      if (!open_next[class_index] || !remaining_valid || (blank != 2'd0) || (window < 0)) begin
+      if (!open_next[class_index] || !remaining_valid || (blank != 2'd0) || (step_hold != 2'd0) || (window < 0)) begin
         window_next[class_index] = '0;
       end else if (bounded > 17'sd4095) begin
         window_next[class_index] = WINDOW_MAX;
@@ -845,7 +875,11 @@ module tas_gate_scheduler
   assign closing = scan_open & ~data_gates;
   assign still_open = scan_open & data_gates;
   assign last_of_list = (scan_index == scan_entries - 6'd1);
-  assign stop_offset = scan_limit_is_switch ? scan_limit : OFFSET_MAX;
+
+  // Bound a class still open at the scan limit by the intervals scanned
+  // OFFSET_MAX can lie past its close. After a step that leaves the
+  // time up to 4,095 cycles past the entry end, it lifts the window to 4,095.
+  assign stop_offset = scan_limit_is_switch ? scan_limit : sum_next;
   assign scan_abort = (advance & ~cut_valid) | switch_accept;
   assign scan_cut = (scan_switch_units < 0) || ((scan_switch_units == 0) && (switch_fraction == 3'd0));
   assign decide_cut = scan_active & ~scan_abort & scan_decide & scan_cut;

@@ -58,14 +58,14 @@ scheme = "qualified"
 from = ["u_registers.admin_incr_ns", "u_registers.admin_incr_frac", "u_registers.g_port[*].control_value", "u_registers.g_port[*].reserve_value", "u_registers.g_port[*].boundary_value", "u_registers.g_port[*].g_region[*].base_value", "u_registers.g_port[*].g_region[*].words_value", "u_config_sync.commit_step_held"]
 to = ["u_config_sync.time_incr_ns", "u_config_sync.time_incr_frac", "u_config_sync.line_cfg", "u_config_sync.time_step"]
 gated_by = ["u_config_sync.u_commit_request_sync"]
-reason = "Committed registers are held by the register stall from the COMMIT write until the acknowledge has returned. The line copy loads them on the one-cycle copy pulse that follows the synchronised commit request."
+reason = "Committed registers are held by the register stall from the COMMIT write until the acknowledge has returned. The line copy loads them on its one-cycle copy pulse, which comes while the synchronised commit request is up and before the acknowledge rises, as soon as no list switch settles. That is up to a whole settle (200 line cycles) after the request, or up to the end of a list memory test (5,124 line cycles) when the settle meets one. Only a fabric reset changes them under an open request, and Clocks and resets in the interface specification gives the outcome of a copy in the 2 line cycles before the line side sees the request fall."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.offset_lo", "u_registers.offset_hi"]
 to = ["u_time_base.*"]
 gated_by = ["u_config_sync.u_commit_request_sync"]
-reason = "Time offset is a committed register, held by the register stall while a commit is open. The time base adds it only in the time_step cycle, which follows the synchronised commit request."
+reason = "Time offset is a committed register, held by the register stall while a commit is open. The time base adds it only in the time_step cycle, which follows the copy pulse of that commit."
 
 # List switch values
 [[crossing]]
@@ -73,7 +73,7 @@ scheme = "qualified"
 from = ["u_registers.g_port[*].base_lo_value", "u_registers.g_port[*].base_hi_value", "u_registers.g_port[*].length_value"]
 to = ["g_scheduler[*].u_gate_scheduler.switch_time", "g_scheduler[*].u_gate_scheduler.switch_entries"]
 gated_by = ["u_config_sync.u_mailbox_request_sync"]
-reason = "Admin base time and length load into the scheduler only on the switch request of a LIST_COMMIT mailbox write, which follows the synchronised mailbox request. The AHB slave serves one transfer at a time, so these registers cannot be written while that mailbox access is open."
+reason = "Admin base time and length load into the scheduler only on the switch request of a LIST_COMMIT mailbox write, which follows the synchronised mailbox request. The AHB slave serves one transfer at a time, so no write changes these registers while that mailbox access is open. A fabric reset returns them to their reset values at once. The line side no longer starts a LIST_COMMIT held behind a commit once that commit has been withdrawn, but one that it starts in the 2 line cycles before it sees the mailbox request fall takes the reset values, and Clocks and resets in the interface specification gives that outcome."
 
 # Mailbox request words
 [[crossing]]
@@ -81,7 +81,7 @@ scheme = "qualified"
 from = ["u_config_sync.held_addr", "u_config_sync.list_wdata", "u_config_sync.list_write"]
 to = ["u_config_sync.*", "g_list_memory[*].u_list_memory.*"]
 gated_by = ["u_config_sync.u_mailbox_request_sync"]
-reason = "Mailbox words are loaded at the fabric side's start and held until the acknowledge has fallen again. The line side decodes them from line_start on, and decodes the pair, list_addr, list_write and list_wdata live for as long as list_request is up. The list memory takes them when it grants that request. A fabric reset clears the fabric side at once, but the line side withdraws list_request and returns to idle within 6 line cycles of the reset, well inside the minimum reset length of 64 fabric cycles, so the words cannot change under an open list request."
+reason = "Mailbox words are loaded at the fabric side's start and held until the acknowledge has fallen again. The line side decodes them once the synchronised request is up, to hold a LIST_COMMIT behind a commit and from line_start on. The hold is safe in the rising order because the registers raise commit_held at least one fabric cycle before mailbox_held, so the line side sees the commit first. At a fabric reset both requests fall together but can be seen a line cycle apart, so a commit seen falling before its copy keeps the LIST_COMMIT held until the mailbox request is seen falling too. After a copy, the acknowledge keeps it held for a line cycle after the commit request is seen falling, by which time the mailbox request is seen falling as well. The line side decodes the pair, list_addr, list_write and list_wdata live for as long as list_request is up. The list memory takes them when it grants that request. A fabric reset clears the fabric side at once, but the line side withdraws list_request and returns to idle within 6 line cycles of the reset, well inside the minimum reset length of 64 fabric cycles, so the words cannot change under an open list request."
 
 # Mailbox response words
 [[crossing]]

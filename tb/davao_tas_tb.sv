@@ -425,6 +425,7 @@ module davao_tas_tb;
     time_base_cycle = line_cycle + 3;
     time_base_ns = 0.0;
     time_rate_ns = 8.0;
+    clear_steps();
   endtask
 
   // Header template of each port and class: destination, source, EtherType
@@ -4528,6 +4529,391 @@ module davao_tas_tb;
     keep_bursts(port, 0);
   endtask
 
+  // Time steps. A step of 400 ns moves the time 50 line cycles. Every port sees each step, so each list is
+  // based to meet the step at the phase that its case needs, for any step cycle within STEP_SPREAD of the
+  // COMMIT's completing edge.
+  localparam longint STEP_NS = 400;
+  localparam int STEP_SPREAD = 34;
+  localparam int STEP_TRANSACTIONS = 22;
+  localparam int SETTLE_CYCLES = 200;
+
+  // Rough allowance for the COMMIT's own crossings and the STATUS read that sees it done
+  localparam int COMMIT_RETURN_CYCLES = 50;
+
+  task automatic write_offset(input longint offset_ns);
+    ahb.write_ok(REG_TIME_OFFSET_LO, offset_ns[31:0]);
+    ahb.write_ok(REG_TIME_OFFSET_HI, offset_ns[63:32]);
+  endtask
+
+  // Poll STATUS until a stepping COMMIT is done. The step takes effect between the edge that completes the
+  // COMMIT and the read that finds bit 2 low, and the time read after that must have moved once by the offset.
+  task automatic await_step(input longint offset_ns, input longint written_cycle, input longint limit_cycle,
+                            input string what, output longint done_cycle);
+    logic [31:0] status;
+    logic [31:0] time_low;
+    logic [31:0] time_high;
+    longint      start_cycle;
+    longint      end_cycle;
+    real         read_ns;
+    bit          first;
+
+    first = 1;
+    do begin
+      ahb.read_ok(REG_STATUS, status);
+      if (first)
+        check(status[2], "STATUS commit busy after a stepping COMMIT",
+              $sformatf("%s: first STATUS read %08x", what, status));
+      first = 0;
+    end while (status[2] && line_cycle < limit_cycle + 400);
+    done_cycle = line_cycle;
+    check(!status[2] && done_cycle <= limit_cycle, "stepping COMMIT done within its bound",
+          $sformatf("%s: STATUS bit 2 low %0d line cycles after the COMMIT, at most %0d allowed", what,
+                    done_cycle - written_cycle, limit_cycle - written_cycle));
+    add_step(written_cycle, done_cycle, real'(offset_ns));
+    ahb.read_expect(REG_STATUS, 32'h0, 32'h4, "STATUS commit busy stays low after a step");
+
+    // Read the time back
+    start_cycle = line_cycle;
+    ahb.read_ok(REG_TIME_LO, time_low);
+    end_cycle = line_cycle;
+    ahb.read_ok(REG_TIME_HI, time_high);
+    read_ns = real'({time_high, time_low});
+    check(read_ns >= time_at(start_cycle) - 16.0 && read_ns <= time_at(end_cycle) + 16.0, "time stepped once by TIME_OFFSET",
+          $sformatf("%s: read %0d ns, stepped bench time %0d to %0d ns", what, longint'(read_ns),
+                    longint'(time_at(start_cycle)), longint'(time_at(end_cycle))));
+  endtask
+
+  // Place a stepping COMMIT so that it completes at a planned cycle or just after it
+  task automatic step_at(input longint offset_ns, input longint planned, input string what, output longint written,
+                         output longint done);
+    write_offset(offset_ns);
+    ahb.hold();
+    wait_line_cycle(planned - 1);
+    ahb.write_held(REG_COMMIT, 32'h3);
+    written = line_cycle;
+    await_step(offset_ns, written, written + SETTLE_CYCLES + COMMIT_RETURN_CYCLES, what, done);
+    note($sformatf("%s: COMMIT done %0d line cycles after the planned edge, seen done %0d cycles later", what,
+                   written - planned, done - written));
+    check(written >= planned && done <= planned + STEP_SPREAD, "step placed where the lists need it",
+          $sformatf("%s: COMMIT done at line cycle %0d and seen done at %0d, planned %0d to %0d", what, written, done,
+                    planned, planned + STEP_SPREAD));
+    write_offset(0);
+  endtask
+
+  function automatic int start_latency(Frame frame, longint opening_cycle);
+    return (frame == null) ? 999 : int'(frame.first_cycle - opening_cycle);
+  endfunction
+
+  // Port 0: the step lands 15 to 49 units into a 300-unit class 0 window, which then no longer takes the frame
+  function automatic word_queue_t walk_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h00, 1000));
+    entries.push_back(entry(8'h01, 300));
+    entries.push_back(entry(8'h00, 300));
+    entries.push_back(entry(8'h01, 400));
+    return entries;
+  endfunction
+
+  // Port 1: the express gate opens 300 units after the step
+  function automatic word_queue_t express_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h00, 1000));
+    entries.push_back(entry(8'(1 << EXPRESS), 500));
+    entries.push_back(entry(8'h00, 500));
+    return entries;
+  endfunction
+
+  // Port 2: the step passes the base time of a pending list, which ends a class 0 window 250 units long
+  function automatic word_queue_t pass_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'(1 << EXPRESS), 200));
+    entries.push_back(entry(8'h00, 500));
+    entries.push_back(entry(8'h01, 1300));
+    return entries;
+  endfunction
+
+  function automatic word_queue_t passed_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h00, 400));
+    entries.push_back(entry(8'(1 << EXPRESS), 400));
+    entries.push_back(entry(8'h01, 1200));
+    return entries;
+  endfunction
+
+  // Port 3: the step back leaves the time before a 286-unit class 0 window, too short for the frame, that it
+  // met up to 34 units in. The first entry gives class 0 a longest window that takes the frame.
+  function automatic word_queue_t back_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h01, 400));
+    entries.push_back(entry(8'h00, 600));
+    entries.push_back(entry(8'h01, 286));
+    entries.push_back(entry(8'h00, 200));
+    entries.push_back(entry(8'(1 << EXPRESS), 300));
+    entries.push_back(entry(8'h00, 600));
+    return entries;
+  endfunction
+
+  // Port 2, later: a list based in a closed entry opens class 0 for 160 units, too short for the frame
+  function automatic word_queue_t short_first_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h01, 160));
+    entries.push_back(entry(8'h00, 840));
+    entries.push_back(entry(8'(1 << EXPRESS), 400));
+    entries.push_back(entry(8'h01, 600));
+    return entries;
+  endfunction
+
+  // Port 1, later: a step of 52 us from the closed entry passes the whole 6,000-unit class 0 entry. The target
+  // is then 6,400 cycles behind the time, beyond the 4,095 cycles that a window counts.
+  function automatic word_queue_t long_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h00, 1000));
+    entries.push_back(entry(8'h01, 6000));
+    entries.push_back(entry(8'h00, 2000));
+    return entries;
+  endfunction
+
+  // Steps forward and back on four running lists, with frames waiting
+  task automatic step_lists();
+    longint forward_ns;
+    longint back_ns;
+    longint walk_open;
+    longint express_open;
+    longint pass_base;
+    longint back_open;
+    longint short_base;
+    longint long_base;
+    longint base [NUM_PORTS];
+    longint queued;
+    longint written;
+    longint done;
+    int latency;
+    Frame frame;
+
+    // Base each list for its phase at the steps
+    forward_ns = 8 * longint'((now_ns() + LIST_LEAD_NS + 40000.0) / 8.0);
+    back_ns = forward_ns + STEP_NS + 8 * 5000;
+    walk_open = forward_ns + 8 * 35;
+    express_open = forward_ns + 8 * 300;
+    pass_base = forward_ns + 8 * 40;
+    back_open = back_ns;
+    base[0] = walk_open - 8 * 1000 - 2 * list_cycle_ns(walk_list());
+    base[1] = express_open - 8 * 1000 - 2 * list_cycle_ns(express_list());
+    base[2] = pass_base - 8 * (250 + 500 + 200) - 2 * list_cycle_ns(pass_list());
+    base[3] = back_open - 8 * 1000 - 2 * list_cycle_ns(back_list());
+    program_list(0, walk_list(), base[0]);
+    program_list(1, express_list(), base[1]);
+    program_list(2, pass_list(), base[2]);
+    program_list(3, back_list(), base[3]);
+    for (int p = 0; p < NUM_PORTS; p++)
+      keep_bursts(p, 1);
+
+    // Commit port 2's next list in time, based just ahead of the forward step
+    wait_time_ns(real'(pass_base) - LIST_LEAD_NS);
+    program_list(2, passed_list(), pass_base);
+
+    // Queue the frames while their gates are closed
+    wait_time_ns(real'(forward_ns) - 8.0 * 600);
+    for (int p = 0; p < NUM_PORTS; p++)
+      clear_bursts(p);
+    queued = line_cycle;
+    send(0, 0, STEP_TRANSACTIONS);
+    send(1, EXPRESS, 2);
+    send(2, 0, STEP_TRANSACTIONS);
+    send(2, EXPRESS, 2);
+
+    step_at(STEP_NS, cycle_at(real'(forward_ns)), "step of +400 ns", written, done);
+
+    // Check where each frame started
+    wait_line_cycle(cycle_at(real'(pass_base) + 8.0 * 800) + line_cycles(STEP_TRANSACTIONS) + 100);
+    frame = first_burst(0, 0, queued);
+    latency = start_latency(frame, cycle_at(real'(walk_open) + 8.0 * 600));
+    note($sformatf("port 0: step into a 300-unit window, class 0 starts %0d cycles after the next window opens", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "frame waits for a window that the stepped time leaves long enough",
+          $sformatf("port 0: class 0 frame started %0d cycles after the 400-unit window opened", latency));
+    frame = first_burst(1, EXPRESS, queued);
+    latency = start_latency(frame, cycle_at(real'(express_open)));
+    note($sformatf("port 1: express starts %0d cycles after an opening 300 units past the step", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "gate latency after a step forward",
+          $sformatf("port 1: express frame started %0d cycles after its opening", latency));
+    frame = first_burst(2, EXPRESS, queued);
+    latency = start_latency(frame, cycle_at(real'(pass_base) + 8.0 * 400));
+    note($sformatf("port 2: step over the base time, express starts %0d cycles after entry 1 of the new list opens", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "list counted from its base time after a step over it",
+          $sformatf("port 2: express frame started %0d cycles after entry 1 opened", latency));
+    frame = first_burst(2, 0, queued);
+    latency = start_latency(frame, cycle_at(real'(pass_base) + 8.0 * 800));
+    note($sformatf("port 2: class 0 starts %0d cycles after entry 2 of the new list opens", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "frame held at a base time that a step passes",
+          $sformatf("port 2: class 0 frame started %0d cycles after entry 2 opened", latency));
+
+    // Commit the lists of the later steps. Port 2's is based inside the express entry of its running list.
+    short_base = cycle_start_after(pass_base, list_cycle_ns(passed_list()), real'(forward_ns) + 48000.0) + 8 * 700;
+    long_base = short_base + 8 * 3000;
+    program_list(2, short_first_list(), short_base);
+    program_list(1, long_list(), long_base);
+
+    // Step back with port 3's frames waiting. The running entry keeps class 0 open until its own end.
+    wait_time_ns(real'(back_open) - 8.0 * 500);
+    clear_bursts(3);
+    queued = line_cycle;
+    send(3, 0, STEP_TRANSACTIONS);
+    send(3, EXPRESS, 2);
+    held_step[3] = step_last.size();
+    held_from_ns[3] = real'(back_ns - STEP_NS);
+    held_to_ns[3] = real'(back_open) + 8.0 * 286;
+    held_gates[3] = 8'h01;
+    step_at(-STEP_NS, cycle_at(real'(back_ns)), "step of -400 ns", written, done);
+
+    wait_line_cycle(cycle_at(real'(back_open) + 8.0 * 486) + 200);
+    frame = first_burst(3, 0, queued);
+    note($sformatf("port 3: step back, class 0 from %0d to %0d cycles after the step's COMMIT, window end %0d cycles after it",
+                   (frame == null) ? -1 : frame.first_cycle - written, (frame == null) ? -1 : frame.last_cycle - written,
+                   cycle_at(real'(back_open) + 8.0 * 286) - written));
+    check(frame != null && frame.first_cycle >= written && frame.first_cycle < cycle_at(real'(back_open) + 8.0 * 286),
+          "frame starts in a window that a step back lengthens",
+          $sformatf("port 3: class 0 frame %s", (frame == null) ? "not sent" :
+                    $sformatf("started at line cycle %0d, step COMMIT at %0d", frame.first_cycle, written)));
+    frame = first_burst(3, EXPRESS, queued);
+    latency = start_latency(frame, cycle_at(real'(back_open) + 8.0 * 486));
+    note($sformatf("port 3: express starts %0d cycles after its opening, reached again after the step back", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "running entry lasts to its scheduled end after a step back",
+          $sformatf("port 3: express frame started %0d cycles after its opening", latency));
+    held_step[3] = -1;
+
+    // Step 3 us from a closed entry over port 2's pending base time, 40 to 74 units into a 160-unit window
+    wait_time_ns(real'(short_base) - 8.0 * 600);
+    clear_bursts(2);
+    queued = line_cycle;
+    send(2, 0, OPENING_TRANSACTIONS);
+    step_at(3000, cycle_at(real'(short_base) - 8.0 * 335), "step of +3,000 ns", written, done);
+    wait_line_cycle(cycle_at(real'(short_base) + 8.0 * 1400) + line_cycles(OPENING_TRANSACTIONS) + 100);
+    frame = first_burst(2, 0, queued);
+    latency = start_latency(frame, cycle_at(real'(short_base) + 8.0 * 1400));
+    note($sformatf("port 2: step into a 160-unit window of the new list, class 0 starts %0d cycles after the next window opens",
+                   latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "frame waits after a step over a base time into a short window",
+          $sformatf("port 2: class 0 frame started %0d cycles after the 600-unit window opened", latency));
+
+    // Step 52 us over port 1's class 0 entry with a maximum frame waiting
+    wait_time_ns(real'(long_base) + 8.0 * 50);
+    clear_bursts(1);
+    queued = line_cycle;
+    send(1, 0, frame_limit(1, 0));
+    step_at(52000, cycle_at(real'(long_base) + 8.0 * 900), "step of +52 us", written, done);
+    wait_line_cycle(cycle_at(real'(long_base) + 8.0 * 10000) + line_cycles(frame_limit(1, 0)) + 100);
+    frame = first_burst(1, 0, queued);
+    latency = start_latency(frame, cycle_at(real'(long_base) + 8.0 * 10000));
+    note($sformatf("port 1: step over a whole class 0 entry, class 0 starts %0d cycles after the next one opens", latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "no window in entries that a step passes",
+          $sformatf("port 1: class 0 frame started %0d cycles after the next class 0 entry opened", latency));
+    for (int p = 0; p < NUM_PORTS; p++)
+      keep_bursts(p, 0);
+  endtask
+
+  // Closed, express, then class 0 for 1,600 units, enough for a maximum frame and the window margin
+  function automatic word_queue_t settle_step_list();
+    word_queue_t entries;
+    entries.push_back(entry(8'h00, 400));
+    entries.push_back(entry(8'(1 << EXPRESS), 400));
+    for (int i = 0; i < 10; i++)
+      entries.push_back(entry(8'h01, 160));
+    return entries;
+  endfunction
+
+  // One trial commits the running list again, based 20 units beyond a maximum class 0 frame after the class 0
+  // opening, and then a step of +400 ns 0 to 3 fabric cycles after the LIST_COMMIT. The frame fits the window
+  // to the base time only as the time stood before the step.
+  task automatic settle_step_trial(input int port, input longint start, input int distance, input int gap);
+    word_queue_t entries;
+    longint opening;
+    longint base;
+    longint commit_start;
+    longint list_done;
+    longint written;
+    longint done;
+    int transactions;
+    int length;
+    int reached;
+    int latency;
+    string what;
+    Frame frame;
+
+    entries = settle_step_list();
+    transactions = frame_limit(port, 0);
+    length = line_cycles(transactions);
+    opening = start + 8 * 800;
+    base = opening + 8 * (length + 20);
+
+    // Queue a maximum frame while class 0 is closed, and stage the list
+    wait_time_ns(real'(start) + 8.0 * 100);
+    clear_bursts(port);
+    send(port, 0, transactions);
+    stage_list(port, entries, base);
+    write_offset(STEP_NS);
+
+    // Commit the list before the opening and the step just after it
+    ahb.hold();
+    wait_line_cycle(cycle_at(real'(opening)) - distance - commit_line_cycles[port]);
+    commit_start = line_cycle;
+    ahb.write_held(port_reg(port, LIST_COMMIT), 32'h1);
+    list_done = line_cycle;
+    commit_line_cycles[port] = int'(list_done - commit_start);
+    reached = int'(cycle_at(real'(opening)) - list_done);
+    repeat (gap) @(posedge fabric_clk);
+    ahb.write_ok(REG_COMMIT, 32'h3);
+    written = line_cycle;
+    schedule_list(port, entries, base, base);
+    what = $sformatf("port %0d, LIST_COMMIT %0d cycles before the opening, COMMIT %0d fabric cycles after it", port,
+                     reached, gap);
+    await_step(STEP_NS, written, list_done + SETTLE_CYCLES + COMMIT_RETURN_CYCLES, what, done);
+    note($sformatf("%s: step seen done %0d line cycles after the LIST_COMMIT", what, done - list_done));
+    write_offset(0);
+
+    // An express frame waits for the new list
+    wait_time_ns(real'(opening) + 8.0 * 50);
+    send(port, EXPRESS, 2);
+
+    // Check where the frames started
+    wait_line_cycle(cycle_at(real'(base) + 8.0 * 800) + length + 50);
+    frame = first_burst(port, EXPRESS, cycle_at(real'(opening)));
+    latency = start_latency(frame, cycle_at(real'(base) + 8.0 * 400));
+    note($sformatf("%s: express starts %0d cycles after entry 1 of the new list opens", what, latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX, "gate latency of a list committed with a step",
+          $sformatf("%s: express frame started %0d cycles after entry 1 opened", what, latency));
+    frame = first_burst(port, 0, cycle_at(real'(start)));
+    if (frame != null && frame.first_cycle < done) begin
+      note($sformatf("%s: class 0 starts %0d cycles after the opening, before the step was seen done", what,
+                     frame.first_cycle - cycle_at(real'(opening))));
+    end
+    else begin
+      latency = start_latency(frame, cycle_at(real'(base) + 8.0 * 800));
+      note($sformatf("%s: class 0 starts %0d cycles after entry 2 of the new list opens", what, latency));
+      check(latency >= 0 && latency <= GATE_LATENCY_MAX, "frame that the step leaves too long waits for the new list",
+            $sformatf("%s: class 0 frame started %0d cycles after entry 2 opened", what, latency));
+    end
+  endtask
+
+  // The class 0 opening falls inside the settling in the first trials and after it in the last
+  int settle_distances [NUM_PORTS] = '{20, 30, 40, 60};
+
+  task automatic settle_steps();
+    longint base [NUM_PORTS];
+    longint cycle_ns;
+
+    cycle_ns = list_cycle_ns(settle_step_list());
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      base[p] = 8 * longint'((now_ns() + LIST_LEAD_NS) / 8.0) + 2000 * p;
+      program_list(p, settle_step_list(), base[p]);
+      keep_bursts(p, 1);
+    end
+    wait_time_ns(real'(base[NUM_PORTS - 1]) + LIST_SETTLE_NS);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      settle_step_trial(p, cycle_start_after(base[p], cycle_ns, now_ns() + 400.0), settle_distances[p], p);
+      keep_bursts(p, 0);
+    end
+  endtask
+
   task automatic run_switch();
     real base;
     longint opening;
@@ -4601,6 +4987,14 @@ module davao_tas_tb;
       settle_port(3, opening + 3000, SETTLE_FIRST, SETTLE_LAST);
     join
     drain(40000.0, "commits before a cut window");
+
+    note("a step forward and a step back on running lists, with frames waiting");
+    step_lists();
+    drain(40000.0, "steps on running lists");
+
+    note("a step committed while a list switch settles, with a maximum frame waiting");
+    settle_steps();
+    drain(40000.0, "steps while a switch settles");
     finish_run();
   endtask
 
@@ -4625,6 +5019,7 @@ module davao_tas_tb;
       previous_base_ns[p] = 0;
       schedule_cycle_ns[p] = 1;
       previous_cycle_ns[p] = 1;
+      held_step[p] = -1;
       port_preempt[p] = 0;
       port_frag_size[p] = 0;
     end
@@ -4639,7 +5034,7 @@ module davao_tas_tb;
       "tap":      begin watchdog_ns = 2.0e6; fork run_tap(); join_none end
       "ahb":      begin watchdog_ns = 0.8e6; fork run_ahb(); join_none end
       "review":   begin watchdog_ns = 1.4e6; fork run_review(); join_none end
-      "switch":   begin watchdog_ns = 1.4e6; fork run_switch(); join_none end
+      "switch":   begin watchdog_ns = 2.0e6; fork run_switch(); join_none end
       default: begin
         $display("%s: unknown run", test_name);
         $display("BENCH FAIL unknown run %s", test_name);

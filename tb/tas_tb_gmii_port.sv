@@ -68,9 +68,23 @@ module tas_tb_gmii_port #(
     check(condition, name, $sformatf("port %0d: %s", PORT, detail));
   endfunction
 
-  // Check the gate of one mPacket, byte by byte
+  // Check the gate of one mPacket, byte by byte. An mPacket that may have begun before a time step began in
+  // a window of the time before it, so it may instead keep to the gates of that time throughout.
+  function automatic bit gate_kept(int klass, longint first, longint last, int skip);
+    for (longint cycle = first; cycle <= last; cycle++)
+      if (!gate_allows(PORT, klass, cycle, skip))
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void check_gate(int klass, longint first, longint last);
+    int earlier;
     if (!schedule_checked[PORT] || first < schedule_from_cycle[PORT])
+      return;
+    if (gate_kept(klass, first, last, -1))
+      return;
+    earlier = step_before(first, last);
+    if (earlier >= 0 && gate_kept(klass, first, last, earlier))
       return;
     for (longint cycle = first; cycle <= last; cycle++)
       if (!gate_allows(PORT, klass, cycle)) begin

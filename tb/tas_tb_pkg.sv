@@ -208,19 +208,76 @@ package tas_tb_pkg;
   longint      schedule_cycle_ns[NUM_PORTS];
   longint      previous_cycle_ns[NUM_PORTS];
 
-  // Network time against line cycles: time(c) = base_ns + rate * (c - base_cycle)
+  // After a step back the running entry lasts until its own end, so its gates hold over a span of time that
+  // the list gives to the entries before it
+  int          held_step[NUM_PORTS];
+  real         held_from_ns[NUM_PORTS];
+  real         held_to_ns[NUM_PORTS];
+  logic [7:0]  held_gates[NUM_PORTS];
+
+  // Network time against line cycles: time(c) = base_ns + rate * (c - base_cycle), plus the steps before c
   longint time_base_cycle;
   real    time_base_ns;
   real    time_rate_ns;
 
-  function automatic real time_at(longint cycle);
-    return time_base_ns + time_rate_ns * real'(cycle - time_base_cycle);
+  // Time steps. The ports show only a range of line cycles in which a step takes effect: from the edge that
+  // completes its COMMIT to the STATUS read that finds the commit done.
+  longint step_first[$];
+  longint step_last[$];
+  real    step_offset[$];
+
+  function automatic void clear_steps();
+    step_first.delete();
+    step_last.delete();
+    step_offset.delete();
   endfunction
 
-  // First line cycle whose time is at least the given instant
+  function automatic void add_step(longint first, longint last, real offset);
+    step_first.push_back(first);
+    step_last.push_back(last);
+    step_offset.push_back(offset);
+  endfunction
+
+  // Take each step at its first or its last possible cycle, and leave one out when told
+  function automatic bit step_taken(int index, longint cycle, bit early, int skip);
+    if (index == skip)
+      return 0;
+    return cycle >= (early ? step_first[index] : step_last[index]);
+  endfunction
+
+  function automatic real time_of(longint cycle, bit early, int skip);
+    real value;
+    value = time_base_ns + time_rate_ns * real'(cycle - time_base_cycle);
+    foreach (step_offset[i])
+      if (step_taken(i, cycle, early, skip))
+        value += step_offset[i];
+    return value;
+  endfunction
+
+  function automatic real time_at(longint cycle);
+    return time_of(cycle, 0, -1);
+  endfunction
+
+  // First line cycle whose time is at least the given instant, after the latest step that it follows.
+  // An instant that a step forward passes over maps to the step's last cycle.
   function automatic longint cycle_at(real instant);
     longint cycle;
-    cycle = time_base_cycle + longint'((instant - time_base_ns) / time_rate_ns) - 2;
+    longint from;
+    longint limit;
+    from = time_base_cycle;
+    limit = -1;
+    for (int i = step_last.size() - 1; i >= 0; i--) begin
+      if (instant >= time_at(step_last[i])) begin
+        from = step_last[i];
+        break;
+      end
+      limit = step_last[i];
+    end
+    cycle = from + longint'((instant - time_at(from)) / time_rate_ns) - 2;
+    if (from != time_base_cycle && cycle < from)
+      cycle = from;
+    if (limit >= 0 && cycle > limit)
+      cycle = limit;
     while (time_at(cycle) < instant)
       cycle++;
     return cycle;
@@ -275,12 +332,30 @@ package tas_tb_pkg;
     return list_gate(port, instant < real'(schedule_switch_ns[port]), klass, instant);
   endfunction
 
-  // A byte on the wire at this cycle must have had its gate open within the gate pipeline
-  function automatic bit gate_allows(int port, int klass, longint cycle);
+  function automatic bit gate_seen(int port, int klass, longint cycle, bit early, int skip);
+    real instant;
+    instant = time_of(cycle, early, skip);
+    if (held_step[port] >= 0 && step_taken(held_step[port], cycle, early, skip)
+        && instant >= held_from_ns[port] && instant < held_to_ns[port])
+      return held_gates[port][klass];
+    return gate_open(port, klass, instant);
+  endfunction
+
+  // A byte on the wire at this cycle must have had its gate open within the gate pipeline. Around a step
+  // either time will do, and a burst that may have begun before a step can be judged without it.
+  function automatic bit gate_allows(int port, int klass, longint cycle, int skip = -1);
     for (int lag = 0; lag <= GATE_LATENCY_MAX; lag++)
-      if (gate_open(port, klass, time_at(cycle - lag)))
+      if (gate_seen(port, klass, cycle - lag, 0, skip) || gate_seen(port, klass, cycle - lag, 1, skip))
         return 1;
     return 0;
+  endfunction
+
+  // Latest step that a burst from this cycle may have begun before, or -1
+  function automatic int step_before(longint first, longint last);
+    for (int i = step_last.size() - 1; i >= 0; i--)
+      if (first < step_last[i] && last + GATE_LATENCY_MAX >= step_first[i])
+        return i;
+    return -1;
   endfunction
 
   // Transmit scoreboard

@@ -8,11 +8,13 @@ module gate_scheduler_tb;
   logic                   clk;
   logic                   rst_n;
   logic [63:0]            time_ns;
+  logic                   time_step;
   logic                   port_enable;
   logic                   switch_request;
   logic [63:0]            switch_base_time;
   logic [5:0]             switch_length;
   logic                   switch_pending;
+  logic                   switch_settling;
   logic                   running_bank;
   logic                   list_running;
   logic [5:0]             current_entry;
@@ -28,11 +30,13 @@ module gate_scheduler_tb;
     .rst_n(rst_n),
     .test_mode(1'b0),
     .time_ns(time_ns),
+    .time_step(time_step),
     .port_enable(port_enable),
     .switch_request(switch_request),
     .switch_base_time(switch_base_time),
     .switch_length(switch_length),
     .switch_pending(switch_pending),
+    .switch_settling(switch_settling),
     .running_bank(running_bank),
     .list_running(list_running),
     .current_entry(current_entry),
@@ -81,12 +85,17 @@ module gate_scheduler_tb;
 
   longint unsigned time_fixed;
   longint unsigned increment_fixed;
+  longint          step_offset_ns;
+  logic            step_late;
 
+  // Add a step two cycles after its pulse, as the time base does
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_fixed <= 0;
+      step_late <= 1'b0;
     end else begin
-      time_fixed <= time_fixed + increment_fixed;
+      step_late <= time_step;
+      time_fixed <= time_fixed + increment_fixed + (step_late ? longint'(step_offset_ns) << 32 : 0);
     end
   end
 
@@ -355,7 +364,26 @@ module gate_scheduler_tb;
     longint          instant;
     int              class_index;
     int              window;
+    int              cycle;
+    int              entry;
   } window_sample_t;
+
+  // Track the longest run of windows held at 0
+  // A cycle counts when its class is open, the scheduler is in the
+  // timeline's entry and the close is 8 or more cycles away.
+  int zero_run [NUM_CLASSES];
+  int zero_last [NUM_CLASSES];
+
+  task automatic note_zero(input window_sample_t sample, input longint bound, inout int most);
+    int class_index;
+    int segment;
+    class_index = sample.class_index;
+    segment = find_segment(sample.instant);
+    if (sample.window != 0 || bound < 8 || segment < 0 || segment_index[segment] != sample.entry) return;
+    zero_run[class_index] = (zero_last[class_index] == sample.cycle - 1) ? zero_run[class_index] + 1 : 1;
+    zero_last[class_index] = sample.cycle;
+    if (zero_run[class_index] > most) most = zero_run[class_index];
+  endtask
 
   window_sample_t held_samples [$];
   logic           holding;
@@ -365,12 +393,14 @@ module gate_scheduler_tb;
     if (gate.list_switch) holding = 1'b0;
     if (holding && rst_n) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        if (gate.open[class_index] && gate.close_cycles[class_index] != 0) begin
+        if (gate.open[class_index]) begin
           window_sample_t sample;
           sample.time_fixed = time_fixed;
           sample.instant = longint'(time_ns) + 24;
           sample.class_index = class_index;
           sample.window = gate.close_cycles[class_index];
+          sample.cycle = cycle;
+          sample.entry = int'(current_entry);
           held_samples.push_back(sample);
         end
       end
@@ -757,6 +787,7 @@ module gate_scheduler_tb;
   logic       running_j;
   int         held_checks;
   int         held_over;
+  int         held_zero_most;
   int         held_misses;
   int         found_past;
   logic       decided_past;
@@ -866,6 +897,8 @@ module gate_scheduler_tb;
         close = close_after(instant, class_index);
         if (close > limit) close = limit;
       end
+      note_zero(held_samples[index], cycles_before_from(held_samples[index].time_fixed, close), held_zero_most);
+      if (held_samples[index].window == 0) continue;
       held_checks++;
       if (held_samples[index].window > cycles_before_from(held_samples[index].time_fixed, close)) begin
         held_over++;
@@ -902,6 +935,7 @@ module gate_scheduler_tb;
     switch_late_ns = 0;
     held_checks = 0;
     held_over = 0;
+    held_zero_most = 0;
     held_misses = 0;
     found_past = 0;
     clear_counts();
@@ -937,10 +971,742 @@ module gate_scheduler_tb;
     checking = 1'b0;
     $display("  past base time, commits 20 cycles before to 6 after an opening: %0d windows, %0d overstated",
              held_checks - checks_before, held_over - over_before);
-    $display("  %0d windows in set-ups in all, %0d overstated, %0d switches missed", held_checks, held_over, held_misses);
+    $display("  %0d windows in set-ups in all, %0d overstated, %0d switches missed, windows held at 0 for up to %0d cycles",
+             held_checks, held_over, held_misses, held_zero_most);
+    check({name, ": no window held at 0 for more than 5 cycles in a set-up"}, held_zero_most <= 5);
     check({name, ": past base time around an opening, no window overstated in the set-up"}, held_over == over_before);
     check({name, ": every switch at its base time or later, or at the end of the running cycle"}, held_misses == 0);
     report_counts({name, " between switches"}, !exact);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Windows around a time step
+
+  // Class 0 open for 6,000 units from entry 0, so a step can leave the
+  // target more than 4,096 cycles behind with a long entry to follow
+  gate_list_t list_l;
+
+  window_sample_t step_samples [$];
+  logic           step_recording;
+  longint         trial_switch;
+  int             step_checks;
+  int             step_over;
+  int             step_over_most;
+  int             step_model_errors;
+  int             step_switch_misses;
+  longint         last_step_instant;
+  int             walks;
+  int             walk_misses;
+  int             walk_gap_most;
+  int             step_zero_most;
+  int             step_pulse_cycle;
+  int             exact_trials;
+  int             decision_errors;
+  int             settle_cycles;
+  int             settle_max;
+
+  // Record open windows from the first cycle with the stepped time
+  always @(posedge clk) begin
+    #1;
+    if (step_recording && rst_n) begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (gate.open[class_index]) begin
+          window_sample_t sample;
+          sample.time_fixed = time_fixed;
+          sample.instant = longint'(time_ns) + 24;
+          sample.class_index = class_index;
+          sample.window = gate.close_cycles[class_index];
+          sample.cycle = cycle;
+          sample.entry = int'(current_entry);
+          step_samples.push_back(sample);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (time_step) step_pulse_cycle <= cycle;
+  end
+
+  // Measure how long a switch settles, which a commit must wait for
+  always @(posedge clk) begin
+    if (!rst_n || !switch_settling) begin
+      settle_cycles <= 0;
+    end else begin
+      settle_cycles <= settle_cycles + 1;
+      if (settle_cycles + 1 > settle_max) settle_max <= settle_cycles + 1;
+    end
+  end
+
+  // Line cycles that a window may count: to its class's close, or to the
+  // switch instant if that comes first, and none while the class is closed.
+  // A trimmed time base can bring a gate edge or the switch a cycle early,
+  // so a class that opens in the next cycle counts from there, and in the
+  // last cycle before the switch the new list's window counts too.
+  function automatic longint true_count(input window_sample_t sample);
+    longint close;
+    int     gates;
+    int     later;
+    gates = gates_at(sample.instant);
+    later = gates_at(sample.instant + 8);
+    if (gates[sample.class_index]) begin
+      close = close_after(sample.instant, sample.class_index);
+    end else if (later[sample.class_index]) begin
+      close = close_after(sample.instant + 8, sample.class_index);
+    end else begin
+      return 0;
+    end
+    if (sample.instant + 8 < trial_switch && trial_switch < close) close = trial_switch;
+    return cycles_before_from(sample.time_fixed, close);
+  endfunction
+
+  task automatic judge_step_samples(input string what);
+    foreach (step_samples[index]) begin
+      longint bound;
+      bound = true_count(step_samples[index]);
+      if (step_samples[index].instant < trial_switch) note_zero(step_samples[index], bound, step_zero_most);
+      if (step_samples[index].window == 0) continue;
+      step_checks++;
+      if (step_samples[index].window > bound) begin
+        step_over++;
+        if (step_samples[index].window - bound > step_over_most) step_over_most = int'(step_samples[index].window - bound);
+        if (step_over < 8) begin
+          $display("  window overstated after %s at %0d ns class %0d: %0d, at most %0d", what,
+                   step_samples[index].instant, step_samples[index].class_index, step_samples[index].window, bound);
+        end
+      end
+    end
+    step_samples.delete();
+  endtask
+
+  // Let a running entry begin at an earlier instant, dropping what lay between
+  task automatic stretch_segment(input int segment, input longint from);
+    int first;
+    int keep;
+    int dropped;
+    first = find_segment(from);
+    if (first < 0 || first >= segment) return;
+    keep = (segment_start[first] < from) ? first + 1 : first;
+    if (keep == first + 1) segment_end[first] = from;
+    dropped = segment - keep;
+    for (int index = keep; index + dropped < segment_count; index++) begin
+      segment_start[index] = segment_start[index + dropped];
+      segment_end[index] = segment_end[index + dropped];
+      segment_gates[index] = segment_gates[index + dropped];
+      segment_index[index] = segment_index[index + dropped];
+    end
+    segment_count -= dropped;
+    segment_start[keep] = from;
+  endtask
+
+  // Step the time and record every window from the first stepped cycle on
+  // After a step back the entry that was running lasts until its own end, so
+  // the expected timeline stretches that entry back to the new time. Within
+  // a few cycles of an entry boundary the scheduler may be in either entry
+  // when the step reaches it, so the entry is taken from the scheduler there.
+  task automatic apply_step(input longint offset_ns);
+    longint step_instant;
+    int     segment;
+    @(negedge clk);
+    step_offset_ns = offset_ns;
+    time_step = 1'b1;
+    step_instant = longint'(time_ns) + 24;
+    last_step_instant = step_instant;
+    @(negedge clk);
+    time_step = 1'b0;
+    step_recording = 1'b1;
+    @(negedge clk);
+    if (offset_ns < 0) begin
+      segment = find_segment(step_instant);
+      repeat (3) @(negedge clk);
+      if (segment >= 0 && segment_index[segment] != int'(current_entry)) begin
+        if (segment + 1 < segment_count && step_instant >= segment_end[segment] - 64 &&
+            segment_index[segment + 1] == int'(current_entry)) begin
+          segment++;
+        end else if (segment > 0 && step_instant < segment_start[segment] + 64 &&
+                     segment_index[segment - 1] == int'(current_entry)) begin
+          segment--;
+        end
+      end
+      if (segment < 0 || segment_index[segment] != int'(current_entry)) begin
+        step_model_errors++;
+        $display("  step of %0d ns at %0d ns: entry %0d runs, expected %0d", offset_ns, step_instant, current_entry,
+                 (segment < 0) ? -1 : segment_index[segment]);
+      end else begin
+        stretch_segment(segment, step_instant + offset_ns);
+      end
+    end
+  endtask
+
+  // Restart the scheduler with a list running from 40,000 ns
+  task automatic restart_with(input gate_list_t list, input longint horizon);
+    rst_n = 1'b0;
+    checking = 1'b0;
+    holding = 1'b0;
+    step_recording = 1'b0;
+    segment_count = 0;
+    model_pending = 1'b0;
+    switch_pulses = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    load_list(list, 1'b0);
+    start_list(list, 40_000, horizon);
+    request_switch(list, 40_000);
+    run_until(50_000);
+  endtask
+
+  // Count entry advances and the cycles between the last two
+  int advance_count;
+  int advance_cycle;
+  int advance_gap;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.advance) begin
+      advance_count <= advance_count + 1;
+      advance_gap <= cycle - advance_cycle;
+      advance_cycle <= cycle;
+    end
+  end
+
+  // One step outside a switch, then the windows and gates once settled
+  // A step forward that passes entry ends makes the scheduler walk through
+  // them, one advance after another, and the walk is timed from the step.
+  // Gate edges and exact windows are checked again from 160 cycles after the
+  // step or the walk, when the look-ahead of the entry then running has ended.
+  task automatic step_alone(input longint offset_ns, input int record_cycles);
+    int passed_ends;
+    int advances_before;
+    int first;
+    int walk_cycles;
+
+    checking = 1'b0;
+    trial_switch = FOREVER;
+    advances_before = advance_count;
+    advance_cycle = cycle;
+    apply_step(offset_ns);
+
+    // Bound the walk at 120 cycles an entry
+    // Entries go on ending while the walk runs, so the walk lasts until it
+    // has caught up with the time, not only over the ends the step passed.
+    // The stepped time reaches the compare up to 8 cycles after the step.
+    walk_cycles = 0;
+    first = find_segment(last_step_instant);
+    if (offset_ns > 0) begin
+      passed_ends = 0;
+      while (first + passed_ends + 1 < segment_count &&
+             segment_end[first + passed_ends] <= last_step_instant + offset_ns + 8 * (8 + 120 * (passed_ends + 1))) begin
+        passed_ends++;
+      end
+      walk_cycles = 8 + 120 * passed_ends;
+    end
+    // Time only the advances into entries that ended 8 or more cycles ago
+    for (int waited = 3; waited < walk_cycles; waited++) begin
+      int walked;
+      @(negedge clk);
+      walked = advance_count - advances_before;
+      if (walked > 0 && walked <= find_segment(longint'(time_ns) + 24 - 64) - first && advance_cycle == cycle - 1 &&
+          advance_gap > walk_gap_most) begin
+        walk_gap_most = advance_gap;
+      end
+    end
+
+    // Check that every entry ended by now has been walked
+    if (offset_ns > 0) begin
+      passed_ends = find_segment(longint'(time_ns) + 24) - find_segment(last_step_instant);
+      if (passed_ends > 0) walks++;
+      if (advance_count - advances_before < passed_ends) walk_misses++;
+    end
+    repeat (160) @(negedge clk);
+    relax_until = cycle;
+    checking = 1'b1;
+    repeat (record_cycles) @(negedge clk);
+    step_recording = 1'b0;
+    judge_step_samples($sformatf("a step of %0d ns", offset_ns));
+    repeat (1_000) @(negedge clk);
+    checking = 1'b0;
+  endtask
+
+  // Timeline as it stood before a future base time was applied
+  longint saved_start [SEGMENTS];
+  longint saved_end [SEGMENTS];
+  int     saved_gates [SEGMENTS];
+  int     saved_index [SEGMENTS];
+  int     saved_count;
+
+  task automatic save_timeline();
+    for (int index = 0; index < segment_count; index++) begin
+      saved_start[index] = segment_start[index];
+      saved_end[index] = segment_end[index];
+      saved_gates[index] = segment_gates[index];
+      saved_index[index] = segment_index[index];
+    end
+    saved_count = segment_count;
+  endtask
+
+  task automatic restore_timeline();
+    for (int index = 0; index < saved_count; index++) begin
+      segment_start[index] = saved_start[index];
+      segment_end[index] = saved_end[index];
+      segment_gates[index] = saved_gates[index];
+      segment_index[index] = saved_index[index];
+    end
+    segment_count = saved_count;
+  endtask
+
+  // A step a few cycles before a request, or a few cycles after its switch
+  // has settled, the two orders that a held commit and a held list commit
+  // leave. A future base time goes into the timeline at once, because a step
+  // back can stretch an entry of either list. A step forward can make the
+  // scheduler find the base time past, and the timeline is then rebuilt with
+  // the switch at the end of the running cycle. Against a future base time
+  // that the computation of the new list's longest windows meets, gates and
+  // windows are checked exactly from 160 cycles after a step that passes no
+  // entry end.
+  task automatic step_near_request(input gate_list_t next_list, input longint base, input logic past_base,
+                                   input logic step_first, input int lag, input longint offset_ns);
+    longint request_time;
+    longint stepped_time;
+    longint limit;
+    int     pulses_before;
+    int     waited;
+    int     segment;
+    logic   exact_from_160;
+
+    load_list(next_list, ~running_bank);
+    checking = 1'b0;
+    decided_past = 1'b0;
+    pulses_before = switch_pulses;
+    stepped_time = 0;
+
+    // Step, and request lag cycles after the step pulse
+    if (step_first) begin
+      fork
+        apply_step(offset_ns);
+        begin
+          @(posedge time_step);
+          repeat (lag) @(negedge clk);
+          request_time = longint'(time_ns);
+          switch_request = 1'b1;
+          switch_base_time = past_base ? 64'd8 : base;
+          switch_length = 6'(next_list.entries);
+          @(negedge clk);
+          switch_request = 1'b0;
+
+          // Judge the windows of the cycles before the accept against the running list alone
+          judge_step_samples($sformatf("a step of %0d ns, before the request", offset_ns));
+          if (!past_base) begin
+            save_timeline();
+            start_list(next_list, base, base + 400_000);
+          end
+          @(negedge clk);
+          stepped_time = longint'(time_ns) - 16;
+        end
+      join
+
+    // Or request, and step lag cycles after the switch has settled
+    end else begin
+      if (!past_base) begin
+        save_timeline();
+        start_list(next_list, base, base + 400_000);
+      end
+      request_time = longint'(time_ns);
+      request_switch(next_list, past_base ? 64'd8 : base);
+      while (switch_settling) @(negedge clk);
+      repeat (lag) @(negedge clk);
+      apply_step(offset_ns);
+    end
+    exact_from_160 = !past_base && ((offset_ns < 0) || (find_segment(last_step_instant + 16 + offset_ns) == find_segment(last_step_instant)));
+
+    // Wait for the switch, checking exactly from 160 cycles after the step
+    waited = 0;
+    while (switch_pulses == pulses_before && waited < 20_000) begin
+      @(negedge clk);
+      waited++;
+      if (exact_from_160 && !decided_past && u_dut.prepare_done && !checking && cycle >= step_pulse_cycle + 160 &&
+          longint'(time_ns) < base - 64) begin
+        model_pending = 1'b1;
+        switch_instant = base;
+        relax_until = cycle;
+        checking = 1'b1;
+        exact_trials++;
+      end
+    end
+    repeat (400) @(negedge clk);
+    step_recording = 1'b0;
+    checking = 1'b0;
+    model_pending = 1'b0;
+    if (switch_pulses == pulses_before) begin
+      step_switch_misses++;
+      $display("  no switch within 20,000 cycles of a request at %0d ns", request_time);
+      step_samples.delete();
+      return;
+    end
+
+    // Compare the decision with the stepped time, outside 8 cycles of the base time
+    if (step_first && (past_base ? !decided_past :
+                       (base < stepped_time - 64 || base > stepped_time + 64) && decided_past != (base < stepped_time))) begin
+      decision_errors++;
+      $display("  base time %0d ns decided %s after a step of %0d ns to %0d ns, %0d cycles before the request", base,
+               decided_past ? "past" : "future", offset_ns, stepped_time, lag);
+    end
+
+    // Take the switch instant from the scheduler's decision
+    limit = base;
+    if (decided_past) begin
+      if (!past_base) restore_timeline();
+      segment = find_segment(request_time);
+      while (segment >= 0 && segment + 1 < segment_count && segment_end[segment] <= switch_pulse_time + 8) begin
+        if (segment_index[segment + 1] == 0) limit = segment_end[segment];
+        segment++;
+      end
+      start_list(next_list, limit, limit + 400_000);
+    end
+    trial_switch = limit;
+    judge_step_samples($sformatf("a step of %0d ns %0d cycles %s", offset_ns, lag,
+                                 step_first ? "before a request" : "after a switch settled"));
+    trial_switch = FOREVER;
+    relax_until = cycle + 8;
+    checking = 1'b1;
+    repeat (1_000) @(negedge clk);
+    checking = 1'b0;
+  endtask
+
+  // A step forward while a switch is pending after its set-up
+  task automatic step_past_base(input longint base, input longint land);
+    gate_list_t next_list;
+    int         pulses_before;
+    int         waited;
+
+    next_list = running_j ? list_k : list_j;
+    load_list(next_list, ~running_bank);
+    checking = 1'b0;
+    pulses_before = switch_pulses;
+    request_switch(next_list, base);
+    repeat (300) @(negedge clk);
+    trial_switch = base;
+    start_list(next_list, base, base + 400_000);
+    apply_step(land - (longint'(time_ns) + 8));
+    waited = 0;
+    while (switch_pulses == pulses_before && waited < 20_000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (600) @(negedge clk);
+    step_recording = 1'b0;
+    if (switch_pulses == pulses_before) begin
+      step_switch_misses++;
+      $display("  no switch within 20,000 cycles of a step to %0d ns, base %0d ns", land, base);
+    end
+    judge_step_samples($sformatf("a step to %0d ns with the base time at %0d ns", land, base));
+    trial_switch = FOREVER;
+    running_j = ~running_j;
+    relax_until = cycle + 8;
+    checking = 1'b1;
+    repeat (1_000) @(negedge clk);
+    checking = 1'b0;
+  endtask
+
+  task automatic run_step_sweep(input string name, input longint unsigned increment, input logic exact);
+    longint forward [5];
+    int     positions [12];
+    int     depths [2];
+    int     leads [4];
+    int     step_leads [5];
+    int     settle_lags [6];
+    longint setup_steps [4];
+    longint opening;
+    longint start;
+    longint base;
+    int     segment;
+    int     over_before;
+    int     checks_before;
+
+    $display("gate_scheduler: %s increment, windows around time steps", name);
+    forward = '{8, 240, 1_000, 2_400, 30_000};
+    positions = '{-6, -3, -1, 0, 1, 2, 3, 5, 20, 100, 290, 296};
+    increment_fixed = increment;
+    exact_time = exact;
+    model_enable = 1'b1;
+    port_enable = 1'b1;
+    max_wait = 2;
+    delay_every_read = 1'b0;
+    switch_late_ns = 0;
+    windows_may_shrink = 1'b0;
+    trial_switch = FOREVER;
+    step_checks = 0;
+    step_over = 0;
+    step_over_most = 0;
+    step_model_errors = 0;
+    step_switch_misses = 0;
+    exact_trials = 0;
+    decision_errors = 0;
+    walks = 0;
+    walk_misses = 0;
+    walk_gap_most = 0;
+    clear_counts();
+
+    // Steps forward at every position around the class 0 opening of list J
+    restart_with(list_j, 3_000_000);
+    running_j = 1'b1;
+    foreach (forward[size]) begin
+      over_before = step_over;
+      checks_before = step_checks;
+      foreach (positions[position]) begin
+        opening = next_opening(longint'(time_ns) + 6_000);
+        run_until(opening - 24 + 8 * positions[position]);
+        step_alone(forward[size], (forward[size] > 10_000) ? 3_000 : 500);
+      end
+      $display("  step of +%0d ns around an opening: %0d windows, %0d overstated", forward[size],
+               step_checks - checks_before, step_over - over_before);
+    end
+
+    // Steps back inside the opened entry, well clear of its end
+    foreach (forward[size]) begin
+      over_before = step_over;
+      checks_before = step_checks;
+      foreach (positions[position]) begin
+        if (positions[position] < 0 || positions[position] > 100) continue;
+        opening = next_opening(longint'(time_ns) + 6_000);
+        run_until(opening - 24 + 8 * positions[position]);
+        step_alone(-forward[size], 500);
+      end
+      $display("  step of -%0d ns after an opening: %0d windows, %0d overstated", forward[size],
+               step_checks - checks_before, step_over - over_before);
+    end
+    $display("  %0d steps over entry ends, walked at up to %0d cycles an entry", walks, walk_gap_most);
+    check({name, ": every walk after a step ends"}, walks > 0 && walk_misses == 0);
+    check({name, ": a walk takes at most 120 cycles an entry"}, walk_gap_most <= 120);
+    report_counts({name, " after steps"}, !exact);
+
+    // Steps that leave the target more than 4,096 cycles behind
+    over_before = step_over;
+    checks_before = step_checks;
+    restart_with(list_l, 3_000_000);
+    foreach (positions[position]) begin
+      if (positions[position] < 0 || positions[position] > 20) continue;
+      segment = find_segment(longint'(time_ns) + 1_000);
+      while (segment_index[segment] != 0) segment++;
+      start = segment_start[segment];
+      run_until(start + 8 * 20);
+      step_alone(8 * (5_900 + 500 * positions[position]), 2_000);
+    end
+    $display("  steps from entry 0 of list L into entries 1 and 2: %0d windows, %0d overstated",
+             step_checks - checks_before, step_over - over_before);
+
+    // Steps 2 to 8 cycles before a late request, and 0 to 16 cycles after the switch of one in time settles
+    // Every read is delayed, which makes the set-up and the computation of
+    // the longest windows as long as they get.
+    depths = '{20, 100};
+    leads = '{0, 3, 10, 25};
+    step_leads = '{2, 3, 4, 6, 8};
+    settle_lags = '{0, 1, 2, 4, 8, 16};
+    setup_steps = '{240, -240, 1_000, 80};
+    over_before = step_over;
+    checks_before = step_checks;
+    step_zero_most = 0;
+    delay_every_read = 1'b1;
+    restart_with(list_j, 3_000_000);
+    running_j = 1'b1;
+    foreach (setup_steps[size]) begin
+      foreach (depths[depth]) begin
+        foreach (leads[lead]) begin
+          foreach (step_leads[lag]) begin
+            opening = next_opening(longint'(time_ns) + 6_000);
+            run_until(opening - 8 * (leads[lead] + step_leads[lag] + 1));
+            step_near_request(running_j ? list_k : list_j, opening + 8 * depths[depth], 1'b0, 1'b1, step_leads[lag], setup_steps[size]);
+            running_j = ~running_j;
+          end
+          foreach (settle_lags[lag]) begin
+            opening = next_opening(longint'(time_ns) + 6_000);
+            run_until(opening - 8 * (leads[lead] + 500));
+            step_near_request(running_j ? list_k : list_j, opening + 8 * depths[depth], 1'b0, 1'b0, settle_lags[lag], setup_steps[size]);
+            running_j = ~running_j;
+          end
+        end
+      end
+
+      // Past base times, committed around an opening
+      foreach (step_leads[lag]) begin
+        opening = next_opening(longint'(time_ns) + 6_000);
+        run_until(opening - 8 * (3 * lag + step_leads[lag]));
+        step_near_request(running_j ? list_k : list_j, 8, 1'b1, 1'b1, step_leads[lag], setup_steps[size]);
+        running_j = ~running_j;
+      end
+      foreach (settle_lags[lag]) begin
+        opening = next_opening(longint'(time_ns) + 6_000);
+        run_until(opening - 8 * (3 * lag - 2));
+        step_near_request(running_j ? list_k : list_j, 8, 1'b1, 1'b0, settle_lags[lag], setup_steps[size]);
+        running_j = ~running_j;
+      end
+    end
+    delay_every_read = 1'b0;
+    $display("  steps 2 to 8 cycles before a request or 0 to 16 after its switch settles: %0d windows, %0d overstated",
+             step_checks - checks_before, step_over - over_before);
+    $display("  %0d base time decisions off the stepped time, %0d trials checked exactly from 160 cycles after the step",
+             decision_errors, exact_trials);
+    $display("  windows held at 0 for up to %0d cycles in these set-ups", step_zero_most);
+
+    // Steps forward over a future base time after the set-up
+    over_before = step_over;
+    checks_before = step_checks;
+    for (int target = 1; target <= 2; target++) begin
+      for (int land = 0; land < 5; land++) begin
+        longint landing;
+        segment = find_segment(longint'(time_ns) + 4_000);
+        base = segment_end[segment + target - 1] + 8 * 37;
+        landing = (land == 0) ? base - 8 * 20 : (land == 1) ? base + 8 * 5 : (land == 2) ? base + 8 * 300 :
+                  (land == 3) ? segment_end[segment + target - 1] - 8 * 10 : base + 25_000;
+        step_past_base(base, landing);
+      end
+    end
+    $display("  steps over a pending base time: %0d windows, %0d overstated", step_checks - checks_before,
+             step_over - over_before);
+
+    $display("  %0d windows after steps in all, %0d overstated by up to %0d cycles", step_checks, step_over, step_over_most);
+    check({name, ": no window overstated after a step"}, step_over == 0);
+    check({name, ": the running entry lasts through a step back"}, step_model_errors == 0);
+    check({name, ": every switch follows a step"}, step_switch_misses == 0);
+    check({name, ": every base time compared with the stepped time"}, decision_errors == 0 && exact_trials > 0);
+    report_counts({name, " after steps around switches"}, !exact);
+  endtask
+
+  // Commits with a base time beyond the look-ahead, late in the long entry
+  // of list M and with every read delayed, so that the set-up scans 4,095
+  // cycles of short entries. This is the longest that a switch can settle.
+  gate_list_t list_m;
+
+  // Steps forward that leave a long-open class in an entry already ended
+  // Class 0 stays open through entries 1 to 27, so it is still open at the
+  // look-ahead's scan limit of 4,100 units. A step of 24 to 40 us leaves the
+  // time less than 4,096 cycles past the end of entry 0, and the walk through
+  // the ended entries then takes about 180 cycles.
+  task automatic run_long_open_sweep();
+    gate_list_t list_long;
+    longint     sizes [3];
+    longint     start;
+    int         segment;
+    int         over_before;
+
+    $display("gate_scheduler: steps forward past an entry end with a class open beyond the scan limit");
+    sizes = '{24_000, 36_000, 40_000};
+    list_long.entries = 29;
+    list_long.word[0] = entry(4'b0001, 1000);
+    for (int index = 1; index < 28; index++) begin
+      list_long.word[index] = entry(4'b0001, 160);
+    end
+    list_long.word[28] = entry(4'b0000, 1000);
+    increment_fixed = exact_increment;
+    exact_time = 1'b1;
+    model_enable = 1'b1;
+    port_enable = 1'b1;
+    max_wait = 2;
+    delay_every_read = 1'b0;
+    switch_late_ns = 0;
+    windows_may_shrink = 1'b0;
+    trial_switch = FOREVER;
+    step_checks = 0;
+    step_over = 0;
+    step_over_most = 0;
+    walks = 0;
+    walk_misses = 0;
+    walk_gap_most = 0;
+    clear_counts();
+    restart_with(list_long, 20_000_000);
+
+    // Step at 9 positions from 8 cycles before entry 0 starts to 120 into it
+    foreach (sizes[size]) begin
+      over_before = step_over;
+      for (int lag = -8; lag <= 120; lag += 16) begin
+        segment = find_segment(longint'(time_ns) + 2_000);
+        while (segment_index[segment] != 0) segment++;
+        start = segment_start[segment];
+        run_until(start + 8 * lag);
+        step_alone(sizes[size], 400);
+      end
+      $display("  steps of +%0d ns: %0d windows overstated", sizes[size], step_over - over_before);
+    end
+    $display("  %0d windows after steps, %0d overstated by up to %0d cycles", step_checks, step_over, step_over_most);
+    $display("  %0d walks, %0d unfinished, at up to %0d cycles an entry", walks, walk_misses, walk_gap_most);
+    check("no window overstated after a step with a class open beyond the scan limit", step_over == 0);
+    check("long-open list: every walk after a step ends", walks > 0 && walk_misses == 0);
+    check("long-open list: a walk takes at most 120 cycles an entry", walk_gap_most <= 120);
+    report_counts("long-open list after each step or walk", 1'b0);
+  endtask
+
+  task automatic run_settle_sweep();
+    longint base;
+    int     segment;
+    int     misses;
+    longint offsets [4];
+    int     step_leads [5];
+    int     settle_lags [6];
+
+    $display("gate_scheduler: settling under the longest look-ahead");
+    increment_fixed = 64'd8 << 32;
+    exact_time = 1'b1;
+    max_wait = 1;
+    delay_every_read = 1'b1;
+    settle_max = 0;
+    misses = 0;
+    restart_with(list_m, 3_000_000);
+    for (int trial = 0; trial < 12; trial++) begin
+      segment = find_segment(longint'(time_ns) + 2_000);
+      while (segment_index[segment] != 0) segment++;
+      run_until(segment_start[segment] + 8 * (150 + 11 * trial));
+      base = segment_end[segment + 30];
+      load_list(list_m, ~running_bank);
+      request_switch(list_m, base);
+      start_list(list_m, base, base + 400_000);
+      run_until(base + 2_000);
+      if (switch_pending || switch_pulse_time < base - 8 || switch_pulse_time > base + 8) misses++;
+    end
+    $display("  longest settling %0d cycles", settle_max);
+    check("a switch beyond the look-ahead settles within 200 cycles", settle_max > 0 && settle_max < 200);
+    check("every switch beyond the look-ahead at its base time", misses == 0);
+
+    // Steps 2 to 8 cycles before such a commit and 0 to 16 cycles after it settles, every read taking 3 cycles
+    // The step falls well inside a long entry, so a window may read 0 only in
+    // the 3 cycles with the stepped time and in the 5 after the accept. A
+    // count to the base time that the step leaves at 0 holds every window at
+    // 0 for the whole set-up instead.
+    $display("gate_scheduler: steps around a set-up under the longest look-ahead");
+    max_wait = 2;
+    settle_max = 0;
+    step_checks = 0;
+    step_over = 0;
+    step_zero_most = 0;
+    step_switch_misses = 0;
+    exact_trials = 0;
+    decision_errors = 0;
+    misses = 0;
+    clear_counts();
+    offsets = '{240, 8, -240, -8};
+    step_leads = '{2, 3, 4, 6, 8};
+    settle_lags = '{0, 1, 2, 4, 8, 16};
+    foreach (offsets[size]) begin
+      for (int trial = 0; trial < 11; trial++) begin
+        segment = find_segment(longint'(time_ns) + 2_000);
+        while (segment_index[segment] != 0) segment++;
+        run_until(segment_start[segment] + 8 * (150 + 11 * trial));
+        base = segment_end[segment + 30];
+        if (trial < 5) begin
+          step_near_request(list_m, base, 1'b0, 1'b1, step_leads[trial], offsets[size]);
+        end else begin
+          step_near_request(list_m, base, 1'b0, 1'b0, settle_lags[trial - 5], offsets[size]);
+        end
+        if (switch_pulse_time < base - 8 || switch_pulse_time > base + 8) misses++;
+      end
+    end
+    delay_every_read = 1'b0;
+    $display("  %0d windows, %0d overstated, %0d trials checked exactly from 160 cycles after the step, settling up to %0d cycles",
+             step_checks, step_over, exact_trials, settle_max);
+    $display("  windows held at 0 for up to %0d cycles", step_zero_most);
+    check("no window held at 0 beyond the 3 cycles of a step and the 5 of a set-up", step_zero_most <= 8);
+    check("no window overstated around a step near a long set-up", step_over == 0);
+    check("every base time compared with the stepped time", decision_errors == 0 && step_switch_misses == 0 && exact_trials == 44);
+    check("every switch at its base time after a step near its set-up", misses == 0);
+    report_counts("steps around a long set-up", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -970,6 +1736,13 @@ module gate_scheduler_tb;
     switch_instant = 0;
     windows_may_shrink = 1'b0;
     holding = 1'b0;
+    time_step = 1'b0;
+    step_offset_ns = 0;
+    step_recording = 1'b0;
+    settle_max = 0;
+    advance_count = 0;
+    advance_cycle = 0;
+    advance_gap = 0;
     for (int index = 0; index < 128; index++) memory[index] = '0;
 
     // Review case: class 0 open across entries 0 and 1, and across the list end from entry 3
@@ -1029,6 +1802,17 @@ module gate_scheduler_tb;
     list_k.word[3] = entry(4'b0010, 200);
     list_k.word[4] = entry(4'b0011, 160);
 
+    list_m.entries = 30;
+    list_m.word[0] = entry(4'b0011, 2000);
+    for (int index = 1; index < 30; index++) begin
+      list_m.word[index] = list_h.word[index];
+    end
+
+    list_l.entries = 3;
+    list_l.word[0] = entry(4'b0001, 1000);
+    list_l.word[1] = entry(4'b0001, 5000);
+    list_l.word[2] = entry(4'b0000, 5000);
+
     exact_increment = 64'd8 << 32;
     fast_increment = exact_increment + (exact_increment / 10_000);
     slow_increment = exact_increment - (exact_increment / 10_000);
@@ -1042,6 +1826,11 @@ module gate_scheduler_tb;
     run_hold_sweep("exact", exact_increment, 1'b1);
     run_hold_sweep("100 ppm fast", fast_increment, 1'b0);
     run_hold_sweep("100 ppm slow", slow_increment, 1'b0);
+    run_step_sweep("exact", exact_increment, 1'b1);
+    run_step_sweep("100 ppm fast", fast_increment, 1'b0);
+    run_step_sweep("100 ppm slow", slow_increment, 1'b0);
+    run_settle_sweep();
+    run_long_open_sweep();
 
     // No list running and a past base time: the list starts at once
     $display("gate_scheduler: switch with no list running and a past base time");

@@ -115,6 +115,7 @@ module list_mailbox_tb;
     .switch_base_time(switch_base_time),
     .switch_length(switch_length),
     .switch_pending('0),
+    .switch_settling('0),
     .running_bank('1),
     .list_running('0),
     .current_entry('0),

@@ -39,6 +39,7 @@ module config_sync_tb;
   logic [NUM_PORTS-1:0][63:0]            switch_base_time;
   logic [NUM_PORTS-1:0][5:0]             switch_length;
   logic [NUM_PORTS-1:0]                  switch_pending = '0;
+  logic [NUM_PORTS-1:0]                  switch_settling;
   logic [NUM_PORTS-1:0]                  running_bank = '1;
   logic [NUM_PORTS-1:0]                  list_running = '0;
   logic [NUM_PORTS-1:0][5:0]             current_entry = '0;
@@ -97,6 +98,7 @@ module config_sync_tb;
     .switch_base_time(switch_base_time),
     .switch_length(switch_length),
     .switch_pending(switch_pending),
+    .switch_settling(switch_settling),
     .running_bank(running_bank),
     .list_running(list_running),
     .current_entry(current_entry),
@@ -190,6 +192,79 @@ module config_sync_tb;
     end
   end
 
+  // A switch settles from the cycle after its request, as the scheduler reports it
+  int settle_length = 0;
+  int settle_left [NUM_PORTS];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_settle
+    initial settle_left[port] = 0;
+
+    always @(posedge line_clk) begin
+      if (switch_request[port]) begin
+        settle_left[port] <= settle_length;
+      end else if (settle_left[port] > 0) begin
+        settle_left[port] <= settle_left[port] - 1;
+      end
+    end
+
+    assign switch_settling[port] = (settle_left[port] > 0);
+  end
+
+  // Catch a copy or a step made while a switch settled or was requested
+  logic                           hold_last = 1'b0;
+  line_port_cfg_t [NUM_PORTS-1:0] cfg_last;
+  int                             held_copies = 0;
+  int                             held_commits = 0;
+  logic                           commit_was_held = 1'b0;
+
+  always @(posedge line_clk) begin
+    if (line_rst_n && hold_last && (time_step || line_cfg != cfg_last)) begin
+      held_copies <= held_copies + 1;
+    end
+    if (u_config_sync.commit_held_line && !u_config_sync.commit_ack && (switch_settling != '0 || switch_request != '0)) begin
+      commit_was_held <= 1'b1;
+    end
+    hold_last <= (switch_settling != '0) || (switch_request != '0);
+    cfg_last <= line_cfg;
+  end
+
+  // Line cycles of the last copy, step and switch request, and the last cycle of each settle
+  int copy_cycle = 0;
+  int step_cycle = 0;
+  int request_cycle [NUM_PORTS];
+  int settling_cycle [NUM_PORTS];
+
+  always @(posedge line_clk) begin
+    if (u_config_sync.commit_copy) copy_cycle <= line_cycles;
+    if (time_step) step_cycle <= line_cycles;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (switch_request[port]) request_cycle[port] <= line_cycles;
+      if (switch_settling[port]) settling_cycle[port] <= line_cycles;
+    end
+  end
+
+  // Commit, then issue list commits to consecutive ports from a given one
+  // A lag of 0 starts the first list commit one fabric cycle after the commit
+  // request, the earliest at which the registers can.
+  task automatic commit_then_list(input int lag, input int first_port, input int count, output int errors);
+    logic [31:0] rdata;
+    logic        list_error;
+    logic [31:0] list_high;
+    int          list_cycles;
+    errors = 0;
+    fork
+      commit(1'b1);
+      begin
+        @(posedge commit_request);
+        repeat (lag) @(negedge fabric_clk);
+        for (int index = 0; index < count; index++) begin
+          mailbox(1'b1, 16'(16'h1024 + ((first_port + index) % NUM_PORTS) * 16'h100), 32'h1, rdata, list_error, list_high, list_cycles);
+          if (list_error) errors++;
+        end
+      end
+    join
+  endtask
+
   task automatic check(input logic condition, input string message);
     if (condition) begin
       passed++;
@@ -277,6 +352,8 @@ module config_sync_tb;
   initial begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       switches[port] = 0;
+      request_cycle[port] = 0;
+      settling_cycle[port] = 0;
     end
     for (int index = 0; index < 256; index++) begin
       list_memory[0][index] = '0;
@@ -388,6 +465,164 @@ module config_sync_tb;
     switch_pending[0] = 1'b0;
     mailbox(1'b1, 16'h1324, 32'h0, data, error, high, cycles);
     check(!error && switches[3] == 0, "LIST_COMMIT with bit 0 clear does nothing");
+
+    // Commits around a list commit, each held while its switch settles
+    $display("config sync: commit during a list switch set-up");
+    for (int trial = 0; trial < 32; trial++) begin
+      automatic int port = trial % NUM_PORTS;
+      automatic int lag = trial % 16;
+      automatic int steps_before = steps;
+      automatic int switches_before = switches[port];
+      settle_length = (trial % 5 == 0) ? 1 : $urandom_range(2, 200);
+      admin_offset = {$urandom(), $urandom()};
+      for (int index = 0; index < NUM_PORTS; index++) begin
+        admin_line_cfg[index] = line_port_cfg_t'($urandom());
+      end
+      commit_was_held = 1'b0;
+      fork
+        mailbox(1'b1, 16'(16'h1024 + port * 16'h100), 32'h1, data, error, high, cycles);
+        begin
+          repeat (lag) @(negedge fabric_clk);
+          commit(1'b1);
+        end
+      join
+      while (switch_settling != '0) @(negedge line_clk);
+      repeat (4) @(negedge line_clk);
+      if (commit_was_held) held_commits++;
+      check(!error && switches[port] == switches_before + 1, $sformatf("trial %0d: the list commit requests one switch", trial));
+      check(steps == steps_before + 1 && step_offset == admin_offset, $sformatf("trial %0d: one step with the committed offset", trial));
+      check(line_cfg == admin_line_cfg, $sformatf("trial %0d: the configuration is copied", trial));
+    end
+    $display("config sync: %0d of 32 commits held by a settling switch, %0d copies made while one settled", held_commits, held_copies);
+    check(held_copies == 0, "no commit copied while a switch settles");
+    check(held_commits >= 8, "commits meet a settling switch");
+    settle_length = 0;
+
+    // List commits written 0 to 15 fabric cycles after the earliest, behind a stepping commit
+    // Each must reach the scheduler after the commit and at least 5 line
+    // cycles after its step, so that its base time is compared with the
+    // stepped time.
+    $display("config sync: list commits written after a stepping commit");
+    begin
+      automatic int early = 0;
+      automatic int before_copy = 0;
+      automatic int gap_least = 1_000_000;
+      for (int trial = 0; trial < 64; trial++) begin
+        automatic int port = trial % NUM_PORTS;
+        automatic int switches_before = switches[port];
+        automatic int steps_before = steps;
+        automatic int errors;
+        automatic int gap;
+        admin_offset = {$urandom(), $urandom()};
+        commit_then_list(trial % 16, port, 1, errors);
+        repeat (4) @(negedge line_clk);
+        gap = request_cycle[port] - step_cycle;
+        if (gap < gap_least) gap_least = gap;
+        if (request_cycle[port] < copy_cycle) before_copy++;
+        else if (gap < 5) early++;
+        check(errors == 0 && switches[port] == switches_before + 1 && steps == steps_before + 1,
+              $sformatf("trial %0d: one switch and one step", trial));
+      end
+      $display("config sync: of 64 requests %0d came before the copy and %0d within 4 cycles of the step, the closest %0d cycles after it",
+               before_copy, early, gap_least);
+      check(before_copy == 0 && early == 0, "a list commit written after a commit reaches the scheduler at least 5 cycles after the step");
+    end
+
+    // A commit that waits for port 0 to settle, then list commits to the other three ports
+    // The commit must take effect as soon as port 0 has settled, and the
+    // later list commits after it, in the order written.
+    $display("config sync: list commits written while a commit waits for a settling switch");
+    begin
+      automatic int late_copies = 0;
+      automatic int out_of_order = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        automatic int errors;
+        automatic int steps_before = steps;
+        settle_length = $urandom_range(60, 200);
+        mailbox(1'b1, 16'h1024, 32'h1, data, error, high, cycles);
+        check(!error, $sformatf("trial %0d: port 0 list commit accepted", trial));
+        commit_then_list(trial % 12, 1, 3, errors);
+        while (switch_settling != '0) @(negedge line_clk);
+        repeat (4) @(negedge line_clk);
+        if (copy_cycle != settling_cycle[0] + 1) late_copies++;
+        for (int port = 1; port < NUM_PORTS; port++) begin
+          if (request_cycle[port] < step_cycle + 5) out_of_order++;
+        end
+        check(errors == 0 && steps == steps_before + 1, $sformatf("trial %0d: three list commits and one step", trial));
+      end
+      $display("config sync: %0d of 24 commits copied after port 0 had settled, %0d of 72 list commits ahead of the commit",
+               late_copies, out_of_order);
+      check(late_copies == 0, "a waiting commit takes effect once the switches accepted before it have settled");
+      check(out_of_order == 0, "list commits written after a waiting commit take effect after it");
+      settle_length = 0;
+    end
+
+    // Fabric reset under a LIST_COMMIT held behind a waiting commit
+    // The reset clears both requests at once, but their synchronisers can
+    // show the fall a cycle apart. Force the commit side to fall 1 to 3 line
+    // cycles ahead of the mailbox side, and then the other way round.
+    $display("config sync: fabric reset under a list commit held behind a commit");
+    for (int trial = 0; trial < 6; trial++) begin
+      automatic int  lead = 1 + trial % 3;
+      automatic logic commit_first = (trial < 3);
+      automatic int  switches_before;
+      automatic int  steps_before = steps;
+      settle_length = 150;
+      mailbox(1'b1, 16'h1024, 32'h1, data, error, high, cycles);
+      check(!error, $sformatf("trial %0d: port 0 list commit accepted", trial));
+      switches_before = switches[1];
+      fork
+        commit(1'b1);
+      join_none
+
+      // Write the port 1 list commit once the line side sees the commit
+      while (!u_config_sync.commit_held_line) @(negedge fabric_clk);
+      mailbox_request = 1'b1;
+      mailbox_write = 1'b1;
+      mailbox_addr = 16'h1124;
+      mailbox_wdata = 32'h1;
+      @(negedge fabric_clk);
+      mailbox_request = 1'b0;
+      repeat (6) @(negedge line_clk);
+      check(u_config_sync.mailbox_held_line && u_config_sync.list_commit_held, $sformatf("trial %0d: port 1 list commit held", trial));
+
+      // Reset with one synchroniser held up for a few more cycles
+      @(negedge line_clk);
+      if (commit_first) begin
+        force u_config_sync.mailbox_held_line = 1'b1;
+      end else begin
+        force u_config_sync.commit_held_line = 1'b1;
+      end
+      fabric_rst_n = 1'b0;
+      if (commit_first) begin
+        while (u_config_sync.u_commit_request_sync.q) @(negedge line_clk);
+        repeat (lead) @(negedge line_clk);
+        release u_config_sync.mailbox_held_line;
+      end else begin
+        while (u_config_sync.u_mailbox_request_sync.q) @(negedge line_clk);
+        repeat (lead) @(negedge line_clk);
+        release u_config_sync.commit_held_line;
+      end
+      repeat (64) @(negedge fabric_clk);
+      disable fork;
+      commit_request = 1'b0;
+      mailbox_write = 1'b0;
+      mailbox_addr = 16'h0;
+      mailbox_wdata = 32'h0;
+      check(switches[1] == switches_before, $sformatf("trial %0d: %s side seen %0d cycles first, the cut list commit starts no switch",
+                                                     trial, commit_first ? "commit" : "mailbox", lead));
+      check(steps == steps_before, $sformatf("trial %0d: the dropped commit makes no step", trial));
+      $display("config sync: %s side seen falling %0d cycles first, %0d switch requests for port 1",
+               commit_first ? "commit" : "mailbox", lead, switches[1] - switches_before);
+      fabric_rst_n = 1'b1;
+      while (switch_settling != '0) @(negedge line_clk);
+      repeat (8) @(negedge fabric_clk);
+      switches_before = switches[1];
+      mailbox(1'b1, 16'h1124, 32'h1, data, error, high, cycles);
+      repeat (4) @(negedge line_clk);
+      check(!error && switches[1] == switches_before + 1, $sformatf("trial %0d: the next list commit is served", trial));
+    end
+    settle_length = 0;
 
     // Status and statistics
     $display("config sync: status and statistics");
@@ -516,6 +751,12 @@ module config_sync_tb;
       list_access(1'b0, port, 34, 32'h0, 1'b1, data);
       list_access(1'b1, port, 34, 32'h3434_0000, 1'b1, data);
       check(list_accesses == list_before && memory_word(port, 34) == 32'h0034_0034, $sformatf("port %0d: refused accesses reach no list memory", port));
+    end
+    begin
+      automatic int switches_before = switches[1];
+      mailbox(1'b1, 16'h1124, 32'h1, data, error, high, cycles);
+      repeat (2) @(negedge line_clk);
+      check(error && switches[1] == switches_before && cycles < 64, "LIST_COMMIT during a memory test is refused");
     end
     mailbox(1'b0, 16'h2304, 32'h0, data, error, high, cycles);
     check(!error && cycles < 64, "statistics read is served during a memory test");
