@@ -513,3 +513,48 @@ block's outputs.
        unchanged, and no bench run asserts ``fabric_rst_n`` while asleep with
        the supply removed.
      - Open
+
+Review of the line-up copies
+----------------------------
+
+The line-up level (``line_up_in_fabric``) ran from its synchroniser in the
+always-on region at the west end to every fabric unit of the datapath. After
+placement and after the clock tree of run route12, the worst ``fabric_clk``
+setup path (-1.26 to -1.29 ns) crossed about 2.4 ns of buffered wire from that
+synchroniser to the receive egress, 3 to 4 mm east. The receive units
+(``tas_rx_reassembly`` of each port and ``tas_rx_egress``) now take the level
+from their own ``tas_copy_reg`` copies, as the line units take the fabric-up
+level, and see it one fabric cycle later. All copies hold the same value in
+every cycle. The transmit units keep the synchroniser's output. The uses were
+worked through for a line reset, a fabric reset and a wake, and a review of
+the change, which had no part in it, simulated the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - low
+     - ``line_rst_n`` falls just before a ``fabric_clk`` edge. A write pointer synchroniser of a marker FIFO, on the datapath clock tree, takes the cleared pointer at that edge, while the line-up synchroniser on the root clock at the west end misses it. Its clock edge can arrive later than the root's. With the copies the egress then serves for one cycle in which every marker FIFO whose read pointer is not 0 shows a marker, a stale one when the FIFO was empty. When a stale end count equals a region's next transaction, a frame cut by the reset ends on that transaction with the stale byte count and error flag instead of ``rx_error``.
+     - Fixed. The marker FIFO registers its synchronised write pointer once more (``RETIME_WRITE_POINTER`` of ``tas_async_fifo``), so a cleared pointer reaches the region state in the same cycle as the cleared written count, after service has stopped. The two-flop chains and their names in the crossing file are unchanged, and the new register is fabric to fabric. A frame's last transaction now leaves one fabric cycle later when the egress has caught up with the port, because the marker also releases the transaction held back before it.
+     - Not in a committed bench, because every synchroniser in simulation takes a change at the same edge. Scratch copies of the receive unit bench with the pointer synchroniser one edge early made 22 grants on stale markers in 40 line resets without the fix (one of them a frame's last transaction) and none with it. In bench run ``workload``, 116 of the 255 frames end 1 to 4 fabric cycles later and 2 earlier, with the same figures.
+   * - 2
+     - medium
+     - Copies of the level in the transmit units. A class's descriptor FIFO is full when ``line_rst_n`` clears the line-side read pointer. ``write_full`` follows the synchronised pointer directly, so it falls one edge before the aggregator's copy of the level, and ``tx_space`` rose from 0 for full queues in the last cycle in which ``tx_ready`` was high, against the transmit stream rules in :doc:`interface`. With the pointer synchroniser an edge early it rose two cycles before, and the release count did the same.
+     - Fixed by leaving the transmit units on the synchroniser's output, with the timing they had before. Only the receive egress path needed the copy.
+     - A scratch copy of the ``tx_fabric`` unit bench with a copy stage on the level showed the rise in every fourth of 12 line resets, and none without it. No committed bench models the copy stage.
+   * - 3
+     - low
+     - No committed bench models the later line-up level. The receive unit benches take the level straight from a synchroniser, and the top-level bench checks ``tx_ready`` and ``tx_space`` low only from 6 fabric cycles after a line reset.
+     - None yet. The unit benches should add the copy stage, and ``tx_fabric`` should check that no ``tx_space`` bit rises after a line reset asserts.
+     - Open
+   * - 4
+     - low
+     - The qualified crossing of the marker data (``gated_by`` the marker FIFO's write pointer synchroniser) now reaches ``marker_valid`` through one more register.
+     - The names in the crossing file still match. Whether the sign-off's crossing check accepts the register between the synchroniser and the enable is not yet known, since the check needs a synthesised netlist.
+     - Open until the crossing check runs on a netlist of this RTL

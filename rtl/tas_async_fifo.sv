@@ -2,7 +2,8 @@
 
 module tas_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_BITS = 2
+  parameter int DEPTH_BITS = 2,
+  parameter logic RETIME_WRITE_POINTER = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -28,6 +29,7 @@ module tas_async_fifo #(
   logic [DEPTH_BITS:0] read_binary;
   logic [DEPTH_BITS:0] read_gray;
   logic [DEPTH_BITS:0] write_gray_synced;
+  logic [DEPTH_BITS:0] write_gray_seen;
   logic [DEPTH_BITS:0] read_gray_synced;
   logic [DEPTH_BITS:0] write_binary_next;
   logic [DEPTH_BITS:0] read_binary_next;
@@ -87,7 +89,7 @@ module tas_async_fifo #(
     end
   end
 
-  assign read_empty = (read_gray == write_gray_synced);
+  assign read_empty = (read_gray == write_gray_seen);
   assign read_data = storage[read_binary[DEPTH_BITS-1:0]];
 
   // Pointer crossings
@@ -105,6 +107,19 @@ module tas_async_fifo #(
       .d(read_gray[bit_index]),
       .q(read_gray_synced[bit_index])
     );
+  end
+
+  // Retime the synchronised write pointer when asked
+  if (RETIME_WRITE_POINTER) begin : g_write_retime
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        write_gray_seen <= '0;
+      end else begin
+        write_gray_seen <= write_gray_synced;
+      end
+    end
+  end else begin : g_write_direct
+    assign write_gray_seen = write_gray_synced;
   end
 
 endmodule

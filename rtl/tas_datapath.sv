@@ -180,6 +180,22 @@ module tas_datapath
       .q(fabric_up_reassembly)
     );
 
+    // Retime the line-up level beside the receive units
+    // The wire from the synchroniser at the west end to the receive egress
+    // takes a quarter of the fabric period. A line reset can then reach these
+    // units up to two cycles after their pointer synchronisers, so the receive
+    // side registers every pointer twice before it acts on it. The transmit
+    // units keep the synchroniser's output, because a copy there let tx_space
+    // rise for a full queue in the cycle before tx_ready fell.
+    logic line_up_reassembly;
+
+    tas_copy_reg u_line_up_reassembly (
+      .clk(fabric_clk),
+      .rst_n(fabric_rst_n),
+      .d(line_up_in_fabric),
+      .q(line_up_reassembly)
+    );
+
     // Gate state retiming near the port
     gate_state_t gate_port;
 
@@ -426,7 +442,7 @@ module tas_datapath
       .fabric_clk(fabric_clk),
       .fabric_rst_n(fabric_rst_n),
       .fabric_up(fabric_up_reassembly),
-      .line_up(line_up_in_fabric),
+      .line_up(line_up_reassembly),
       .cfg(line_cfg[port]),
       .drain(line_drain[port]),
       .gmii_rxd(gmii_rxd[port]),
@@ -461,12 +477,20 @@ module tas_datapath
 
   // Receive egress
   logic egress_idle;
+  logic line_up_egress;
+
+  tas_copy_reg u_line_up_egress (
+    .clk(fabric_clk),
+    .rst_n(fabric_rst_n),
+    .d(line_up_in_fabric),
+    .q(line_up_egress)
+  );
 
   tas_rx_egress u_rx_egress (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),
     .test_mode(test_mode),
-    .line_up(line_up_in_fabric),
+    .line_up(line_up_egress),
     .drain(drain),
     .cfg(fabric_cfg),
     .rx_valid(rx_valid),

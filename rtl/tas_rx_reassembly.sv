@@ -673,9 +673,14 @@ module tas_rx_reassembly
   // The marker enters the FIFO in the cycle that publishes the frame's last
   // words. The next frame of a region is at least 20 line cycles later (gap
   // and preamble), so the egress sees the marker before any later word.
+  // Register the synchronised write pointer once more, as the egress does with
+  // the written counts. A line reset can reach that synchroniser one fabric
+  // edge before the line-up synchroniser, and the cleared pointer would
+  // otherwise show a stale marker in the egress's last cycle of service.
   tas_async_fifo #(
     .WIDTH($bits(rx_marker_t)),
-    .DEPTH_BITS(MARKER_DEPTH_BITS)
+    .DEPTH_BITS(MARKER_DEPTH_BITS),
+    .RETIME_WRITE_POINTER(1'b1)
   ) u_marker_fifo (
     .write_clk(clk),
     .write_rst_n(rst_n),

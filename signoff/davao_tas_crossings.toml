@@ -134,7 +134,7 @@ scheme = "qualified"
 from = ["u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.g_entry[*].entry_data"]
 to = ["u_datapath.u_rx_egress.*"]
 gated_by = ["u_datapath.g_port[*].u_rx_reassembly.u_marker_fifo.g_pointer_sync[*].u_write_to_read"]
-reason = "Marker FIFO entries are written before the Gray write pointer moves and are not written again until the read pointer has passed them. The egress selects an entry by its read pointer and uses it only with marker_valid, from the synchronised write pointer."
+reason = "Marker FIFO entries are written before the Gray write pointer moves and are not written again until the read pointer has passed them. The egress selects an entry by its read pointer and uses it only with marker_valid, which follows the synchronised write pointer through one more register."
 
 # Buffer counts
 [[crossing]]
