@@ -24,8 +24,13 @@ step_time "round_$round antenna diodes"
 # No wire length limit here: in run route11 it put sg13g2_buf_1 repeaters
 # on routed nets that placement had already buffered, each adding up to
 # 0.95 ns, and the round came out at -5.511 ns against -1.768 ns before.
+# The design rules are met with 15% to spare on slew and capacitance, as at
+# placement and after the tree (flow/post_resize.tcl, flow/post_cts.tcl).
+# In run route12 each round found 5 to 9 slew and capacitance violations on
+# the extracted wires and repaired none of them, and the sign-off found 8
+# buffer macro inputs at up to 0.634 ns of slew against 0.595.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 summary repaired_$round

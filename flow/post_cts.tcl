@@ -28,7 +28,7 @@ report_clock_latency -digits 3
 source $::env(DAVAO_CONSTRAINTS)/davao_tas_control.sdc
 unset_case_analysis $test_mode_pin
 unset_case_analysis $scan_enable_pin
-repair_design -verbose -max_wire_length 600 -match_cell_footprint
+repair_design -verbose -max_wire_length 600 -match_cell_footprint -slew_margin 15 -cap_margin 15
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
 
 repair_timing_helper

@@ -25,9 +25,62 @@ foreach clock {line_clk fabric_clk} {
 # repair_timing, such wires kept weak drivers: in route8 the merge of port 1
 # drove 0.26 and 0.31 pF over 1.1 mm from sg13g2_buf_1 and sg13g2_a21oi_2,
 # 2.6 ns of its -1.86 ns path.
+# The margins of 15% on slew and capacitance leave room for the routed and
+# extracted wires: run route12's sign-off found 8 buffer macro inputs at up
+# to 0.634 ns of slew against their 0.595 ns limit.
 source $::env(DAVAO_CONSTRAINTS)/davao_tas_control.sdc
 unset_case_analysis $test_mode_pin
 unset_case_analysis $scan_enable_pin
-repair_design -verbose -max_wire_length 600 -match_cell_footprint
+repair_design -verbose -max_wire_length 600 -match_cell_footprint -slew_margin 15 -cap_margin 15
 read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
+
+# Buffer the long outputs of the memory macros at their pins
+# The macros' Liberty gives their outputs no capacitance limit, so repair
+# never sees one, while the sign-off holds each output to its tables' range
+# of 64 fF. Run route12 left 8 buffer macro outputs over it, up to 76.7 fF at
+# the slow corner on extracted wires, on nets whose pins lie about 285 um
+# apart (half-perimeter), which is some 0.2 fF per um with the pins. Each
+# macro output whose net spans more than 150 um, under 40 fF on that measure,
+# gets a buffer at its pin, which then drives the wire. The buffer is held,
+# so that later repair neither removes nor resizes it; its output net can
+# still be buffered.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      lappend xs [[$pin getBBox] xMin]
+      lappend ys [[$pin getBBox] yMin]
+    }
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set macro_output_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] < 2 || [net_span $net] <= 150.0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name macro_out_buffer]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr macro_output_buffers
+  }
+}
+puts "Macros: $macro_output_buffers macro outputs over 150 um buffered at their pins"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
