@@ -60,8 +60,8 @@ is used unless it is narrower or lower than the minimum below.
 The minimum width comes from the rows of buffer macros. Each row holds six
 macros of 685.49 um, so a row needs 4,112.94 um of macro, 320 um of channels
 in the north row (see below) and a 20 um channel at each end, which is
-4,472.94 um. The always-on region takes up to 1,220 um west of it, so the
-strip must be at least 5,692.9 um wide. The frozen core leaves the region up
+4,472.94 um. The always-on region takes up to 1,260 um west of it, so the
+strip must be at least 5,732.9 um wide. The frozen core leaves the region up
 to 1,432.5 um. The minimum height is two macro rows of 219.77 um, two
 always-on strips of 22.68 um and a logic band of at least 400 um, which is
 884.9 um. Note that ``flow/outline.tcl`` still adds the first plan's 450 um
@@ -119,7 +119,7 @@ Regions
 ==================  ====================================================  ============
 Region              Extent                                                Supply
 ==================  ====================================================  ============
-always-on           west end, up to 1,220 um (see Outline), full height   ``VDD_AON``
+always-on           west end, up to 1,260 um (see Outline), full height   ``VDD_AON``
 always-on strips    six rows (22.68 um) along the north and south edges   ``VDD_AON``
 switched            the rest, one rectangle                               ``VDD_SW``
 ==================  ====================================================  ============

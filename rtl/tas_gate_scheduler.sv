@@ -119,6 +119,13 @@ module tas_gate_scheduler
   logic               exact_negative;
   logic               negative;
   logic signed [14:0] cycles;
+  logic signed [14:0] cycles_ahead;
+  logic signed [14:0] cycles_behind;
+  logic signed [15:0] stepped_ahead;
+  logic signed [15:0] stepped_behind;
+  logic signed [15:0] stepped_negative;
+  logic signed [15:0] stepped_far;
+  logic signed [15:0] cycles_stepped;
   logic               passed;
   logic signed [13:0] step_select;
 
@@ -331,15 +338,29 @@ module tas_gate_scheduler
   // entry's step nor any look-ahead offset lifts its window above 0. Only a
   // step of the time leaves the target more than 4,096 cycles behind. The
   // value is the lowest that still takes the 6-cycle lead below in 15 bits.
+  // Each count's sum with the rebase step is formed beside the
+  // classification, which then picks one, so that no carry chain follows the
+  // wide compares (run route12: the sum after the pick ended the worst path).
+  assign cycles_ahead = {2'b00, difference_low[15:3]};
+  assign cycles_behind = {3'b111, difference_low[14:3]};
+  assign stepped_ahead = 16'(cycles_ahead) + 16'(step_select);
+  assign stepped_behind = 16'(cycles_behind) + 16'(step_select);
+  assign stepped_negative = 16'(15'sh4006) + 16'(step_select);
+  assign stepped_far = 16'(15'sh1FFF) + 16'(step_select);
+
   always_comb begin
     if (exact_low && (difference_low[31:16] == '0)) begin
-      cycles = {2'b00, difference_low[15:3]};
+      cycles = cycles_ahead;
+      cycles_stepped = stepped_ahead;
     end else if (exact_negative && (&difference_low[31:15])) begin
-      cycles = {3'b111, difference_low[14:3]};
+      cycles = cycles_behind;
+      cycles_stepped = stepped_behind;
     end else if (negative) begin
       cycles = 15'sh4006;
+      cycles_stepped = stepped_negative;
     end else begin
       cycles = 15'sh1FFF;
+      cycles_stepped = stepped_far;
     end
   end
 
@@ -372,7 +393,7 @@ module tas_gate_scheduler
       remaining_generation <= difference_generation;
       remaining_passed <= passed;
       remaining_current <= cycles - 15'sd6;
-      remaining_stepped <= 16'(cycles) + 16'(step_select);
+      remaining_stepped <= cycles_stepped;
       if (difference_kind == COMPARE_PAST) begin
         past <= negative;
       end

@@ -33,7 +33,7 @@ report_item "utilization" [expr {$utilization <= 100 * $::target_utilization + 5
 # Outline against the derived minimum and the 5:1 shape
 # AON_WIDTH_MAX and SCAN_CHAIN_MAX override the limits, so that a run with
 # another limit can show an item fail.
-set aon_limit [expr {[info exists ::env(AON_WIDTH_MAX)] ? $::env(AON_WIDTH_MAX) : 1220.0}]
+set aon_limit [expr {[info exists ::env(AON_WIDTH_MAX)] ? $::env(AON_WIDTH_MAX) : 1260.0}]
 set width_min [expr {[datapath_width_min] + $aon_limit}]
 report_item "outline width" [expr {$xh - $xl >= $width_min - 0.5}] [format "%.1f um, minimum %.1f" [expr {$xh - $xl}] $width_min]
 set ratio [expr {($xh - $xl) / ($yh - $yl)}]
