@@ -119,41 +119,66 @@ violation. After round 3 the six endpoints left are the window arithmetic of
 which sizing and buffering no longer improve. It needs a shallower sum in the
 RTL.
 
-Sign-off so far
----------------
+Sign-off lines
+--------------
 
-The sign-off (``--record``) started after the ECO. Its lines at this record:
+The sign-off (``--record``) started after the ECO and stopped when the
+session ended, after 1,351 s and the routing check. It therefore wrote no
+report and no record line, and gave no verdict. Its lines:
 
-==================  ======  =====================================================
+==================  ======  ============================================================
 Check               Result  Note
-==================  ======  =====================================================
-antenna             FAIL    no net over the rule; fails only because the pending
-                            row ``davao_tas:antenna`` had nothing left to excuse
-                            (the row is removed after this run)
+==================  ======  ============================================================
+slack               OPEN    func setup -0.619 ns at slow, ``g_scheduler[0]``
+                            ``difference_high[23]`` to ``remaining_stepped[13]``,
+                            9 of 38,752 endpoints, -2.669 ns in all; powerdown
+                            setup the same path (3 endpoints); shift hold
+                            -0.056 ns at fast, ``u_registers.admin_incr_ns[5]``
+                            to ``u_config_sync.time_incr_ns[5]`` (1 endpoint);
+                            60 of 63 items pass
+clocks              OPEN    tck port skew in shift at slow 1.555 ns against 1.5,
+                            ``u_config_sync.line_cfg[229]`` at 5.71 ns against a
+                            mean of 4.155 (4 of 11,926 port registers, the
+                            configuration registers in the strips); 23 of 24
 electrical          OPEN    8 slew pins (buffer macro inputs, worst ``A_ADDR[5]``
                             0.634 ns against 0.595) and 8 capacitance pins
                             (buffer macro data outputs, worst 76.7 fF against 64)
-                            at slow in func and shift
+                            at slow in each mode, 1 at typical; ``tdi`` meets
+                            logic with no port buffer; 18 of 28
+mutants             OPEN    24 of 30 (80%, 85% needed), control logic passes
+antenna             FAIL    no net over the rule; fails only because the pending
+                            row ``davao_tas:antenna`` had nothing left to excuse
+                            (the row is removed after this run)
 rebuilt, design,    PASS
 placement, size,
 structure, bench,
 equiv, grid,
 macros, coverage,
-parasitics
-==================  ======  =====================================================
+parasitics,
+corners,
+crossings,
+exceptions,
+constrained, sdc,
+power, rtl,
+gatesim, routing
+==================  ======  ============================================================
+
+IR drop, DRC, LVS, the views and the checks after them did not report.
 
 So the antenna class is closed in route12: 55 nets after routing, 0 after
 the ECO, and none in the sign-off's own check.
 
-Open at this record
+Open after this run
 -------------------
 
-The shift repair (790 hold buffers in shift mode) left shift hold at
--0.122 ns by the ECO's estimate and 9 antenna nets, and the ECO's last
-antenna step took those to 0 by its own check, with 16 design rule
-violations left. The whole sign-off with
-``--record`` had not started, so route12 has no sign-off verdict here, and its IR drop, DRC, LVS, gate-level and view
-figures are not yet known. The figures above are the flow's and the ECO's own,
-not the sign-off's.
+- The worst setup path is the scheduler's stepped window sum, which commit
+  ``bf9d908`` forms beside the compare.
+- The macro output capacitance (no Liberty limit, so repair never saw it),
+  the macro input slew and the bare ``tdi`` port are taken up by commits
+  ``219dea0`` and ``e17c93e``.
+- The tck port skew comes from configuration registers that placement puts
+  into the strips, on the commit clocks' strip chains; not yet changed.
+- The shift hold endpoint at fast is left after the ECO's shift repair.
+- IR drop, DRC and LVS of this layout are not known.
 
 The commits after ``c223d6a`` are not in this run.

@@ -42,19 +42,26 @@ always-on and datapath registers of `fabric_clk` now arrive within about
 overflows that the router cleared, and detailed routing ended with no
 violation. The ECO kept all three rounds and took setup from -1.598 to
 -0.817 ns (TNS -34.7 to -4.0 ns), hold from -0.346 to -0.024 ns and the
-antenna nets from 55 to 0, by its own extraction. The six endpoints left are
-a scheduler's window arithmetic. Its sign-off was still running at this
-writing, so route12 has no verdict yet.
+antenna nets from 55 to 0, by its own extraction. Its sign-off stopped with
+the session's end after the routing check, so route12 has no record line and
+no verdict; IR drop, DRC and LVS did not report. Of its 25 checks that did,
+20 pass, antenna fails only on a pending row with nothing left to excuse
+(since removed), and four are open: slack (-0.619 ns, the scheduler's stepped
+window sum), clocks (tck port skew 1.555 ns against 1.5 in shift, from
+configuration registers in the strips), electrical (8 macro input slew and 8
+macro output capacitance pins, and the bare `tdi` port) and mutants (24 of
+30).
 
-The two RTL changes made after route12, the fix of the windows and commits
-around a time step (commit `6858166`, open case 4 of the list switch review
-and cases 5 to 16 that two reviews of the fix found) and the line-up level
-retimed beside the receive units (`d9fd5c9`), were reverted before landing.
-Each widens the always-on region enough that the switched fence lands where
-the power grid leaves rails unconnected beside the first buffer macro column,
-which fails CI's flow. They return once the grid handles every fence
-position. The bench case that catches the time base's fraction-bit mutant
-stays.
+After route12, the power grid gives every buffer macro channel a whole
+TopMetal1 strap of each switched net at any fence position (`c387739`), so
+the two RTL changes that were reverted for it come back: the fix of the
+windows and commits around a time step (`b864f80`, first `6858166`) and the
+line-up level retimed beside the receive units (`f173487`, first
+`d9fd5c9`). Input ports that placement left bare get a buffer (`219dea0`),
+long macro outputs get one at their pins and design rules are repaired with
+15% margin (`e17c93e`), and the schedulers' stepped window sums are formed
+beside the compare (`bf9d908`, proved equivalent to the RTL before). Run
+route13 of `bf9d908` was running at this writing.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -74,13 +81,13 @@ stays.
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` (18,320 shifts) pass on the final netlist | route11 |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route11 |
 | Clock-domain crossings | every crossing listed | 30 of 30 | route11 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route12, by the ECO's own extraction on its final database: func setup -0.812 ns (a scheduler's window arithmetic, TNS -4.3 ns), func hold +0.026 ns, shift hold -0.122 ns, sign-off not finished at this writing (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route12 `c223d6a`; route11 `cbe5197`; route10 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route12's sign-off: func and powerdown setup -0.619 ns at slow (a scheduler's stepped window sum, 9 endpoints, TNS -2.669 ns), shift hold -0.056 ns at fast (1 endpoint), func hold met (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route12 `c223d6a`; route11 `cbe5197`; route10 |
 | Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.64% (19.7 mV, open), `VDD_AON` 1.49% (17.9 mV), `VDD_SW` 0.46% (5.5 mV), with the taps of the frozen outline; route11 with the taps its own flow wrote: `VDD_SW` 0.461%, `VDD_AON` 1.318%, `VSS` 1.506% (its committed taps lie on no strap of its grid, so the sign-off's own run could not measure `VDD_SW` and `VSS`); with the grid of `1cb19c6` rebuilt on route10's database, 0.968%, 1.162% and 0.457% (no full run yet) | route10; route11; trial ir1 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 81,587 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route11 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route11 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every budget met, but the `fabric_clk` port skew was 1.127 ns against 0.5, traced to a datapath clock root buffer moved 1,030 um from its gate; route12 keeps it beside the gate, and its always-on and datapath registers arrive within about 0.25 ns of each other before the ECO (own measurement; its clock checks not finished at this writing) | route12; route11; route10 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every budget met, but the `fabric_clk` port skew was 1.127 ns against 0.5, traced to a datapath clock root buffer moved 1,030 um from its gate; route12 keeps it beside the gate, and its sign-off passes the `fabric_clk` port skew; its tck port skew in shift is 1.555 ns against 1.5 (4 configuration registers in the strips, open) | route12; route11; route10 |
 | Clock insertion | 2.5 ns or less at the slow corner | route12's routed database before the ECO (own extraction, nominal capacitance): mean about 3.9 to 4.3 ns (`line_clk`) and 4.1 to 4.4 ns (`fabric_clk`) by unit at slow (open); route11's final layout: mean 4.549 ns (`line_clk`), 4.786 ns (`fabric_clk`), 4.658 ns (TAP) at slow, 1.935, 1.976 and 1.905 ns at fast. The always-on registers beside the clock pins wait behind about 20 delay buffers (2 ns) that balance them with the datapath up to 5.9 mm east | route12; route11 views |
-| Routing, LVS and DRC | clean | route12: 0 router violations; 55 antenna nets after routing, and none in the sign-off's antenna check after the ECO (met); LVS and DRC not finished at this writing; route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route12; route11; route10 |
+| Routing, LVS and DRC | clean | route12: 0 router violations; 55 antenna nets after routing, and none in the sign-off's antenna check after the ECO (met); LVS and DRC did not report (its sign-off stopped with the session's end); route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route12; route11; route10 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route11 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route11 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route11's views: pin order, TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps pass; earlier, pin order and TopMetal2 spacing pass; Liberty arcs within 3 ps at every corner on views written again from route8's database (route8's own views failed on 9 arcs, up to 81 ps, because their netlist lacked the antenna diodes) | route11; route8; views_route8 |
