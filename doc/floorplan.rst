@@ -399,7 +399,7 @@ Mode            Clocks                                               Held by cas
 ==============  ===================================================  ==========================================
 ``func``        ``line_clk`` 8.0 ns, ``fabric_clk`` 10.0 ns,         test mode 0, scan enable 0
                 ``tck`` 50.0 ns
-``shift``       ``tck`` 50.0 ns through every test mux              test mode 1, scan enable 1
+``shift``       ``tck`` 50.0 ns through every test mux               test mode 1, scan enable 1
 ``powerdown``   all three                                            test mode 0, scan enable 0, datapath clock
                                                                      gates off, clamps closed
 ==============  ===================================================  ==========================================
@@ -420,15 +420,15 @@ load is the neighbouring block's port buffer (about 3.5 fF) and about 100 um of
 wire between the blocks at about 0.17 fF/um. Budgets count from the mean
 clock arrival at the registers once the tree is built.
 
-============================================  =====  ============  =======
-Ports                                         Clock  Input, max    Output
-============================================  =====  ============  =======
-AHB-Lite                                      fabric 5.0 ns        5.0 ns
-transmit and receive streams                  fabric 4.5 ns        4.5 ns
-GMII                                          line   3.2 ns        3.6 ns
-``tms``, ``tdi``, ``tdo``, ``tdo_en``         tck    20.0 ns       20.0 ns
-every port in shift mode                      tck    20.0 ns       20.0 ns
-============================================  =====  ============  =======
+============================================  ======  ============  =======
+Ports                                         Clock   Input, max    Output
+============================================  ======  ============  =======
+AHB-Lite                                      fabric  5.0 ns        5.0 ns
+transmit and receive streams                  fabric  4.5 ns        4.5 ns
+GMII                                          line    3.2 ns        3.6 ns
+``tms``, ``tdi``, ``tdo``, ``tdo_en``         tck     20.0 ns       20.0 ns
+every port in shift mode                      tck     20.0 ns       20.0 ns
+============================================  ======  ============  =======
 
 The minimum delay is 0 on every port. ``pm_sleep_req``, ``pm_power_good``,
 ``pm_sleep_ack`` and the three resets are asynchronous. Each is bounded by a
@@ -485,6 +485,20 @@ left the macros unconnected. Each pair lies over the middle of two rows, so
 the stacks from the rails of the channels between the macros reach TopMetal1
 beside it. A pair every six rows crosses the 47 um tall ``VDD!`` pins at least
 twice.
+
+The rails of each channel between two buffer macros, and between a macro and
+the region's edge, reach the grid only through a TopMetal1 strap of their own
+net that lies wholly over the channel. Because the switched pairs follow the
+always-on pairs, whether a channel gets such a strap depends on where the
+fence falls. With the fence at 1,219.2 um the west channel of the north row
+had no ``VDD_SW`` strap and the grid builder could not repair it, and at
+1,224.0 um a ``VDD_SW`` strap overlapped the end of a north channel by
+1.2 um, took no vias there, and left that channel's rails unconnected.
+``flow/pdn.tcl`` therefore adds a strap of the missing net in each such
+channel, as near its middle as the spacing to the other straps allows. The
+always-on ``VSS`` rails that end at the domain gap are joined to the switched
+rails across it; where an always-on ``VSS`` strap lies over the gap, the grid
+builder runs the rails on to its east edge, and the join starts there.
 
 Supplies enter on TopMetal1: six ``VDD_SW`` taps evenly along the switched
 region, six ``VSS`` taps evenly along the whole strip (one of them over the

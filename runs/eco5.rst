@@ -1,5 +1,5 @@
 Trial eco5: the ECO recipe end to end on route8's database
-=========================================================
+==========================================================
 
 Trial ``eco5`` is ``make eco NUM_CORES=3`` in a clone of commit ``b5e94d5``
 whose build held run route8's routed database (``base/6_final.odb`` and its

@@ -1,5 +1,5 @@
 Trial rc1: corner capacitance, long-wire repeaters and the clock fanout split
-============================================================================
+=============================================================================
 
 Trial ``rc1`` ran the flow of commit ``bcf1dca``, with the long-wire repair
 of commit ``dd621db`` in the working tree, from synthesis to global routing

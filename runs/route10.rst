@@ -1,5 +1,5 @@
 Run route10: the frozen core, the split clock gates and the incremental ECO in one make signoff
-==============================================================================================
+===============================================================================================
 
 Run ``route10`` is ``make signoff NUM_CORES=12`` in a clean clone of commit
 ``b5e94d5``, run alone and without a stop: the flow to GDS, the ECO, the whole

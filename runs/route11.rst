@@ -1,5 +1,5 @@
 Run route11: the sign-off's capacitance, long-wire repeaters and the clock fanout split in a whole run
-=====================================================================================================
+======================================================================================================
 
 Run ``route11`` is one uninterrupted ``make signoff NUM_CORES=12`` of commit
 ``cbe5197`` in a clean clone, started alone (other jobs of at most four

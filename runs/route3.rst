@@ -1,5 +1,5 @@
 Run route3: a grid that leaves the routing layers free
-=====================================================
+======================================================
 
 Run ``route3`` placed, clocked and routed the frozen RTL (commit ``0ffc993``)
 with the flow of commit ``912a5ca``. It is the first run that global routing
@@ -48,9 +48,9 @@ route2                      target density to 0.95; HPWL grew six-fold and
 without routability mode    converged at iteration 446, but with ports'
                             logic far from their macros: -30.8 ns of setup
                             and -15,110 ns TNS after detailed placement
-routability-driven with     inflation above 0.90 reverts to the least
-``-routability_max_density  congested snapshot, as route2's did at 0.99;
-0.90``                      legalized HPWL 7.93 m, as route2's
+routability-driven with a   inflation above 0.90 reverts to the least
+maximum density of 0.90     congested snapshot, as route2's did at 0.99;
+                            legalized HPWL 7.93 m, as route2's
 ==========================  ===============================================
 
 The third is the flow.
