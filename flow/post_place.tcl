@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/strip_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/net_buffer.tcl
 
 # Buffer each signal input port that placement left without one
 # Port buffering inside global placement skips a held net, and the scan
@@ -30,8 +31,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([microns [$box xMin]], $port_core_xl), $port_core_xh - 2.0)}]
   set y [expr {min(max([microns [$box yMin]], $port_core_yl), $port_core_yh - $::row_height)}]
-  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -location [list $x $y] \
-    -buffer_name "port_buffer_[regsub -all {\W} [$bterm getName] _]"
+  insert_net_buffer $net sg13g2_buf_1 "port_buffer_[regsub -all {\W} [$bterm getName] _]" $x $y
   incr bare_inputs
 }
 puts "Pins: $bare_inputs input ports without a port buffer given one"

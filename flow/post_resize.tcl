@@ -44,6 +44,7 @@ read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
 # gets a buffer at its pin, which then drives the wire. The buffer is held,
 # so that later repair neither removes nor resizes it; its output net can
 # still be buffered.
+source $::env(FLOW_DIR)/net_buffer.tcl
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -76,10 +77,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
-      -location [list [microns $x] [microns $y]] -buffer_name macro_out_buffer]
-    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
-    incr macro_output_buffers
+    set buffer [insert_net_buffer $net sg13g2_buf_2 "macro_out_buffer_[incr macro_output_buffers]" \
+      [microns $x] [microns $y]]
+    $buffer setDoNotTouch 1
   }
 }
 puts "Macros: $macro_output_buffers macro outputs over 150 um buffered at their pins"
