@@ -105,10 +105,11 @@ clamps) and needed 1,105.4 um, and run route11's RTL 1,133.1 um. The
 registered template requests and the scheduler's window bound through a list
 switch brought it to 1,166.3 um, and the wide sums of the schedulers and the
 time base, rebuilt from carry-select parts (see Budgets in :doc:`plan`), to
-1,204.7 um at the CI floorplan of commit ``1a669fc``. The region may
-therefore take up to 1,220 um of the strip's length, and the floorplan check
-fails on a wider region. The
-flow never makes it narrower than 450 um, the first plan's figure, which
+1,204.7 um at the CI floorplan of commit ``1a669fc``. The fix of windows and
+commits around a time step and the line-up copies beside the receive units
+take it to 1,222.6 um at the CI floorplan of commit ``7ec5720``. The region
+may therefore take up to 1,260 um of the strip's length, and the floorplan
+check fails on a wider region. The flow never makes it narrower than 450 um, the first plan's figure, which
 followed an estimate of 4,000 always-on cells. The frozen always-on domain,
 mostly the four gate schedulers with their 64-bit edge and switch times, is
 several times larger.

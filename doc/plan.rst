@@ -267,7 +267,7 @@ netlist in :doc:`floorplan`. The outline is fixed at the RTL freeze as a die of
 5,915.04 x 1,192.74 um (7,055,105 um2, held to at most 7,056,000 um2). The
 always-on cells and the two list macros need 604,373 um2 with the closure
 changes, which at 45% over the 1,183.14 um of rows is 1,135.2 um of the strip's
-length. The RTL changes after run route11 bring it to 1,204.7 um, so the
-always-on region may take up to 1,220 um (Outline). Run route5's
+length. The RTL changes after run route11 bring it to 1,222.6 um, so the
+always-on region may take up to 1,260 um (Outline). Run route5's
 18,150 scan flops fill the TAP's eight chains with at most 2,744 flops each,
 against a limit of 3,000 (Scan).

@@ -75,7 +75,7 @@ route13 of `bf9d908` was running at this writing.
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route10 |
 | Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 59.8% of the core in cells and macros on the final layout | route10 |
-| Always-on region | at most 1,220 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,204.3 um (route12); 1,219.2 um with the reverted time step fix, whose grid fails | route12 `c223d6a`; CI flow of `76ab135` |
+| Always-on region | at most 1,260 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,222.6 um with the time step fix and the line-up copies; 1,204.3 um in route12 | CI flow of `7ec5720`; route12 `c223d6a` |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
 | Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | -0.153 ns line, +0.04 ns fabric (route6, met); -0.64 ns line and -1.29 ns fabric (route12, open: the line-up synchroniser's 2.4 ns wire into the receive egress, retimed after it); -1.99 ns line and -0.99 ns fabric (route11) | route6 `f437e1c`, route12 `c223d6a`, route11 `cbe5197` |
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` (18,320 shifts) pass on the final netlist | route11 |
