@@ -4606,71 +4606,39 @@ module davao_tas_tb;
 
   // Port 0: the step lands 15 to 49 units into a 300-unit class 0 window, which then no longer takes the frame
   function automatic word_queue_t walk_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h00, 1000));
-    entries.push_back(entry(8'h01, 300));
-    entries.push_back(entry(8'h00, 300));
-    entries.push_back(entry(8'h01, 400));
-    return entries;
+    return '{entry(8'h00, 1000), entry(8'h01, 300), entry(8'h00, 300), entry(8'h01, 400)};
   endfunction
 
   // Port 1: the express gate opens 300 units after the step
   function automatic word_queue_t express_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h00, 1000));
-    entries.push_back(entry(8'(1 << EXPRESS), 500));
-    entries.push_back(entry(8'h00, 500));
-    return entries;
+    return '{entry(8'h00, 1000), entry(8'(1 << EXPRESS), 500), entry(8'h00, 500)};
   endfunction
 
   // Port 2: the step passes the base time of a pending list, which ends a class 0 window 250 units long
   function automatic word_queue_t pass_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'(1 << EXPRESS), 200));
-    entries.push_back(entry(8'h00, 500));
-    entries.push_back(entry(8'h01, 1300));
-    return entries;
+    return '{entry(8'(1 << EXPRESS), 200), entry(8'h00, 500), entry(8'h01, 1300)};
   endfunction
 
   function automatic word_queue_t passed_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h00, 400));
-    entries.push_back(entry(8'(1 << EXPRESS), 400));
-    entries.push_back(entry(8'h01, 1200));
-    return entries;
+    return '{entry(8'h00, 400), entry(8'(1 << EXPRESS), 400), entry(8'h01, 1200)};
   endfunction
 
   // Port 3: the step back leaves the time before a 286-unit class 0 window, too short for the frame, that it
   // met up to 34 units in. The first entry gives class 0 a longest window that takes the frame.
   function automatic word_queue_t back_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h01, 400));
-    entries.push_back(entry(8'h00, 600));
-    entries.push_back(entry(8'h01, 286));
-    entries.push_back(entry(8'h00, 200));
-    entries.push_back(entry(8'(1 << EXPRESS), 300));
-    entries.push_back(entry(8'h00, 600));
-    return entries;
+    return '{entry(8'h01, 400), entry(8'h00, 600), entry(8'h01, 286),
+             entry(8'h00, 200), entry(8'(1 << EXPRESS), 300), entry(8'h00, 600)};
   endfunction
 
   // Port 2, later: a list based in a closed entry opens class 0 for 160 units, too short for the frame
   function automatic word_queue_t short_first_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h01, 160));
-    entries.push_back(entry(8'h00, 840));
-    entries.push_back(entry(8'(1 << EXPRESS), 400));
-    entries.push_back(entry(8'h01, 600));
-    return entries;
+    return '{entry(8'h01, 160), entry(8'h00, 840), entry(8'(1 << EXPRESS), 400), entry(8'h01, 600)};
   endfunction
 
   // Port 1, later: a step of 52 us from the closed entry passes the whole 6,000-unit class 0 entry. The target
   // is then 6,400 cycles behind the time, beyond the 4,095 cycles that a window counts.
   function automatic word_queue_t long_list();
-    word_queue_t entries;
-    entries.push_back(entry(8'h00, 1000));
-    entries.push_back(entry(8'h01, 6000));
-    entries.push_back(entry(8'h00, 2000));
-    return entries;
+    return '{entry(8'h00, 1000), entry(8'h01, 6000), entry(8'h00, 2000)};
   endfunction
 
   // Steps forward and back on four running lists, with frames waiting

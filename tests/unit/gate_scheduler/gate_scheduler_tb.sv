@@ -386,12 +386,15 @@ module gate_scheduler_tb;
   endtask
 
   window_sample_t held_samples [$];
+  window_sample_t step_samples [$];
   logic           holding;
+  logic           step_recording;
 
+  // Record through a set-up, and from the first cycle with a stepped time
   always @(posedge clk) begin
     #1;
     if (gate.list_switch) holding = 1'b0;
-    if (holding && rst_n) begin
+    if ((holding || step_recording) && rst_n) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (gate.open[class_index]) begin
           window_sample_t sample;
@@ -401,7 +404,8 @@ module gate_scheduler_tb;
           sample.window = gate.close_cycles[class_index];
           sample.cycle = cycle;
           sample.entry = int'(current_entry);
-          held_samples.push_back(sample);
+          if (holding) held_samples.push_back(sample);
+          if (step_recording) step_samples.push_back(sample);
         end
       end
     end
@@ -450,6 +454,41 @@ module gate_scheduler_tb;
 
   task automatic run_until(input longint instant);
     while (longint'(time_ns) < instant) @(negedge clk);
+  endtask
+
+  // Set the time increment and the model for a sweep
+  task automatic start_sweep(input longint unsigned increment, input logic exact);
+    increment_fixed = increment;
+    exact_time = exact;
+    model_enable = 1'b1;
+    port_enable = 1'b1;
+    max_wait = 2;
+    delay_every_read = 1'b0;
+    switch_late_ns = 0;
+    windows_may_shrink = 1'b0;
+  endtask
+
+  // Reset the scheduler and clear the expected timeline
+  task automatic reset_scheduler();
+    rst_n = 1'b0;
+    checking = 1'b0;
+    holding = 1'b0;
+    step_recording = 1'b0;
+    segment_count = 0;
+    model_pending = 1'b0;
+    switch_pulses = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Restart the scheduler with a list running from 40,000 ns
+  task automatic restart_with(input gate_list_t list, input longint horizon);
+    reset_scheduler();
+    load_list(list, 1'b0);
+    start_list(list, 40_000, horizon);
+    request_switch(list, 40_000);
+    run_until(50_000);
   endtask
 
   function automatic logic [31:0] entry(input int gates, input int interval);
@@ -507,18 +546,8 @@ module gate_scheduler_tb;
     int     segment;
 
     $display("gate_scheduler: %s increment", name);
-    increment_fixed = increment;
-    exact_time = exact;
-    rst_n = 1'b0;
-    checking = 1'b0;
-    segment_count = 0;
-    model_pending = 1'b0;
-    model_enable = 1'b1;
-    port_enable = 1'b1;
-    switch_pulses = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    start_sweep(increment, exact);
+    reset_scheduler();
     check({name, ": reset state is no list, bank 1, nothing pending"},
           !list_running && running_bank && !switch_pending && gate.open == '0 && class_can_open == '0);
 
@@ -633,21 +662,10 @@ module gate_scheduler_tb;
 
     $display("gate_scheduler: %s increment, bases inside an entry", name);
     cuts = '{0, 1, 2, 3, 4, 5, 6, 8, 15, 20, 100, -1};
-    increment_fixed = increment;
-    exact_time = exact;
-    rst_n = 1'b0;
-    checking = 1'b0;
-    segment_count = 0;
-    model_pending = 1'b0;
-    model_enable = 1'b1;
-    port_enable = 1'b1;
-    switch_pulses = 0;
-    max_wait = 2;
+    start_sweep(increment, exact);
     delay_every_read = 1'b1;
     switch_late_cycles = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    reset_scheduler();
 
     // Start list G from a future base time
     load_list(list_g, 1'b0);
@@ -718,18 +736,8 @@ module gate_scheduler_tb;
     logic   to_h;
 
     $display("gate_scheduler: %s, requests around an entry advance", name);
-    increment_fixed = 64'd8 << 32;
-    exact_time = 1'b1;
-    rst_n = 1'b0;
-    checking = 1'b0;
-    segment_count = 0;
-    model_pending = 1'b0;
-    model_enable = 1'b1;
-    switch_pulses = 0;
-    switch_late_ns = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    start_sweep(exact_increment, 1'b1);
+    reset_scheduler();
     load_list(list_g, 1'b0);
     base = 40_000;
     start_list(list_g, base, base + 2_000_000);
@@ -797,6 +805,14 @@ module gate_scheduler_tb;
     if (u_dut.control == u_dut.CONTROL_PAST_DECIDE) decided_past = u_dut.past;
   end
 
+  // Segment of entry 0 that holds an instant, or else the next one
+  function automatic int entry_zero_segment(input longint instant);
+    int segment;
+    segment = find_segment(instant);
+    while (segment_index[segment] != 0) segment++;
+    return segment;
+  endfunction
+
   // Start of the next entry after an instant in which class 0 opens
   function automatic longint next_opening(input longint after);
     int segment;
@@ -808,22 +824,27 @@ module gate_scheduler_tb;
     return FOREVER;
   endfunction
 
-  // Restart the scheduler with list J running from 40,000 ns
-  task automatic restart_with_list_j();
-    rst_n = 1'b0;
-    checking = 1'b0;
-    holding = 1'b0;
-    segment_count = 0;
-    model_pending = 1'b0;
-    switch_pulses = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
-    load_list(list_j, 1'b0);
-    start_list(list_j, 40_000, 240_000);
-    request_switch(list_j, 40_000);
-    run_until(50_000);
-    running_j = 1'b1;
+  // End of the last list cycle before the switch, where a switch with a past base time takes effect
+  function automatic longint past_switch_instant(input longint request_time, input longint otherwise);
+    longint instant;
+    int     segment;
+    instant = otherwise;
+    segment = find_segment(request_time);
+    while (segment >= 0 && segment + 1 < segment_count && segment_end[segment] <= switch_pulse_time + 8) begin
+      if (segment_index[segment + 1] == 0) instant = segment_end[segment];
+      segment++;
+    end
+    return instant;
+  endfunction
+
+  // Wait up to 20,000 cycles for the next switch
+  task automatic await_switch(input int pulses_before);
+    int waited;
+    waited = 0;
+    while (switch_pulses == pulses_before && waited < 20_000) begin
+      @(negedge clk);
+      waited++;
+    end
   endtask
 
   // Commit the other list and check the windows of its set-up
@@ -832,8 +853,6 @@ module gate_scheduler_tb;
     longint     request_time;
     longint     limit;
     int         pulses_before;
-    int         waited;
-    int         segment;
 
     // Request the switch and record until the new list runs
     next_list = running_j ? list_k : list_j;
@@ -845,11 +864,7 @@ module gate_scheduler_tb;
     request_switch(next_list, past_base ? 64'd8 : base);
     held_samples.delete();
     holding = 1'b1;
-    waited = 0;
-    while (switch_pulses == pulses_before && waited < 20_000) begin
-      @(negedge clk);
-      waited++;
-    end
+    await_switch(pulses_before);
     holding = 1'b0;
     if (switch_pulses == pulses_before) begin
       held_misses++;
@@ -866,14 +881,7 @@ module gate_scheduler_tb;
       held_misses++;
       $display("  base time %0d ns decided %s on a request at %0d ns", base, decided_past ? "past" : "future", request_time);
     end
-    limit = decided_past ? 0 : base;
-    if (decided_past) begin
-      segment = find_segment(request_time);
-      while (segment >= 0 && segment + 1 < segment_count && segment_end[segment] <= switch_pulse_time + 8) begin
-        if (segment_index[segment + 1] == 0) limit = segment_end[segment];
-        segment++;
-      end
-    end
+    limit = decided_past ? past_switch_instant(request_time, 0) : base;
     if (decided_past ? (switch_pulse_time < limit - 8 || switch_pulse_time > limit + 8) : (switch_pulse_time < base)) begin
       held_misses++;
       $display("  switch at %0d ns after a request at %0d ns, expected at or after %0d ns", switch_pulse_time, request_time, limit);
@@ -926,13 +934,7 @@ module gate_scheduler_tb;
 
     $display("gate_scheduler: %s increment, windows through a switch set-up", name);
     depths = '{1, 2, 3, 5, 20, 100};
-    increment_fixed = increment;
-    exact_time = exact;
-    model_enable = 1'b1;
-    port_enable = 1'b1;
-    max_wait = 2;
-    delay_every_read = 1'b0;
-    switch_late_ns = 0;
+    start_sweep(increment, exact);
     held_checks = 0;
     held_over = 0;
     held_zero_most = 0;
@@ -942,7 +944,8 @@ module gate_scheduler_tb;
 
     // Future base times inside the entry in which class 0 opens
     foreach (depths[depth_index]) begin
-      restart_with_list_j();
+      restart_with(list_j, 240_000);
+      running_j = 1'b1;
       checking = 1'b1;
       checks_before = held_checks;
       over_before = held_over;
@@ -959,7 +962,8 @@ module gate_scheduler_tb;
     end
 
     // Past base times around an opening
-    restart_with_list_j();
+    restart_with(list_j, 240_000);
+    running_j = 1'b1;
     checking = 1'b1;
     checks_before = held_checks;
     over_before = held_over;
@@ -986,8 +990,6 @@ module gate_scheduler_tb;
   // target more than 4,096 cycles behind with a long entry to follow
   gate_list_t list_l;
 
-  window_sample_t step_samples [$];
-  logic           step_recording;
   longint         trial_switch;
   int             step_checks;
   int             step_over;
@@ -1005,24 +1007,19 @@ module gate_scheduler_tb;
   int             settle_cycles;
   int             settle_max;
 
-  // Record open windows from the first cycle with the stepped time
-  always @(posedge clk) begin
-    #1;
-    if (step_recording && rst_n) begin
-      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        if (gate.open[class_index]) begin
-          window_sample_t sample;
-          sample.time_fixed = time_fixed;
-          sample.instant = longint'(time_ns) + 24;
-          sample.class_index = class_index;
-          sample.window = gate.close_cycles[class_index];
-          sample.cycle = cycle;
-          sample.entry = int'(current_entry);
-          step_samples.push_back(sample);
-        end
-      end
-    end
-  end
+  task automatic clear_step_counts();
+    trial_switch = FOREVER;
+    step_checks = 0;
+    step_over = 0;
+    step_over_most = 0;
+    step_model_errors = 0;
+    step_switch_misses = 0;
+    exact_trials = 0;
+    decision_errors = 0;
+    walks = 0;
+    walk_misses = 0;
+    walk_gap_most = 0;
+  endtask
 
   always @(posedge clk) begin
     if (time_step) step_pulse_cycle <= cycle;
@@ -1077,6 +1074,16 @@ module gate_scheduler_tb;
       end
     end
     step_samples.delete();
+  endtask
+
+  // Judge the recorded windows, then check gates and windows for 1,000 cycles
+  task automatic judge_then_check(input string what);
+    judge_step_samples(what);
+    trial_switch = FOREVER;
+    relax_until = cycle + 8;
+    checking = 1'b1;
+    repeat (1_000) @(negedge clk);
+    checking = 1'b0;
   endtask
 
   // Let a running entry begin at an earlier instant, dropping what lay between
@@ -1136,24 +1143,6 @@ module gate_scheduler_tb;
         stretch_segment(segment, step_instant + offset_ns);
       end
     end
-  endtask
-
-  // Restart the scheduler with a list running from 40,000 ns
-  task automatic restart_with(input gate_list_t list, input longint horizon);
-    rst_n = 1'b0;
-    checking = 1'b0;
-    holding = 1'b0;
-    step_recording = 1'b0;
-    segment_count = 0;
-    model_pending = 1'b0;
-    switch_pulses = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
-    load_list(list, 1'b0);
-    start_list(list, 40_000, horizon);
-    request_switch(list, 40_000);
-    run_until(50_000);
   endtask
 
   // Count entry advances and the cycles between the last two
@@ -1235,22 +1224,18 @@ module gate_scheduler_tb;
   int     saved_count;
 
   task automatic save_timeline();
-    for (int index = 0; index < segment_count; index++) begin
-      saved_start[index] = segment_start[index];
-      saved_end[index] = segment_end[index];
-      saved_gates[index] = segment_gates[index];
-      saved_index[index] = segment_index[index];
-    end
+    saved_start = segment_start;
+    saved_end = segment_end;
+    saved_gates = segment_gates;
+    saved_index = segment_index;
     saved_count = segment_count;
   endtask
 
   task automatic restore_timeline();
-    for (int index = 0; index < saved_count; index++) begin
-      segment_start[index] = saved_start[index];
-      segment_end[index] = saved_end[index];
-      segment_gates[index] = saved_gates[index];
-      segment_index[index] = saved_index[index];
-    end
+    segment_start = saved_start;
+    segment_end = saved_end;
+    segment_gates = saved_gates;
+    segment_index = saved_index;
     segment_count = saved_count;
   endtask
 
@@ -1270,7 +1255,6 @@ module gate_scheduler_tb;
     longint limit;
     int     pulses_before;
     int     waited;
-    int     segment;
     logic   exact_from_160;
 
     load_list(next_list, ~running_bank);
@@ -1355,28 +1339,18 @@ module gate_scheduler_tb;
     limit = base;
     if (decided_past) begin
       if (!past_base) restore_timeline();
-      segment = find_segment(request_time);
-      while (segment >= 0 && segment + 1 < segment_count && segment_end[segment] <= switch_pulse_time + 8) begin
-        if (segment_index[segment + 1] == 0) limit = segment_end[segment];
-        segment++;
-      end
+      limit = past_switch_instant(request_time, base);
       start_list(next_list, limit, limit + 400_000);
     end
     trial_switch = limit;
-    judge_step_samples($sformatf("a step of %0d ns %0d cycles %s", offset_ns, lag,
-                                 step_first ? "before a request" : "after a switch settled"));
-    trial_switch = FOREVER;
-    relax_until = cycle + 8;
-    checking = 1'b1;
-    repeat (1_000) @(negedge clk);
-    checking = 1'b0;
+    judge_then_check($sformatf("a step of %0d ns %0d cycles %s", offset_ns, lag,
+                               step_first ? "before a request" : "after a switch settled"));
   endtask
 
   // A step forward while a switch is pending after its set-up
   task automatic step_past_base(input longint base, input longint land);
     gate_list_t next_list;
     int         pulses_before;
-    int         waited;
 
     next_list = running_j ? list_k : list_j;
     load_list(next_list, ~running_bank);
@@ -1387,24 +1361,27 @@ module gate_scheduler_tb;
     trial_switch = base;
     start_list(next_list, base, base + 400_000);
     apply_step(land - (longint'(time_ns) + 8));
-    waited = 0;
-    while (switch_pulses == pulses_before && waited < 20_000) begin
-      @(negedge clk);
-      waited++;
-    end
+    await_switch(pulses_before);
     repeat (600) @(negedge clk);
     step_recording = 1'b0;
     if (switch_pulses == pulses_before) begin
       step_switch_misses++;
       $display("  no switch within 20,000 cycles of a step to %0d ns, base %0d ns", land, base);
     end
-    judge_step_samples($sformatf("a step to %0d ns with the base time at %0d ns", land, base));
-    trial_switch = FOREVER;
     running_j = ~running_j;
-    relax_until = cycle + 8;
-    checking = 1'b1;
-    repeat (1_000) @(negedge clk);
-    checking = 1'b0;
+    judge_then_check($sformatf("a step to %0d ns with the base time at %0d ns", land, base));
+  endtask
+
+  // Step near a switch to the other list, from a number of cycles before the next class 0 opening
+  // A future base time lies depth units into the opening entry.
+  task automatic near_opening(input int lead, input logic past_base, input int depth, input logic step_first,
+                              input int lag, input longint offset_ns);
+    longint opening;
+    opening = next_opening(longint'(time_ns) + 6_000);
+    run_until(opening - 8 * lead);
+    step_near_request(running_j ? list_k : list_j, past_base ? 8 : opening + 8 * depth, past_base, step_first, lag,
+                      offset_ns);
+    running_j = ~running_j;
   endtask
 
   task automatic run_step_sweep(input string name, input longint unsigned increment, input logic exact);
@@ -1425,25 +1402,8 @@ module gate_scheduler_tb;
     $display("gate_scheduler: %s increment, windows around time steps", name);
     forward = '{8, 240, 1_000, 2_400, 30_000};
     positions = '{-6, -3, -1, 0, 1, 2, 3, 5, 20, 100, 290, 296};
-    increment_fixed = increment;
-    exact_time = exact;
-    model_enable = 1'b1;
-    port_enable = 1'b1;
-    max_wait = 2;
-    delay_every_read = 1'b0;
-    switch_late_ns = 0;
-    windows_may_shrink = 1'b0;
-    trial_switch = FOREVER;
-    step_checks = 0;
-    step_over = 0;
-    step_over_most = 0;
-    step_model_errors = 0;
-    step_switch_misses = 0;
-    exact_trials = 0;
-    decision_errors = 0;
-    walks = 0;
-    walk_misses = 0;
-    walk_gap_most = 0;
+    start_sweep(increment, exact);
+    clear_step_counts();
     clear_counts();
 
     // Steps forward at every position around the class 0 opening of list J
@@ -1485,8 +1445,7 @@ module gate_scheduler_tb;
     restart_with(list_l, 3_000_000);
     foreach (positions[position]) begin
       if (positions[position] < 0 || positions[position] > 20) continue;
-      segment = find_segment(longint'(time_ns) + 1_000);
-      while (segment_index[segment] != 0) segment++;
+      segment = entry_zero_segment(longint'(time_ns) + 1_000);
       start = segment_start[segment];
       run_until(start + 8 * 20);
       step_alone(8 * (5_900 + 500 * positions[position]), 2_000);
@@ -1511,34 +1470,18 @@ module gate_scheduler_tb;
     foreach (setup_steps[size]) begin
       foreach (depths[depth]) begin
         foreach (leads[lead]) begin
-          foreach (step_leads[lag]) begin
-            opening = next_opening(longint'(time_ns) + 6_000);
-            run_until(opening - 8 * (leads[lead] + step_leads[lag] + 1));
-            step_near_request(running_j ? list_k : list_j, opening + 8 * depths[depth], 1'b0, 1'b1, step_leads[lag], setup_steps[size]);
-            running_j = ~running_j;
-          end
-          foreach (settle_lags[lag]) begin
-            opening = next_opening(longint'(time_ns) + 6_000);
-            run_until(opening - 8 * (leads[lead] + 500));
-            step_near_request(running_j ? list_k : list_j, opening + 8 * depths[depth], 1'b0, 1'b0, settle_lags[lag], setup_steps[size]);
-            running_j = ~running_j;
-          end
+          foreach (step_leads[lag])
+            near_opening(leads[lead] + step_leads[lag] + 1, 1'b0, depths[depth], 1'b1, step_leads[lag], setup_steps[size]);
+          foreach (settle_lags[lag])
+            near_opening(leads[lead] + 500, 1'b0, depths[depth], 1'b0, settle_lags[lag], setup_steps[size]);
         end
       end
 
       // Past base times, committed around an opening
-      foreach (step_leads[lag]) begin
-        opening = next_opening(longint'(time_ns) + 6_000);
-        run_until(opening - 8 * (3 * lag + step_leads[lag]));
-        step_near_request(running_j ? list_k : list_j, 8, 1'b1, 1'b1, step_leads[lag], setup_steps[size]);
-        running_j = ~running_j;
-      end
-      foreach (settle_lags[lag]) begin
-        opening = next_opening(longint'(time_ns) + 6_000);
-        run_until(opening - 8 * (3 * lag - 2));
-        step_near_request(running_j ? list_k : list_j, 8, 1'b1, 1'b0, settle_lags[lag], setup_steps[size]);
-        running_j = ~running_j;
-      end
+      foreach (step_leads[lag])
+        near_opening(3 * lag + step_leads[lag], 1'b1, 0, 1'b1, step_leads[lag], setup_steps[size]);
+      foreach (settle_lags[lag])
+        near_opening(3 * lag - 2, 1'b1, 0, 1'b0, settle_lags[lag], setup_steps[size]);
     end
     delay_every_read = 1'b0;
     $display("  steps 2 to 8 cycles before a request or 0 to 16 after its switch settles: %0d windows, %0d overstated",
@@ -1596,21 +1539,8 @@ module gate_scheduler_tb;
       list_long.word[index] = entry(4'b0001, 160);
     end
     list_long.word[28] = entry(4'b0000, 1000);
-    increment_fixed = exact_increment;
-    exact_time = 1'b1;
-    model_enable = 1'b1;
-    port_enable = 1'b1;
-    max_wait = 2;
-    delay_every_read = 1'b0;
-    switch_late_ns = 0;
-    windows_may_shrink = 1'b0;
-    trial_switch = FOREVER;
-    step_checks = 0;
-    step_over = 0;
-    step_over_most = 0;
-    walks = 0;
-    walk_misses = 0;
-    walk_gap_most = 0;
+    start_sweep(exact_increment, 1'b1);
+    clear_step_counts();
     clear_counts();
     restart_with(list_long, 20_000_000);
 
@@ -1618,8 +1548,7 @@ module gate_scheduler_tb;
     foreach (sizes[size]) begin
       over_before = step_over;
       for (int lag = -8; lag <= 120; lag += 16) begin
-        segment = find_segment(longint'(time_ns) + 2_000);
-        while (segment_index[segment] != 0) segment++;
+        segment = entry_zero_segment(longint'(time_ns) + 2_000);
         start = segment_start[segment];
         run_until(start + 8 * lag);
         step_alone(sizes[size], 400);
@@ -1643,16 +1572,14 @@ module gate_scheduler_tb;
     int     settle_lags [6];
 
     $display("gate_scheduler: settling under the longest look-ahead");
-    increment_fixed = 64'd8 << 32;
-    exact_time = 1'b1;
+    start_sweep(exact_increment, 1'b1);
     max_wait = 1;
     delay_every_read = 1'b1;
     settle_max = 0;
     misses = 0;
     restart_with(list_m, 3_000_000);
     for (int trial = 0; trial < 12; trial++) begin
-      segment = find_segment(longint'(time_ns) + 2_000);
-      while (segment_index[segment] != 0) segment++;
+      segment = entry_zero_segment(longint'(time_ns) + 2_000);
       run_until(segment_start[segment] + 8 * (150 + 11 * trial));
       base = segment_end[segment + 30];
       load_list(list_m, ~running_bank);
@@ -1673,21 +1600,16 @@ module gate_scheduler_tb;
     $display("gate_scheduler: steps around a set-up under the longest look-ahead");
     max_wait = 2;
     settle_max = 0;
-    step_checks = 0;
-    step_over = 0;
     step_zero_most = 0;
-    step_switch_misses = 0;
-    exact_trials = 0;
-    decision_errors = 0;
     misses = 0;
+    clear_step_counts();
     clear_counts();
     offsets = '{240, 8, -240, -8};
     step_leads = '{2, 3, 4, 6, 8};
     settle_lags = '{0, 1, 2, 4, 8, 16};
     foreach (offsets[size]) begin
       for (int trial = 0; trial < 11; trial++) begin
-        segment = find_segment(longint'(time_ns) + 2_000);
-        while (segment_index[segment] != 0) segment++;
+        segment = entry_zero_segment(longint'(time_ns) + 2_000);
         run_until(segment_start[segment] + 8 * (150 + 11 * trial));
         base = segment_end[segment + 30];
         if (trial < 5) begin
@@ -1834,14 +1756,11 @@ module gate_scheduler_tb;
 
     // No list running and a past base time: the list starts at once
     $display("gate_scheduler: switch with no list running and a past base time");
-    increment_fixed = exact_increment;
-    exact_time = 1'b1;
-    rst_n = 1'b0;
-    segment_count = 0;
-    switch_pulses = 0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2000) @(negedge clk);
+    start_sweep(exact_increment, 1'b1);
+    reset_scheduler();
+
+    // Idle 2,000 cycles in all after reset
+    repeat (1_996) @(negedge clk);
     load_list(list_e, 1'b0);
     request_switch(list_e, 8);
     wait_cycles = 0;
