@@ -65,13 +65,13 @@ route13 of `bf9d908` was running at this writing.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
-| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | sign-off bench in CI on `3c40534` |
-| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | CI on `3c40534` |
-| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | CI on `3c40534` |
+| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | sign-off bench in CI on `bf9d908` |
+| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | CI on `bf9d908` |
+| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | CI on `bf9d908` |
 | Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix) | sign-off bench, `5b1144a` |
-| Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` with its commits around an opening included | CI on `3c40534` |
-| Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `3c40534`; CI `c3de2c8` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 and 19 of 20 (open). The time base fraction bit and the scheduler's scan condition and settle count are now caught. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | CI on `3c40534` (the same draw and result on `6858166`) |
+| Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` with its commits around an opening and its time steps included | CI on `bf9d908` |
+| Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30 and 19 of 20 (open). The time base fraction bit and the scheduler's scan condition and settle count are now caught. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | CI on `bf9d908` (the same draw and result on `3c40534` and `6858166`) |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route10 |
 | Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 59.8% of the core in cells and macros on the final layout | route10 |
