@@ -169,11 +169,24 @@ Run           What it checks
               ``line_rst_n`` alone is released at each of the five line phases of the 40 ns clock
               pattern, once with a list read and once with a stepping ``COMMIT`` whose address
               phase ends at the first fabric edge 60 ns or more after the release. The read must
-              return its template word, and the ``COMMIT`` must step ``TIME_HI`` to 1. Last, both
+              return its template word, and the ``COMMIT`` must step ``TIME_HI`` to 1. Then both
               functional resets are released together with a list read at the third fabric edge.
               That edge comes less than 60 ns after ``line_rst_n`` rises, so the read may end with
               ERROR, but when it is served, and in the read after it, the word written before
               the resets must come back.
+              Last, ``line_rst_n`` alone is asserted 48 times while all four receivers take
+              express, preemptable and preempted frames and the stream drains them, with
+              ``rx_ready`` high or random. Each assertion is placed at the first fabric or line edge
+              after a line cycle 6 before to 7 after the last byte of one port's frame, then
+              delayed to one of nine phases of the fabric period or three of the line period,
+              0 ns (the edge itself) included. A frame delivered without ``rx_error`` must be a
+              whole frame that was played, in order and only once, whose last byte and the fall
+              of ``gmiiN_rx_dv`` came before the reset. A frame cut by the reset must
+              begin with the bytes of such a frame and end with one transaction that has
+              ``rx_error`` high and ``rx_bytes`` 0. Nothing of a frame that begins in the reset
+              may appear, nothing received before the reset may be taken after the release, and
+              the two frames played into each port after the release must arrive whole and be
+              the only ones in ``RX_FRAMES``.
 ``power``     Sleep in mid-traffic with a frame arriving: drain bound, the open frame ended with
               ``rx_last`` and ``rx_error`` before ``pm_sleep_ack``, ports clamped while asleep,
               statistics refused with ERROR at once, the stream ports low until ``pm_sleep_ack``
@@ -345,6 +358,16 @@ boundary within 50,000 line cycles (from cycle 3 at ``0x55555556``, and every
 its own capture latency. At 128 units per cycle the faulty time stands still,
 so after the carry of the ``ahb`` case it stays 1 ns low, and the stopped time
 holds the difference for the read.
+
+The line resets under receive traffic in ``resets`` also pass on the RTL without
+the marker FIFO's extra write pointer register (``RETIME_WRITE_POINTER`` off),
+from the default start and from three other seeds and random start states. In a
+zero-delay simulation the write pointer synchroniser and the line-up
+synchroniser take the cleared state at the same fabric edge, also when
+``line_rst_n`` falls in the time step of the edge, so the stale marker of that
+RTL reaches the egress only after service has stopped. The bench therefore
+cannot show that fault at the ports, and the fix rests on Review of the line-up
+copies in :doc:`design_review`.
 
 On the RTL from before the list mailbox fix, the list mailbox cases fail 15
 checks in ``resets``, where every mailbox read at the third edge after a

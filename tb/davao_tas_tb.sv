@@ -706,6 +706,24 @@ module davao_tas_tb;
     endcase
   endfunction
 
+  function automatic void stop_injection(input int port);
+    case (port)
+      0: gmii0.inject.delete();
+      1: gmii1.inject.delete();
+      2: gmii2.inject.delete();
+      default: gmii3.inject.delete();
+    endcase
+  endfunction
+
+  function automatic bit receiver_busy(input int port);
+    case (port)
+      0: return gmii0.playing != null || gmii0.inject.size() > 0;
+      1: return gmii1.playing != null || gmii1.inject.size() > 0;
+      2: return gmii2.playing != null || gmii2.inject.size() > 0;
+      default: return gmii3.playing != null || gmii3.inject.size() > 0;
+    endcase
+  endfunction
+
   function automatic void set_quiet(input int port, input bit quiet);
     case (port)
       0: gmii0.quiet_required = quiet;
@@ -2787,6 +2805,316 @@ module davao_tas_tb;
                    kind, ended - released));
   endtask
 
+  // Frames played into the receivers around a line reset
+  class PlayedFrame;
+    Frame frame;
+    Frame head;
+    Frame tail;
+    bit   after_release;
+  endclass
+
+  PlayedFrame played[NUM_PORTS][2][$];
+  int         start_count[NUM_PORTS];
+  int         reset_whole;
+  int         reset_cut;
+  int         reset_lost;
+  int         reset_after;
+
+  function automatic PlayedFrame new_played(input int port, input bit express, input int length, input bit after_release);
+    PlayedFrame item;
+    item = new();
+    item.frame = random_frame(port, express, length);
+    item.after_release = after_release;
+    played[port][express].push_back(item);
+    return item;
+  endfunction
+
+  // Mark every burst unplayed until its receiver driver stamps it
+  function automatic void queue_burst(input int port, input Frame burst);
+    burst.first_cycle = -1;
+    burst.last_cycle = -1;
+    inject_burst(port, burst);
+  endfunction
+
+  function automatic PlayedFrame play_whole(input int port, input bit express, input int length, input bit after_release);
+    PlayedFrame item;
+    item = new_played(port, express, length, after_release);
+    if (express)
+      item.head = wrap_frame(item.frame, SMD_E);
+    else begin
+      item.head = wrap_frame(item.frame, SMD_S[start_count[port] % 4]);
+      start_count[port]++;
+    end
+    item.tail = item.head;
+    queue_burst(port, item.head);
+    return item;
+  endfunction
+
+  // Play a preemptable frame in two fragments with an express frame between them
+  function automatic PlayedFrame play_preempted(input int port, input int length, input int express_length);
+    PlayedFrame item;
+    int frame_count;
+    frame_count = start_count[port] % 4;
+    start_count[port]++;
+    item = new_played(port, 0, length, 0);
+    item.head = wrap_fragment(item.frame, 0, 64, SMD_S[frame_count], -1);
+    item.tail = wrap_fragment(item.frame, 64, length, SMD_C[frame_count], FRAG_COUNT[0]);
+    queue_burst(port, item.head);
+    void'(play_whole(port, 1, express_length, 0));
+    queue_burst(port, item.tail);
+    return item;
+  endfunction
+
+  function automatic bit is_prefix(input Frame cut, input Frame whole);
+    int length;
+    length = cut.data.size() - 8;
+    if (length > whole.data.size())
+      return 0;
+    for (int i = 0; i < length; i++)
+      if (cut.data[i] != whole.data[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Pair what the stream delivered with what the receivers were given. A frame may arrive whole only when its
+  // last byte and the fall of rx_dv were sampled before line_rst_n fell, and may start on the stream only
+  // when its first byte was. The one line cycle of slack covers a reset in the same time step as a line edge.
+  task automatic check_reset_deliveries(input longint asserted, input longint released, input string where,
+                                        output int whole, output int cut, output int lost, output int after);
+    whole = 0;
+    cut = 0;
+    lost = 0;
+    after = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 2; k++) begin
+        int cursor;
+        cursor = 0;
+        foreach (sink.kept_frames[d]) begin
+          Frame received;
+          PlayedFrame item;
+          int found;
+          bit ender;
+          received = sink.kept_frames[d];
+          if (received.port != p || received.express != k)
+            continue;
+          ender = received.error;
+
+          // Check the end of a cut frame
+          if (ender) begin
+            check(received.last_bytes == 0, "frame cut by a line reset ends with rx_bytes 0",
+                  $sformatf("%s: port %0d %s frame of %0d bytes ends with rx_error and rx_bytes %0d", where, p,
+                            kind_name(k), received.data.size(), received.last_bytes));
+            check(received.data.size() > 8, "only an open frame gets an end",
+                  $sformatf("%s: port %0d %s frame end with no transaction before it", where, p, kind_name(k)));
+          end
+          found = -1;
+          for (int j = cursor; j < played[p][k].size() && found < 0; j++)
+            if (ender ? is_prefix(received, played[p][k][j].frame) : received.data == played[p][k][j].frame.data)
+              found = j;
+          if (found < 0) begin
+            check(0, ender ? "frame cut by a line reset begins a received frame" : "delivered frame is a whole received frame",
+                  $sformatf("%s: port %0d %s, %0d bytes with rx_error %b and rx_bytes %0d, taken in fabric cycles %0d to %0d, starting %s, matches no frame not yet delivered",
+                            where, p, kind_name(k), received.data.size(), received.error, received.last_bytes,
+                            received.first_cycle, received.last_cycle, bytes_text(received.data, 0, 16)));
+            continue;
+          end
+
+          // Count frames passed over as lost, which only a reset may cause
+          for (int j = cursor; j < found; j++) begin
+            check(!played[p][k][j].after_release, "no frame lost after a line reset",
+                  $sformatf("%s: port %0d %s frame %0d of %0d bytes played after the release never arrived", where, p,
+                            kind_name(k), j, played[p][k][j].frame.data.size()));
+            lost++;
+          end
+          cursor = found + 1;
+          item = played[p][k][found];
+          if (item.after_release) begin
+            check(!ender, "frame after a line reset arrives whole",
+                  $sformatf("%s: port %0d %s frame of %0d bytes ended with rx_error after %0d bytes", where, p,
+                            kind_name(k), item.frame.data.size(), received.data.size() - 8));
+            after++;
+            continue;
+          end
+          check(received.last_cycle < released, "no frame received before a line reset delivered after it",
+                $sformatf("%s: port %0d %s frame taken in fabric cycles %0d to %0d, line_rst_n released at %0d", where,
+                          p, kind_name(k), received.first_cycle, received.last_cycle, released));
+          check(item.head.first_cycle >= 0 && item.head.first_cycle < asserted, "nothing of a frame begun in a line reset",
+                $sformatf("%s: port %0d %s frame first byte at line cycle %0d, line_rst_n fell in cycle %0d", where, p,
+                          kind_name(k), item.head.first_cycle, asserted));
+          if (ender)
+            cut++;
+          else begin
+            check(item.tail.last_cycle >= 0 && item.tail.last_cycle + 2 <= asserted,
+                  "frame cut by a line reset is not delivered whole",
+                  $sformatf("%s: port %0d %s frame of %0d bytes delivered without rx_error, last byte at line cycle %0d, line_rst_n fell in cycle %0d",
+                            where, p, kind_name(k), item.frame.data.size(), item.tail.last_cycle, asserted));
+            whole++;
+          end
+        end
+
+        // Count what never arrived
+        for (int j = cursor; j < played[p][k].size(); j++) begin
+          check(!played[p][k][j].after_release, "no frame lost after a line reset",
+                $sformatf("%s: port %0d %s frame %0d of %0d bytes played after the release never arrived", where, p,
+                          kind_name(k), j, played[p][k][j].frame.data.size()));
+          lost++;
+        end
+      end
+  endtask
+
+  function automatic string edge_name(bit line_edge);
+    if (line_edge)
+      return "line";
+    return "fabric";
+  endfunction
+
+  // Assert line_rst_n while all four receivers take frames and the stream drains them, at a line cycle
+  // offset from the last byte of one port's frame and a phase of a fabric or line edge. A phase of 0 asserts
+  // the reset in the time step of the edge itself, because an asynchronous reset can meet an edge and the
+  // block's synchronisers may then see it at different edges.
+  task automatic line_reset_receive_case(input int trial, input int boundary, input real phase, input bit line_edge);
+    PlayedFrame anchor;
+    longint target;
+    longint asserted;
+    longint released;
+    int anchor_port;
+    int whole;
+    int cut;
+    int lost;
+    int after;
+    string where;
+
+    anchor_port = trial % NUM_PORTS;
+    where = $sformatf("trial %0d", trial);
+    note($sformatf("%s: line_rst_n %0.1f ns after a %s edge, %0d line cycles from the last byte of a port %0d frame", where,
+                   phase, edge_name(line_edge), boundary, anchor_port));
+    sink.kept_frames.delete();
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        played[p][k].delete();
+
+    // Fill the four receivers, each port a few cycles behind the one before
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      wait_line(1 + (trial + 3 * p) % 7);
+      for (int i = 0; i < 4; i++) begin
+        PlayedFrame item;
+        if (i == 1 && (trial + p) % 3 == 0)
+          item = play_preempted(p, $urandom_range(124, 180), $urandom_range(60, 90));
+        else
+          item = play_whole(p, (i + p + trial) % 2, $urandom_range(60, 120), 0);
+        if (p == anchor_port && i == 2)
+          anchor = item;
+      end
+    end
+    if (trial % 2)
+      sink.ready_mode = 2;
+
+    // Place the reset against the anchor frame's last byte and the chosen edge
+    while (anchor.head.first_cycle < 0)
+      @(posedge line_clk);
+    target = anchor.head.first_cycle + anchor.head.data.size() - 1 + boundary;
+    wait_line_cycle(target);
+    if (line_edge)
+      @(posedge line_clk);
+    else
+      @(posedge fabric_clk);
+    if (phase > 0.0)
+      #(phase);
+    expect_disruption();
+    line_rst_n = 0;
+    asserted = line_cycle;
+
+    // Expect open frames to end and the ports to close
+    fork
+      begin
+        wait_line(1);
+        for (int p = 0; p < NUM_PORTS; p++)
+          set_quiet(p, 1);
+      end
+      begin
+        wait_fabric(6);
+        tx_blocked_required = 1;
+      end
+    join
+    wait_fabric(14);
+    sink.ready_mode = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      stop_injection(p);
+    wait_fabric(30);
+    check(sink.open_count() == 0, "open receive frames ended on a line reset",
+          $sformatf("%s: %0d frames still open 50 fabric cycles after line_rst_n fell", where, sink.open_count()));
+    sink.expect_quiet = 1;
+    wait_fabric(RESET_FABRIC_CYCLES - 50);
+
+    // Release only once the wires are idle, so that no frame runs across the release
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (receiver_busy(p))
+        @(posedge line_clk);
+    wait_line(4 + trial % 5);
+    for (int p = 0; p < NUM_PORTS; p++)
+      set_quiet(p, 0);
+    release_line_reset();
+    released = fabric_cycle;
+    resync_after_reset(1);
+    wait_fabric(8);
+    tx_blocked_required = 0;
+    sink.expect_quiet = 0;
+
+    // Play fresh frames of both kinds into every port
+    wait_fabric(20);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      void'(play_whole(p, p % 2, $urandom_range(60, 120), 1));
+      void'(play_whole(p, !(p % 2), $urandom_range(60, 120), 1));
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (receiver_busy(p))
+        @(posedge line_clk);
+    wait_fabric(60);
+
+    check_reset_deliveries(asserted, released, where, whole, cut, lost, after);
+    reset_whole += whole;
+    reset_cut += cut;
+    reset_lost += lost;
+    reset_after += after;
+    for (int p = 0; p < NUM_PORTS; p++)
+      expect_stat(p, RX_FRAMES, 2, $sformatf("RX_FRAMES counts only the frames after a line reset (%s)", where));
+  endtask
+
+  // Sweep line resets over frame boundaries and clock phases while the receivers are busy
+  task automatic line_reset_receive_sweep();
+    int boundaries [4];
+    real phases [12];
+    bit line_edges [12];
+    int trial;
+    boundaries = '{-6, -1, 2, 7};
+    phases = '{0.0, 1.0, 2.5, 4.0, 5.0, 6.5, 8.0, 9.5, 10.0, 0.0, 4.0, 8.0};
+    line_edges = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1};
+    reset_whole = 0;
+    reset_cut = 0;
+    reset_lost = 0;
+    reset_after = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      loopback[p] = 0;
+      start_count[p] = 0;
+    end
+    sink.keep_frames = 1;
+    wait_line(20);
+    trial = 0;
+    foreach (boundaries[b])
+      foreach (phases[i]) begin
+        line_reset_receive_case(trial, boundaries[b], phases[i], line_edges[i]);
+        trial++;
+      end
+    sink.keep_frames = 0;
+    sink.kept_frames.delete();
+    for (int p = 0; p < NUM_PORTS; p++)
+      loopback[p] = 1;
+    note($sformatf("%0d line resets: %0d frames whole before the reset, %0d cut with rx_error, %0d lost, %0d after the release",
+                   trial, reset_whole, reset_cut, reset_lost, reset_after));
+    check(reset_cut > 0 && reset_whole > 0 && reset_lost > 0, "line resets cut frames on the stream",
+          $sformatf("%0d whole, %0d cut, %0d lost", reset_whole, reset_cut, reset_lost));
+  endtask
+
   task automatic run_resets();
     logic [63:0] out;
     logic [31:0] value;
@@ -3013,6 +3341,10 @@ module davao_tas_tb;
       sink.protocol_checked = 1;
     end
     recover(1, "mailbox reset cases");
+
+    note("line_rst_n alone while every receiver takes frames and the stream drains them");
+    line_reset_receive_sweep();
+    recover(0, "line resets under receive traffic");
     finish_run();
   endtask
 
@@ -4997,7 +5329,7 @@ module davao_tas_tb;
       "workload": begin watchdog_ns = 1.0e6; fork run_workload(); join_none end
       "figures":  begin watchdog_ns = 0.4e6; fork run_figures(); join_none end
       "preempt":  begin watchdog_ns = 0.8e6; fork run_preempt(); join_none end
-      "resets":   begin watchdog_ns = 0.8e6; fork run_resets(); join_none end
+      "resets":   begin watchdog_ns = 1.4e6; fork run_resets(); join_none end
       "power":    begin watchdog_ns = 0.4e6; fork run_power(); join_none end
       "tap":      begin watchdog_ns = 2.0e6; fork run_tap(); join_none end
       "ahb":      begin watchdog_ns = 0.8e6; fork run_ahb(); join_none end

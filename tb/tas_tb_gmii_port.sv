@@ -27,7 +27,7 @@ module tas_tb_gmii_port #(
   int     frame_count;
   bit     frame_count_known;
 
-  // Frames to drive into the receiver when not looped back
+  // Frames to drive into the receiver when not looped back, each stamped with the line cycles of its first and last byte
   Frame   inject[$];
 
   Frame   current;
@@ -329,6 +329,7 @@ module tas_tb_gmii_port #(
     end
     else if (playing == null && inject.size() > 0) begin
       playing = inject.pop_front();
+      playing.first_cycle = line_cycle;
       play_at = 0;
     end
     else if (playing == null) begin
@@ -341,6 +342,7 @@ module tas_tb_gmii_port #(
       rx_er <= (play_at == playing.error_byte);
       play_at++;
       if (play_at == playing.data.size()) begin
+        playing.last_cycle = line_cycle;
         playing = null;
         play_gap = 12;
       end

@@ -20,6 +20,7 @@ module tas_tb_rx_sink (
   bit     expect_quiet;
   bit     enders_only;
   bit     protocol_checked;
+  bit     keep_frames;
 
   // Observations
   Frame   open_frame[NUM_PORTS][2];
@@ -29,6 +30,7 @@ module tas_tb_rx_sink (
   int     enders;
   int     error_ends;
   int     quiet_violations;
+  Frame   kept_frames[$];
 
   logic        held_valid;
   logic [63:0] held_data;
@@ -40,6 +42,7 @@ module tas_tb_rx_sink (
     expect_quiet = 0;
     enders_only = 0;
     protocol_checked = 1;
+    keep_frames = 0;
     transactions = 0;
     first_cycle = -1;
     last_cycle = -1;
@@ -128,7 +131,10 @@ module tas_tb_rx_sink (
           enders++;
         if (rx_error)
           error_ends++;
-        rx_frames.push_back(frame);
+        if (keep_frames)
+          kept_frames.push_back(frame);
+        else
+          rx_frames.push_back(frame);
         open_frame[port][kind] = null;
       end
     end
