@@ -61,7 +61,8 @@ line-up level retimed beside the receive units (`f173487`, first
 long macro outputs get one at their pins and design rules are repaired with
 15% margin (`e17c93e`), and the schedulers' stepped window sums are formed
 beside the compare (`bf9d908`, proved equivalent to the RTL before). Run
-route13 of `bf9d908` was running at this writing.
+route13 of `7ec5720`, which draws those buffers in the database directly,
+was running at this writing.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
