@@ -42,6 +42,9 @@ proc place_domain_cells {} {
   # since the strips are kept for the cells at the pins and the tools' own
   # buffers. The region's fence reaches 0.7 um into the strips, so a cell is
   # judged by its centre against the rows that lie wholly inside.
+  # A register goes to the west edge wherever it stands. In a strip it hangs
+  # on the strip clock chains, which in route12 clocked 45 configuration
+  # registers up to 5.77 ns, 1.5 ns after the mean (tck port skew in shift).
   lassign [datapath_box] xl yl xh yh
   set moved 0
   foreach inst [$block getInsts] {
@@ -63,7 +66,7 @@ proc place_domain_cells {} {
     set south [expr {$y - $yl}]
     set north [expr {$yh - $y}]
     lassign [$inst getLocation] left bottom
-    if {$west <= min($south, $north)} {
+    if {[[$inst getMaster] isSequential] || $west <= min($south, $north)} {
       $inst setLocation [dbu [expr {$xl - $width}]] $bottom
     } elseif {$south <= $north} {
       $inst setLocation $left [dbu [expr {$yl - 2 * $::row_height}]]
