@@ -369,6 +369,28 @@ RTL reaches the egress only after service has stopped. The bench therefore
 cannot show that fault at the ports, and the fix rests on Review of the line-up
 copies in :doc:`design_review`.
 
+The same case was run on three copies of the receive egress with a fault
+each, and each failed ``resets``:
+
+=================================================  ==============  =====================================
+Fault in ``tas_rx_egress``                          Checks failed   Checks that fired
+=================================================  ==============  =====================================
+read address not rewound on a line reset            1,467           whole frame, cut frame's start, frame
+                                                                    lost after the release
+cut frame's end issued without ``rx_error``         156             whole frame, count of cut frames
+open flags cleared with the regions                 284             open frames ended, whole frame, frame
+                                                                    lost after the release
+=================================================  ==============  =====================================
+
+Four of its checks never fired on these faults, so they have not been seen to
+fail: nothing of a frame begun in the reset, nothing received before the
+reset taken after the release (the first fault delivers such words, but mixed
+into new frames, which the whole-frame check reports instead), the 8 quiet
+cycles of ``rx_valid`` after the release, and the ``RX_FRAMES`` count. Note
+that the bench prints its first 60 failures only, and the older line reset
+cases of ``resets`` use them up on the first fault, so the copies were run
+with a higher limit to see the new case's messages.
+
 On the RTL from before the list mailbox fix, the list mailbox cases fail 15
 checks in ``resets``, where every mailbox read at the third edge after a
 fabric release ends with ERROR, 16 in ``ahb`` and 21 in ``tap``. In these two
