@@ -140,8 +140,18 @@ module tas_tx_selector
 
   assign express_split_fits = (express_split_need <= gate.close_cycles[EXPRESS_CLASS]);
 
+  // Compare the continuation with every class's window, then pick the
+  // remainder's class, so that remainder_class selects a bit and not the
+  // window ahead of a compare (run route13: its worst path ran from
+  // remainder_class through the window select and this compare)
+  logic [NUM_CLASSES-1:0] continuation_fits;
+
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_continuation
+    assign continuation_fits[class_index] = (continuation_need <= gate.close_cycles[class_index]);
+  end
+
   assign continuation_ok = remainder_waiting & gate.open[remainder_class] & ~gate.list_switch
-                         & (continuation_need <= gate.close_cycles[remainder_class]);
+                         & continuation_fits[remainder_class];
 
   // Find the highest eligible preemptable class
   logic                  preempt_any;
