@@ -339,12 +339,22 @@ the clock tree.
      - the frozen die, 5,915.04 x 1,192.74 um
      - :doc:`route11`
    * - route12
-     - the ECO's three rounds by one ``make signoff`` from a clean checkout; its shift repair, antenna step and sign-off were still running at this record
+     - GDS and the ECO by one ``make signoff`` from a clean checkout; its sign-off stopped with the session after the routing check, so no record
      - ``c223d6a``
-     - -0.64 line and -1.29 fabric placed; -1.132 after the tree; -1.29 at global routing; -1.598 extracted; -0.817 after ECO round 3
+     - -0.64 line and -1.29 fabric placed; -1.132 after the tree; -1.29 at global routing; -1.598 extracted; -0.817 after ECO round 3; sign-off -0.619 func
      - -23.3 at global routing; -34.7 extracted; -4.0 after ECO round 3
      - +0.030 after the tree; -0.346 extracted; -0.024 after ECO round 3
      - 49 at global routing, cleared by the router
      - 0 router violations; 55 antenna nets, 0 after ECO round 3
      - the frozen die, 5,915.04 x 1,192.74 um
      - :doc:`route12`
+   * - route13
+     - the ECO by one ``make signoff`` from a clean checkout; its sign-off was still running at this record
+     - ``7ec5720``
+     - -1.71 line and +0.34 fabric placed; -1.905 after the tree; -1.08 at global routing; -2.111 extracted; -1.960 after the ECO's shift repair
+     - -13.6 placed; -109 after the tree; -4.83 at global routing; -29.5 extracted; -14.5 after the shift repair
+     - +0.030 after the tree; -0.209 extracted; +0.019 func and +0.006 shift after the shift repair
+     - 10 at global routing
+     - 0 router violations; 58 antenna nets
+     - the frozen die, 5,915.04 x 1,192.74 um
+     - :doc:`route13`
