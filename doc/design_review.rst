@@ -551,8 +551,8 @@ the change, which had no part in it, simulated the cases below.
    * - 3
      - low
      - No committed bench models the later line-up level. The receive unit benches take the level straight from a synchroniser, and the top-level bench checks ``tx_ready`` and ``tx_space`` low only from 6 fabric cycles after a line reset.
-     - None yet. The unit benches should add the copy stage, and ``tx_fabric`` should check that no ``tx_space`` bit rises after a line reset asserts.
-     - Open
+     - Partly. Bench run ``resets`` now asserts ``line_rst_n`` 48 times under receive traffic at 12 clock phases and checks the receive stream around each reset. It fails on three egress faults, but it also passes on the RTL without the extra pointer register, since in a zero-delay simulation both synchronisers take the cleared state at the same edge. The unit benches should still add the copy stage, and ``tx_fabric`` should check that no ``tx_space`` bit rises after a line reset asserts.
+     - Open; bench run ``resets`` for the receive stream around a line reset
    * - 4
      - low
      - The qualified crossing of the marker data (``gated_by`` the marker FIFO's write pointer synchroniser) now reaches ``marker_valid`` through one more register.
