@@ -96,3 +96,22 @@ routed wires. Design rule repair, with its new margin, repaired 23 nets in
 round 1, where route12's rounds repaired none. Commit ``5b1d0d8`` takes the
 window select out of that path in the RTL (proved equivalent), after this
 run.
+
+The shift repair took shift hold from -0.374 to +0.006 ns and shift setup
+from -0.445 to +0.071 ns, and the ECO's functional check kept it. The antenna
+step then added diodes at 13 nets, which left 4 after its first pass; its
+further passes, the finishing steps and the sign-off were still running at
+this record.
+
+Open at this record
+-------------------
+
+- Setup in func and powerdown: -1.960 ns by the ECO's own extraction, on
+  port 3's continuation path. Commit ``5b1d0d8`` changes that path in the
+  RTL, after this run.
+- The sign-off's verdict, IR drop, DRC, LVS, the clock checks and the
+  electrical limits of this layout are not known.
+- The run has 58 registers on the strip clock chains, because commit
+  ``e2f63d3``, which keeps them out of the strips, came after it.
+
+The commits after ``7ec5720`` are not in this run.
