@@ -106,7 +106,7 @@ this record.
 Open at this record
 -------------------
 
-- Setup in func and powerdown: -1.960 ns by the ECO's own extraction, on
+- Setup in func: -1.960 ns by the ECO's own extraction, on
   port 3's continuation path. Commit ``5b1d0d8`` changes that path in the
   RTL, after this run.
 - The sign-off's verdict, IR drop, DRC, LVS, the clock checks and the
