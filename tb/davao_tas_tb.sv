@@ -2440,6 +2440,23 @@ module davao_tas_tb;
     return "high";
   endfunction
 
+  // Quiet the GMII inputs and require the transmit stream closed after a line reset
+  task automatic close_after_line_reset();
+    fork
+      begin
+        wait_line(1);
+        for (int p = 0; p < NUM_PORTS; p++)
+          set_quiet(p, 1);
+      end
+      begin
+        wait_fabric(6);
+        tx_blocked_required = 1;
+      end
+    join
+    wait_fabric(14);
+    sink.ready_mode = 0;
+  endtask
+
   // Loosen the scoreboard for frames that a reset may cut or drop
   function automatic void expect_disruption();
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -2510,19 +2527,7 @@ module davao_tas_tb;
     expect_disruption();
     enders = sink.enders;
     #0.7 line_rst_n = 0;
-    fork
-      begin
-        wait_line(1);
-        for (int p = 0; p < NUM_PORTS; p++)
-          set_quiet(p, 1);
-      end
-      begin
-        wait_fabric(6);
-        tx_blocked_required = 1;
-      end
-    join
-    wait_fabric(14);
-    sink.ready_mode = 0;
+    close_after_line_reset();
     wait_fabric(30);
     check(sink.open_count() == 0, "open receive frames ended on a line reset",
           $sformatf("%0d frames still open %0d fabric cycles after line_rst_n fell", sink.open_count(), 50));
@@ -3025,19 +3030,7 @@ module davao_tas_tb;
     asserted = line_cycle;
 
     // Expect open frames to end and the ports to close
-    fork
-      begin
-        wait_line(1);
-        for (int p = 0; p < NUM_PORTS; p++)
-          set_quiet(p, 1);
-      end
-      begin
-        wait_fabric(6);
-        tx_blocked_required = 1;
-      end
-    join
-    wait_fabric(14);
-    sink.ready_mode = 0;
+    close_after_line_reset();
     for (int p = 0; p < NUM_PORTS; p++)
       stop_injection(p);
     wait_fabric(30);
