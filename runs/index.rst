@@ -349,7 +349,7 @@ the clock tree.
      - the frozen die, 5,915.04 x 1,192.74 um
      - :doc:`route12`
    * - route13
-     - the ECO by one ``make signoff`` from a clean checkout; its sign-off was still running at this record
+     - the ECO's shift repair and antenna step by one ``make signoff`` from a clean checkout, stopped there at the landing, with no sign-off
      - ``7ec5720``
      - -1.71 line and +0.34 fabric placed; -1.905 after the tree; -1.08 at global routing; -2.111 extracted; -1.960 after the ECO's shift repair
      - -13.6 placed; -109 after the tree; -4.83 at global routing; -29.5 extracted; -14.5 after the shift repair

@@ -100,8 +100,8 @@ run.
 The shift repair took shift hold from -0.374 to +0.006 ns and shift setup
 from -0.445 to +0.071 ns, and the ECO's functional check kept it. The antenna
 step then added diodes at 13 nets, which left 4 after its first pass; its
-further passes, the finishing steps and the sign-off were still running at
-this record.
+further passes and the finishing steps were running when the run was
+stopped at the landing, so its sign-off did not run.
 
 Open at this record
 -------------------

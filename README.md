@@ -70,7 +70,7 @@ did not: its worst path at every stage runs from port 3's merge through the
 selector's window select and continuation compare (-1.71 ns placed, -2.111 ns
 at the ECO's start). The ECO kept its first round and the shift repair and
 ended at -1.960 ns (TNS -14.5 ns), with hold +0.019 ns in func and +0.006 ns in
-shift. Its sign-off was still running at this writing. After it, commit
+shift. The run was stopped during the ECO's antenna step at this landing, so its sign-off did not run. After it, commit
 `5b1d0d8` makes the continuation compare for each class ahead of the select
 (proved equivalent), and `e2f63d3` keeps always-on registers out of the
 strips, the cause of route12's tck port skew; neither is in a whole run yet.
@@ -93,13 +93,13 @@ strips, the cause of route12's tck port skew; neither is in a whole run yet.
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,748) and `SCAN_ALL` (18,320 shifts) pass on the final netlist | route11 |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route11 |
 | Clock-domain crossings | every crossing listed | 30 of 30 | route11 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route13, by the ECO's own extraction after its shift repair: func setup -1.960 ns (TNS -14.5 ns, port 3's continuation path), func hold +0.019 ns, shift setup +0.071 ns and hold +0.006 ns, sign-off not finished at this writing (open); route12's sign-off: func and powerdown setup -0.619 ns at slow (a scheduler's stepped window sum, 9 endpoints, TNS -2.669 ns), shift hold -0.056 ns at fast (1 endpoint), func hold met (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route13 `7ec5720`; route12 `c223d6a`; route11 `cbe5197`; route10 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route13, by the ECO's own extraction after its shift repair: func setup -1.960 ns (TNS -14.5 ns, port 3's continuation path), func hold +0.019 ns, shift setup +0.071 ns and hold +0.006 ns, no sign-off (open); route12's sign-off: func and powerdown setup -0.619 ns at slow (a scheduler's stepped window sum, 9 endpoints, TNS -2.669 ns), shift hold -0.056 ns at fast (1 endpoint), func hold met (open); route11's sign-off: func slow setup -1.554 ns, func and shift hold -0.002 ns at fast, powerdown hold -0.108 ns at the AHB write data inputs; route10: func slow setup -0.986 ns, recovery -0.126 ns, shift hold -0.339 ns | route13 `7ec5720`; route12 `c223d6a`; route11 `cbe5197`; route10 |
 | Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VSS` 1.64% (19.7 mV, open), `VDD_AON` 1.49% (17.9 mV), `VDD_SW` 0.46% (5.5 mV), with the taps of the frozen outline; route11 with the taps its own flow wrote: `VDD_SW` 0.461%, `VDD_AON` 1.318%, `VSS` 1.506% (its committed taps lie on no strap of its grid, so the sign-off's own run could not measure `VDD_SW` and `VSS`); with the grid of `1cb19c6` rebuilt on route10's database, 0.968%, 1.162% and 0.457% (no full run yet) | route10; route11; trial ir1 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 81,587 switched bits unknown while asleep, 0 always-on flops and 0 outputs unknown, 8 frames before and after on all four ports | route11 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route11 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | route11: every budget met, but the `fabric_clk` port skew was 1.127 ns against 0.5, traced to a datapath clock root buffer moved 1,030 um from its gate; route12 keeps it beside the gate, and its sign-off passes the `fabric_clk` port skew; its tck port skew in shift is 1.555 ns against 1.5 (4 configuration registers in the strips, open) | route12; route11; route10 |
 | Clock insertion | 2.5 ns or less at the slow corner | route12's routed database before the ECO (own extraction, nominal capacitance): mean about 3.9 to 4.3 ns (`line_clk`) and 4.1 to 4.4 ns (`fabric_clk`) by unit at slow (open); route11's final layout: mean 4.549 ns (`line_clk`), 4.786 ns (`fabric_clk`), 4.658 ns (TAP) at slow, 1.935, 1.976 and 1.905 ns at fast. The always-on registers beside the clock pins wait behind about 20 delay buffers (2 ns) that balance them with the datapath up to 5.9 mm east | route12; route11 views |
-| Routing, LVS and DRC | clean | route13: 0 router violations, 58 antenna nets after routing, 13 after the ECO's shift repair (its antenna step and sign-off were running at this writing); route12: 0 router violations; 55 antenna nets after routing, and none in the sign-off's antenna check after the ECO (met); LVS and DRC did not report (its sign-off stopped with the session's end); route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route13; route12; route11; route10 |
+| Routing, LVS and DRC | clean | route13: 0 router violations, 58 antenna nets after routing, 13 after the ECO's shift repair and 4 after the antenna step's first pass (the run was stopped there, before its sign-off); route12: 0 router violations; 55 antenna nets after routing, and none in the sign-off's antenna check after the ECO (met); LVS and DRC did not report (its sign-off stopped with the session's end); route11: routing and LVS clean, 74 antenna nets; route10: routing, LVS and DRC clean (DRC density not checked by the sign-off), 66 antenna nets | route13; route12; route11; route10 |
 | Gate-level bench on the final netlist | every run passes | 18 of 18 | route11 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route11 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route11's views: pin order, TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps pass; earlier, pin order and TopMetal2 spacing pass; Liberty arcs within 3 ps at every corner on views written again from route8's database (route8's own views failed on 9 arcs, up to 81 ps, because their netlist lacked the antenna diodes) | route11; route8; views_route8 |
