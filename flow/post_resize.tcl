@@ -55,6 +55,10 @@ unset_case_analysis $scan_enable_pin
 repair_design -verbose -max_wire_length 600 -match_cell_footprint -slew_margin 15 -cap_margin 15
 read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
 
+# Size the reset trees' buffers for their loads (flow/reset_trees.tcl)
+source $::env(FLOW_DIR)/reset_trees.tcl
+size_reset_trees
+
 # Buffer the long outputs of the memory macros at their pins
 # The macros' Liberty gives their outputs no capacitance limit, so repair
 # never sees one, while the sign-off holds each output to its tables' range
