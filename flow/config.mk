@@ -91,6 +91,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/domain_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/domain_cells.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 # The improvement step after legalization does not keep cells in their

@@ -1,6 +1,7 @@
 # Davao-TAS ECO steps
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/changed_cells.tcl
 
 # Load a routed database with the libraries of both corners
 # Extraction rewrites every wire as long paths that turn, and drops the
@@ -50,6 +51,20 @@ proc read_corner_spefs {spef} {
     read_spef -corner $corner $scaled
     file delete $scaled
   }
+}
+
+# Parasitics for a repair on the routed database
+# The repair estimates only the nets that it changes, and with parasitics
+# from read_spef alone it has no estimator to do so. In run route15 round 1
+# read -0.172 ns by its own figures and -11.067 ns once its 1,632 changed
+# nets were routed, where small gates drove 0.3 to 0.42 pF, as a repair
+# that counts no wire on the nets it splits would leave them. Placement
+# estimates are made for every net first, so that the repair estimates the
+# nets it changes from placement, and the extracted parasitics then replace
+# them on every other net (the start figures are the same either way).
+proc repair_parasitics {spef} {
+  estimate_parasitics -placement
+  read_corner_spefs $spef
 }
 
 # Parasitics from the routed wires
@@ -109,42 +124,13 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
 proc record_design {} {
-  set block [ord::get_db_block]
-  set ::eco_cells {}
-  foreach inst [$block getInsts] {
-    dict set ::eco_cells [$inst getName] [cell_state $inst]
-  }
+  record_cells
   set ::eco_nets {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set ::eco_nets [$net getName] [net_pins $net]
     }
-  }
-}
-
-proc changed_cell {inst} {
-  set name [$inst getName]
-  return [expr {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [cell_state $inst]}]
-}
-
-# Place the new and resized cells, every other cell held where it stands
-proc place_changed {} {
-  source $::env(FLOW_DIR)/domain_cells.tcl
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![changed_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
   }
 }
 
