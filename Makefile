@@ -15,7 +15,7 @@ VARS = cd $(FLOW_HOME) && source $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.
 OPENROAD = $(VARS) openroad -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds ci-flow check-placed check-floorplan \
-	early-signoff placement-image clean-flow views power-sources signoff eco
+	early-signoff placement-image clean-flow views power-sources signoff eco release
 
 # Flow stages
 synth:
@@ -129,8 +129,8 @@ $(BUILD)/davao_tas_power.toml: $(ECO_RESULTS)/6_final.gds $(WORK)/objects/ihp-sg
 # checks on the final netlist and database, and the hand-off views
 # Every step runs even when an earlier one fails, and the target fails if any
 # did. The sign-off only reads the final database, so the own checks and the
-# views run beside it, and its log follows once all have ended: its layout
-# rule check alone takes about two hours.
+# views run beside it, and its log follows once all have ended (the sign-off
+# took 20 minutes in run route15).
 SIGNOFF_LOG = $(BUILD)/signoff_full.log
 
 signoff: gds
@@ -145,6 +145,13 @@ signoff: gds
 	wait $$signoff_pid || failed=1; \
 	cat $(SIGNOFF_LOG); \
 	[ $$failed -eq 0 ]
+
+# The release bars, on what make signoff built; nothing may be open
+RELEASE_LOG = $(BUILD)/signoff_release.log
+
+release:
+	set -o pipefail; signoff run signoff/davao_tas.toml --release --out $(BUILD)/signoff/release 2>&1 | \
+	  tee $(RELEASE_LOG)
 
 include verify.mk
 include views.mk
