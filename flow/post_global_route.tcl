@@ -10,7 +10,10 @@
 # 0.197 pF. On that route a second repair, with only its new and resized
 # cells legalized, read -0.046 ns and hold +0.001 ns, both by its own figures
 # and after its incremental route (trial grt2, on route16's database).
-# Calls end once one gains less than 10 ps of setup or hold.
+# Calls end once one gains less than 10 ps of setup or hold. Each call
+# repairs slew, capacitance and fanout first, with the margins of the other
+# stages, since timing repair alone left slews of up to 2.71 ns against
+# 2.51 ns and a fanout of 10 in the same trial.
 source $::env(FLOW_DIR)/changed_cells.tcl
 
 proc route_figures {label} {
@@ -32,6 +35,7 @@ for {set call 1} {$call <= 3} {incr call} {
     break
   }
   record_cells
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing_helper
   global_route -start_incremental
   place_changed
