@@ -647,9 +647,37 @@ Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5.
 ``flow/fastroute.tcl`` leaves part of each layer to the detailed router:
 65% of Metal2, where the cells' pins crowd it, 50% of Metal3 and 15% of
 Metal4 and Metal5. Timing is repaired at every stage: setup at placement
-with ideal clocks (``flow/post_resize.tcl``), setup and hold after the tree
+with ideal clocks (``flow/post_resize.tcl``) and again after legalization
+(``flow/post_detail_place.tcl``), setup and hold after the tree
 (``flow/post_cts.tcl``), both again on global-route parasitics, and on
-extracted parasitics after routing (``make eco``). Scan shift timing is
+extracted parasitics after routing (``make eco``).
+
+Each repair after the first legalizes only the cells that it added or
+resized, every other cell held where it stands (``flow/changed_cells.tcl``).
+The stock repairs legalize the whole design after them, and the paths that
+legalization lengthens are those that the repair had just shortened: run
+route16 read -0.087 ns after the placement repair and -0.80 ns once legal,
+and the stock global-route repair ended at -0.170 ns by its own figures but
+at -1.843 ns once its moved nets were routed incrementally around the
+finished routes. There the nets of port 0's merge went round the crowd: one
+``sg13g2_inv_1`` net read 0.083 pF on placement estimates and 0.28 pF on
+those routes. ``flow/post_global_route.tcl`` therefore routes every net
+afresh after the stock repair (-0.823 ns on route16's database, that net at
+0.197 pF) and repairs on those routes while a call gains 10 ps of setup or
+hold. Trial grt2 on route16's global-routed database read -0.046 ns and hold
++0.001 ns after the second call's incremental route, and the repair after
+legalization took route16's placement from -0.797 to -0.059 ns (runs/grt2).
+
+The ECO's repairs read the extracted parasitics over placement estimates of
+every net, so that the nets they change are estimated from placement. With
+the extracted parasitics alone, run route15's first round read -0.172 ns by
+its own figures and -11.067 ns once its changed nets were routed.
+
+The asynchronous reset trees that ``repair_design`` builds from
+``sg13g2_buf_1`` are sized up for their loads after the placement repair
+(``flow/reset_trees.tcl``): in route15 a stage of the ``trst_n`` tree drove
+233 fF through 1.27 ns, and the shift recovery from ``trst_n`` missed by
+1.031 ns. Scan shift timing is
 repaired only in the ECO, in a session of its own, because the functional
 constraints leave input delays with a reference pin that OpenSTA can neither
 replace nor unset. That step repairs recovery (``trst_n`` at the TAP),

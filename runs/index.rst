@@ -418,3 +418,13 @@ the clock tree.
      - none
      - the frozen die
      - :doc:`route15`
+   * - trial grt2
+     - a fresh global route and a second repair on route16's global-routed database; a repair after legalization on its legal placement
+     - ``fa69408`` scripts on ``d13dadd``
+     - -1.843 route16's report; -0.823 fresh route; -0.046 after the second repair and its incremental route; -0.797 to -0.059 after detailed placement
+     - -30.1; -12.9; -0.2
+     - -0.186; -0.181; +0.001
+     - not read
+     - not routed
+     - the frozen die
+     - :doc:`grt2`
