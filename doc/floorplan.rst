@@ -668,11 +668,6 @@ hold. Trial grt2 on route16's global-routed database read -0.046 ns and hold
 +0.001 ns after the second call's incremental route, and the repair after
 legalization took route16's placement from -0.797 to -0.059 ns (runs/grt2).
 
-The ECO's repairs read the extracted parasitics over placement estimates of
-every net, so that the nets they change are estimated from placement. With
-the extracted parasitics alone, run route15's first round read -0.172 ns by
-its own figures and -11.067 ns once its changed nets were routed.
-
 The asynchronous reset trees that ``repair_design`` builds from
 ``sg13g2_buf_1`` are sized up for their loads after the placement repair
 (``flow/reset_trees.tcl``): in route15 a stage of the ``trst_n`` tree drove

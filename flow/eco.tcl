@@ -20,9 +20,6 @@ source $::env(FLOW_DIR)/antenna_diodes.tcl
 insert_antenna_diodes $::env(ECO_REPORTS)/eco_antennas_start_$round.log eco$round
 step_time "round_$round antenna diodes"
 
-# The diodes changed the netlist, so the parasitics are read after them
-repair_parasitics $::env(ECO_RESULTS)/eco_current.spef
-
 # Repair design rules, then setup, then hold, against the extracted wires
 # No wire length limit here: in run route11 it put sg13g2_buf_1 repeaters
 # on routed nets that placement had already buffered, each adding up to

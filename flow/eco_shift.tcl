@@ -21,9 +21,6 @@ source $::env(FLOW_DIR)/antenna_diodes.tcl
 set diodes [insert_antenna_diodes $::env(ECO_REPORTS)/eco_antennas_start_shift.log eco_shift]
 step_time "shift antenna diodes"
 
-# The diodes changed the netlist, so the parasitics are read after them
-repair_parasitics $::env(ECO_RESULTS)/eco_current.spef
-
 # Repair recovery and setup, then hold
 # The recovery of trst_n at the TAP's falling-edge registers has half a tck
 # period less its input budget, and only this mode times it.

@@ -53,20 +53,6 @@ proc read_corner_spefs {spef} {
   }
 }
 
-# Parasitics for a repair on the routed database
-# The repair estimates only the nets that it changes, and with parasitics
-# from read_spef alone it has no estimator to do so. In run route15 round 1
-# read -0.172 ns by its own figures and -11.067 ns once its 1,632 changed
-# nets were routed, where small gates drove 0.3 to 0.42 pF, as a repair
-# that counts no wire on the nets it splits would leave them. Placement
-# estimates are made for every net first, so that the repair estimates the
-# nets it changes from placement, and the extracted parasitics then replace
-# them on every other net (the start figures are the same either way).
-proc repair_parasitics {spef} {
-  estimate_parasitics -placement
-  read_corner_spefs $spef
-}
-
 # Parasitics from the routed wires
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -3,8 +3,8 @@ Trial grt2: repair after legalization and on a fresh global route, on run route1
 
 Trial ``grt2`` and the probes beside it ran on run route16's saved stage
 databases (commit ``d13dadd``) in scratch sessions of their own, five threads
-each, before commits ``b85417b``, ``fa69408``, ``c13f501`` and ``5f709e7``
-put what they showed into the flow. They were judged at the slow corner with
+each, before commits ``b85417b``, ``fa69408`` and ``5f709e7`` put what they
+showed into the flow. They were judged at the slow corner with
 the flow's wire RC (``flow/set_rc.tcl``) unless said otherwise, and none was
 routed in detail or signed off.
 
@@ -87,9 +87,17 @@ Changes
   one gains 10 ps, each legalizing and routing only what it changed.
 * ``flow/reset_trees.tcl`` (``b85417b``): reset tree buffers sized for their
   loads after the placement repair.
-* ``flow/eco_steps.tcl`` (``c13f501``): the ECO's repair steps read the
-  extracted parasitics over placement estimates of every net, so that the
-  nets they change are estimated (route15's first round: -0.172 ns by its
-  own figures, -11.067 ns routed).
+
+Commit ``c13f501`` also had the ECO's repair steps read the extracted
+parasitics over placement estimates of every net, on the reading that the
+repair counted no wire on nets it split. Route15's ECO log disproves that
+reading: its first round inserted no buffer, only sized 260 cells up and
+swapped 84 pins, so the nets it changed kept their extracted parasitics; its
+loss to -11.067 ns came from the 1,195 cells that legalization moved and the
+1,632 nets routed again. On route15's routed database the change also made
+the repair stop with GRT-0703 after its design rule step, and without that
+step its first iteration had not ended after ten minutes on two threads
+(route15's whole repair took 82 s). The change was taken out again before
+run route17 started, so the ECO repairs as it did in route15.
 
 Run route17 is the first whole run with these changes.
