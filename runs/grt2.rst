@@ -90,14 +90,17 @@ Changes
 
 Commit ``c13f501`` also had the ECO's repair steps read the extracted
 parasitics over placement estimates of every net, on the reading that the
-repair counted no wire on nets it split. Route15's ECO log disproves that
-reading: its first round inserted no buffer, only sized 260 cells up and
-swapped 84 pins, so the nets it changed kept their extracted parasitics; its
-loss to -11.067 ns came from the 1,195 cells that legalization moved and the
-1,632 nets routed again. On route15's routed database the change also made
-the repair stop with GRT-0703 after its design rule step, and without that
-step its first iteration had not ended after ten minutes on two threads
-(route15's whole repair took 82 s). The change was taken out again before
-run route17 started, so the ECO repairs as it did in route15.
+repair counted no wire on the nets it added. Route15's ECO log shows what
+its first round did: the design rule repair added 35 buffers on 65 nets,
+the setup repair added none (its buffering failed, RSZ-0075, 200 times) and
+sized 260 cells up, and the hold repair added 847 hold buffers. Those
+buffers' nets had no parasitics until routed, and legalization with every
+other cell held moved 1,195 cells in all, whose 1,632 nets were routed
+again; which of the two lost the round its 11 ns was not separated. With
+the estimates, the repair stopped with GRT-0703 on route15's routed database
+after its design rule step, and without that step its first setup iteration
+had not ended after ten minutes on two threads (route15's whole repair took
+82 s). The change was taken out again before run route17 started, so the
+ECO repairs as it did in route15.
 
 Run route17 is the first whole run with these changes.
