@@ -8,6 +8,7 @@
 # compact group. A copy adds a load to the buffer above, so the pass repeats
 # until no buffer is over the limit.
 set ::clock_fanout_limit 8
+source $::env(FLOW_DIR)/clock_buffer.tcl
 
 proc clock_loads {net} {
   set loads {}
@@ -56,19 +57,13 @@ proc split_clock_fanout {} {
       set input_net [[$buffer findITerm A] getNet]
       lassign [$buffer getLocation] x y
       for {set group 1} {$group < $groups} {incr group} {
-        set name "[$buffer getName]_fanout$group"
-        set copy [odb::dbInst_create $block $master $name]
-        set copy_net [odb::dbNet_create $block "${name}_net"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm X] connect $copy_net
+        lassign [create_clock_buffer $master "[$buffer getName]_fanout$group" $input_net $x $y] \
+          copy copy_net
         foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
           $iterm disconnect
           $iterm connect $copy_net
         }
-        $copy setLocation $x $y
         $copy setOrient [$buffer getOrient]
-        $copy setPlacementStatus PLACED
         if {[$buffer getGroup] ne "NULL"} {
           [$buffer getGroup] addInst $copy
         }

@@ -1,5 +1,7 @@
 # Davao-TAS clock root buffers
 
+source $::env(FLOW_DIR)/clock_buffer.tcl
+
 # Put a strong buffer beside each root and datapath clock gate, driving
 # what the gate drove
 # The gates exist only as sg13g2_slgcp_1. Left to drive the tree's first wire
@@ -12,6 +14,55 @@ set ::root_gate_names {
   u_clock_control.u_datapath_fabric_gate.u_gate
 }
 
+# Every other always-on clock gate whose loads spread over more than
+# ::gate_buffer_span um gets such a buffer too
+# pre_cts.tcl holds these gates where placement put them, beside their
+# enable logic, and the tree builder puts its first buffer at the centre of
+# their registers. In run route15 the configuration commit gate drove
+# 131.5 fF to it through 0.73 ns at the slow corner and the scheduler target
+# gates 134 fF through 0.78 ns, and the worst functional hold, -0.251 ns, ran
+# into a register behind the commit gate, which arrived 0.88 ns after the
+# register that launched it.
+set ::gate_buffer_span 50.0
+
+# Put the buffer against the gate's east side, on the gate's row, and move
+# every load of the gate to it
+proc buffer_clock_gate {gate master} {
+  set block [ord::get_db_block]
+  set name [$gate getName]
+  set net [[$gate findITerm GCLK] getNet]
+  regsub -all {\W} $name _ base
+  lassign [$gate getLocation] x y
+  lassign [create_clock_buffer $master "clock_root_$base" $net \
+    [expr {$x + [[$gate getMaster] getWidth]}] $y] buffer root_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_root_$base"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  $buffer setOrient [$gate getOrient]
+  return $buffer
+}
+
+proc gate_load_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 proc buffer_clock_roots {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -21,36 +72,29 @@ proc buffer_clock_roots {} {
     if {$gate eq "NULL"} {
       utl::error FLW 940 "Clock roots: $name not found"
     }
-    set output [$gate findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
+    if {[[$gate findITerm GCLK] getNet] eq "NULL"} {
       utl::error FLW 941 "Clock roots: $name drives nothing"
     }
-
-    # Move every load to the buffer's net
-    regsub -all {\W} $name _ base
-    set buffer [odb::dbInst_create $block $master "clock_root_$base"]
-    set root_net [odb::dbNet_create $block "clock_root_${base}_net"]
-    $root_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $root_net
-
-    # Place it against the gate's east side, on the gate's row
-    lassign [$gate getLocation] x y
-    set width [[$gate getMaster] getWidth]
-    $buffer setLocation [expr {$x + $width}] $y
-    $buffer setOrient [$gate getOrient]
-    $buffer setPlacementStatus PLACED
+    buffer_clock_gate $gate $master
     incr added
   }
   puts "Clock roots: $added root and datapath clock gates buffered"
+
+  set added 0
+  foreach gate [$block getInsts] {
+    set name [$gate getName]
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]] || [string match u_datapath.* $name] ||
+        $name in $::root_gate_names} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL" || [gate_load_span $net] <= $::gate_buffer_span} {
+      continue
+    }
+    buffer_clock_gate $gate $master
+    incr added
+  }
+  puts "Clock roots: $added always-on clock gates buffered"
 }
 
 # Copy a datapath clock gate whose registers spread over more than
@@ -182,16 +226,9 @@ proc feed_datapath_gates {} {
     regsub -all {\W} $gate_name _ gate_base
     for {set index 1} {$index <= $count} {incr index} {
       set fraction [expr {double($index) / ($count + 1)}]
-      set name "clock_feed_${gate_base}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      $buffer setLocation [expr {round($root_x + $fraction * ($gate_x - $root_x))}] \
-        [expr {round($root_y + $fraction * ($gate_y - $root_y))}]
-      $buffer setPlacementStatus PLACED
-      set net $output
+      lassign [create_clock_buffer $master "clock_feed_${gate_base}_$index" $net \
+        [expr {round($root_x + $fraction * ($gate_x - $root_x))}] \
+        [expr {round($root_y + $fraction * ($gate_y - $root_y))}]] buffer net
     }
     $clock_pin connect $net
     puts [format "Clock roots: %s fed from %s over %.0f um through %d buffers" $gate_name [$root getName] $distance $count]

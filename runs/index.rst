@@ -428,3 +428,13 @@ the clock tree.
      - not routed
      - the frozen die
      - :doc:`grt2`
+   * - trial cts5
+     - the clock tree stage on route16's placement with a strong buffer at every always-on clock gate
+     - ``7130b7b`` scripts and the change on ``d13dadd``
+     - -0.129 after the tree, as in route16
+     - -8.2
+     - +0.030, 1,008 hold buffers (route16: 997)
+     - none
+     - not routed
+     - the frozen die
+     - :doc:`cts5`
