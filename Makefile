@@ -76,7 +76,8 @@ clean-flow:
 # Repair on the routed database, written as the flow variant eco, whose
 # finishing steps then give its final database, netlist and GDS
 # Each step runs in a session of its own: extraction of the routed database,
-# up to ECO_ROUNDS repair rounds (another only after a round that gained),
+# up to ECO_ROUNDS repair rounds, the first of hold alone and each later one
+# of design rules, setup and hold (another only after a round that gained),
 # a recovery, setup and hold repair in scan shift mode, which is kept only
 # if a functional check finds setup and hold no worse, and antenna diodes
 # with their nets routed again.
@@ -84,7 +85,7 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/davao_tas/eco
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/davao_tas/eco
 ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/davao_tas/eco
-ECO_ROUNDS = 3
+ECO_ROUNDS = 4
 ECO_ROUTE_ITERATIONS = 64
 ECO_ANTENNA_PASSES = 3
 ECO_SESSION = ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \

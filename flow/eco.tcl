@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
 set start [summary start_$round]
 step_time "round_$round load"
+if {$round == 1 && [lindex $start 2] >= 0.0} {
+  puts "ECO round 1: hold is met, no hold round"
+  close [open $::env(ECO_RESULTS)/eco_next_round w]
+  exit
+}
 
 record_design
 remove_fillers
@@ -29,10 +34,20 @@ step_time "round_$round antenna diodes"
 # In run route12 each round found 5 to 9 slew and capacitance violations on
 # the extracted wires and repaired none of them, and the sign-off found 8
 # buffer macro inputs at up to 0.634 ns of slew against 0.595.
+# The first round repairs hold alone
+# In run route15 the one round that repaired all three was dropped at
+# -11.067 ns after its reroute, and its hold repair (-0.319 to +0.030 ns)
+# went with it. A round of hold repair alone on the same database added
+# 845 hold buffers, routed 842 nets again and came out at hold -0.023 ns and
+# setup -2.945 ns against -2.930 ns (trial eco15h).
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$round == 1} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 summary repaired_$round
 step_time "round_$round repair"
 
@@ -53,8 +68,19 @@ set hold [expr {min($hold, 0.0)}]
 set worse [expr {$setup < $setup_start - 0.01 || $hold < $hold_start - 0.01}]
 set gained [expr {!$worse && ($setup > $setup_start + 0.01 || $hold > $hold_start + 0.01 ||
   $tns > $tns_start + max(0.1, -0.05 * $tns_start))}]
+# The hold round is kept if it gains 10 ps of hold and costs setup no more
+# than 25 ps of WNS and 2% of TNS, since the nets it routes again move some
+# setup paths, and the setup rounds come after it in any case
+if {$round == 1} {
+  set worse [expr {$hold < $hold_start + 0.01 || $setup < $setup_start - 0.025 ||
+    $tns < $tns_start - max(0.1, -0.02 * $tns_start)}]
+  set gained 1
+}
 if {$worse} {
   puts "ECO round $round: dropped, worse than at its start; the database of the step before stands"
+  if {$round == 1} {
+    close [open $::env(ECO_RESULTS)/eco_next_round w]
+  }
 } else {
   keep_result round_$round $after
   if {$gained} {

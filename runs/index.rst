@@ -438,3 +438,13 @@ the clock tree.
      - not routed
      - the frozen die
      - :doc:`cts5`
+   * - trial eco15h
+     - one ECO round of hold repair alone on route15's routed database
+     - ``8eb490d``, the round's hold repair only
+     - -2.930 before, -2.945 after
+     - -214.2 before, -215.7 after
+     - -0.319 before, -0.023 after (845 hold buffers)
+     - none
+     - 0 router violations; 26 antenna nets after it
+     - the frozen die
+     - :doc:`eco15h`
