@@ -103,4 +103,24 @@ had not ended after ten minutes on two threads (route15's whole repair took
 82 s). The change was taken out again before run route17 started, so the
 ECO repairs as it did in route15.
 
+Layer adjustments
+-----------------
+
+Whether the merges' detours come from the share of each layer left to the
+detailed router was tried on run route17's clock-tree database
+(``4_cts.odb``, commit ``7dbf3cf``), with a global route and no repair, two
+threads each:
+
+=====================================  ====================  ====================
+Adjustment on Metal2, Metal3, above    0.65, 0.5, 0.15       0.55, 0.35, 0.15
+=====================================  ====================  ====================
+setup WNS, TNS (ns)                    -0.963, -201.4        -0.904, -282.1
+hold WNS (ns)                          -0.140                -0.158
+rounds to clear the overflow           23                    16
+use of Metal2, Metal3, Metal4, Metal5  53%, 56%, 27%, 37%    50%, 52%, 22%, 28%
+=====================================  ====================  ====================
+
+With more of Metal3 the router took wires down from Metal4 and Metal5, and
+the total negative slack grew by 40%. The flow's adjustments stay.
+
 Run route17 is the first whole run with these changes.
