@@ -32,70 +32,6 @@ mutants (24 of 30). The ECO kept none of its repairs in that run
 own figures. Every failing check stands in `signoff/pending` with its figures
 and cause.
 
-Run route15 is the first whole run that moves each merge's template
-registers beside the merge after global placement (`6ade7ce`). Placement had
-put them at the fence, up to 3 mm from their merge, which was the worst placed
-path of runs route13 and route14. With the move the placement repair ended at
--0.022 ns, the clock tree stage at -0.057 ns and global routing at -0.814 ns,
-and the flow to GDS took 96 minutes instead of 185. After routing, port 2's
-merge came out crowded: each register had been moved on its own and a port's
-233 landed on one spot, so the ECO's first round rerouted its nets at up to
-0.42 pF and was dropped. Commit `9e91b8a` moves each port's group by one
-vector instead, and `ab3a87b` feeds the datapath clock gates from their root
-buffers (insertion 3.45 to 3.25 ns on placement parasitics in trial cts4).
-Run route16 (commit `d13dadd`) with both was stopped at global routing by
-this landing. It read -1.041 ns there before repair (route15: -1.556 ns) but
--1.843 ns after the repair and its incremental route (route15: -0.814 ns), so
-neither change is judged yet ([runs/route16.rst](runs/route16.rst)).
-
-Run route11 (commit `cbe5197`) had no verdict, because the machine's memory
-limit killed its sign-off ([runs/route11.rst](runs/route11.rst)). Its
-`fabric_clk` port skew of 1.127 ns was traced to the datapath clock gate's root
-buffer, which the domain legalisation had moved 1,030 um from its gate.
-
-Run route12 (commit `c223d6a`) was a whole run
-([runs/route12.rst](runs/route12.rst)). It keeps tool-added cells in the
-always-on area where the tool put them, so the clock roots stay beside their
-gates, and keeps every synchroniser's flops apart in synthesis. The
-always-on and datapath registers of `fabric_clk` now arrive within about
-0.25 ns of each other (1.1 ns in route11). Placement reached -0.64 ns on
-`line_clk` and -1.29 ns on `fabric_clk`, global routing -1.29 ns with 49
-overflows that the router cleared, and detailed routing ended with no
-violation. The ECO kept all three rounds and took setup from -1.598 to
--0.817 ns (TNS -34.7 to -4.0 ns), hold from -0.346 to -0.024 ns and the
-antenna nets from 55 to 0, by its own extraction. Its sign-off stopped with
-the session's end after the routing check, so route12 has no record line and
-no verdict; IR drop, DRC and LVS did not report. Of its 25 checks that did,
-20 pass, antenna fails only on a pending row with nothing left to excuse
-(since removed), and four are open: slack (-0.619 ns, the scheduler's stepped
-window sum), clocks (tck port skew 1.555 ns against 1.5 in shift, from
-configuration registers in the strips), electrical (8 macro input slew and 8
-macro output capacitance pins, and the bare `tdi` port) and mutants (24 of
-30).
-
-After route12, the power grid gives every buffer macro channel a whole
-TopMetal1 strap of each switched net at any fence position (`c387739`), so
-the two RTL changes that were reverted for it come back: the fix of the
-windows and commits around a time step (`b864f80`, first `6858166`) and the
-line-up level retimed beside the receive units (`f173487`, first
-`d9fd5c9`). Input ports that placement left bare get a buffer (`219dea0`),
-long macro outputs get one at their pins and design rules are repaired with
-15% margin (`e17c93e`), and the schedulers' stepped window sums are formed
-beside the compare (`bf9d908`, proved equivalent to the RTL before).
-
-Run route13 (commit `7ec5720`, [runs/route13.rst](runs/route13.rst)) is the
-first whole run with these changes. Its fence stands at 1,227.36 um, where the
-grid added three channel straps. The fabric domain met at placement (+0.34 ns),
-and no buffer macro output was over its limit before the ECO. The line domain
-did not: its worst path at every stage runs from port 3's merge through the
-selector's window select and continuation compare (-1.71 ns placed, -2.111 ns
-at the ECO's start). The ECO kept its first round and the shift repair and
-ended at -1.960 ns (TNS -14.5 ns), with hold +0.019 ns in func and +0.006 ns in
-shift. The run was stopped during the ECO's antenna step at this landing, so its sign-off did not run. After it, commit
-`5b1d0d8` makes the continuation compare for each class ahead of the select
-(proved equivalent), and `e2f63d3` keeps always-on registers out of the
-strips, the cause of route12's tck port skew; neither is in a whole run yet.
-
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
 | Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route15 sign-off; CI on `bf9d908` |
@@ -151,8 +87,9 @@ products go to `build/`.
 | `make synth`, `make floorplan`, `make place` | flow stages, see [doc/floorplan.rst](doc/floorplan.rst) |
 | `make ci-flow` | synthesis to global placement from an empty flow build, with the floorplan, constraint and early sign-off checks |
 | `make cts`, `make route`, `make final` | the later flow stages |
-| `make eco` | repair on the routed database as the flow variant `eco`: up to three rounds that route only the nets they touch, then a recovery, setup and hold repair in scan shift mode kept only if functional timing holds (see [runs/eco4.rst](runs/eco4.rst)), and antenna diodes with only their nets routed again; part of `make signoff` |
+| `make eco` | repair on the routed database as the flow variant `eco`: up to four rounds that route only the nets they touch, the first of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)) and each later one of design rules, setup and hold, then a recovery, setup and hold repair in scan shift mode kept only if functional timing holds (see [runs/eco4.rst](runs/eco4.rst)), and antenna diodes with only their nets routed again; part of `make signoff` |
 | `make signoff` | the flow to GDS, the ECO, then the whole sign-off with `--record` and, beside it, the own gate-level checks on the final netlist and the views; the sign-off's log (`build/signoff_full.log`) is printed once all have ended |
+| `make release` | the sign-off's release bars (`signoff run signoff/davao_tas.toml --release`) on what `make signoff` built, log in `build/signoff_release.log` |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SDC, SPEF, GDS and UPF |
 | `make -C checks all` | the project's own gate-level checks, see [checks/README.rst](checks/README.rst) |
 
