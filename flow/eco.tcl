@@ -69,11 +69,13 @@ set worse [expr {$setup < $setup_start - 0.01 || $hold < $hold_start - 0.01}]
 set gained [expr {!$worse && ($setup > $setup_start + 0.01 || $hold > $hold_start + 0.01 ||
   $tns > $tns_start + max(0.1, -0.05 * $tns_start))}]
 # The hold round is kept if it gains 10 ps of hold and costs setup no more
-# than 25 ps of WNS and 2% of TNS, since the nets it routes again move some
-# setup paths, and the setup rounds come after it in any case
+# than 25 ps of WNS and 5% of TNS, since the nets it routes again move some
+# setup paths, and the setup rounds come after it in any case. On route15's
+# and route17's routed databases it cost 15 and 22 ps of WNS and 0.7% and
+# 2.3% of TNS, for hold gains of 0.296 and 0.499 ns (trials eco15h, eco17h).
 if {$round == 1} {
   set worse [expr {$hold < $hold_start + 0.01 || $setup < $setup_start - 0.025 ||
-    $tns < $tns_start - max(0.1, -0.02 * $tns_start)}]
+    $tns < $tns_start - max(0.1, -0.05 * $tns_start)}]
   set gained 1
 }
 if {$worse} {

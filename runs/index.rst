@@ -448,3 +448,13 @@ the clock tree.
      - 0 router violations; 26 antenna nets after it
      - the frozen die
      - :doc:`eco15h`
+   * - trial eco17h
+     - one ECO round of hold repair alone on route17's routed database
+     - ``3161eb0`` scripts on ``7dbf3cf``
+     - -2.256 before, -2.278 after
+     - -139.4 before, -142.6 after
+     - -0.510 before, -0.011 after
+     - none
+     - 0 router violations; 11 antenna nets after it
+     - the frozen die
+     - :doc:`eco15h`
