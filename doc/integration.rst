@@ -6,8 +6,8 @@ Davao-TAS is delivered as one flat hard macro, ``davao_tas``, of 5,915.04 by
 takes a switched supply for its datapath, an always-on supply for everything
 else, and three asynchronous clocks, and it is tested through its own TAP. This
 page tells you what the chip must provide and what you get back. Every figure
-on it comes from run route15 (commit ``8eb490d``), which is not signed off
-(see "Known misses"), unless it names another run.
+on it comes from run route17 (commit ``7dbf3cf``, release 1.0), which is not
+signed off (see "Known misses"), unless it names another run.
 
 Hand-off views
 --------------
@@ -85,8 +85,8 @@ Output                          Clock      Slow (ns)  Fast (ns)  Model, slow
 ``make -C checks liberty_arcs`` times a few ports of every interface on the
 final netlist with each corner's SPEF and on that corner's model, at the same
 load and with ideal inputs. The check fails beyond 10 ps. On run route8's
-database every arc agrees within 3 ps at every corner, and on route15's
-within 10 ps at slow, typical and fast.
+database every arc agrees within 3 ps at every corner, and on route15's and
+route17's within 10 ps at slow, typical and fast.
 
 A pin's own edge rate is not in the model, because its arcs are single values
 at an ideal edge. A slower edge lengthens the first cells behind the pin. For
@@ -143,11 +143,11 @@ The supplies enter at the 16 taps below, at y = 597.24 um on the TopMetal1
 strap of their net. They are those of the outline frozen at the RTL freeze,
 which run route10 was the first full run to build, and the sign-off's power
 sources (``signoff/davao_tas_power.toml``, written by ``make
-power-sources``). With ideal sources there, run route15's sign-off found a
-static drop of 1.018% on ``VDD_AON``, 0.874% on ``VSS`` and 0.460% on
+power-sources``). With ideal sources there, run route17's sign-off found a
+static drop of 1.000% on ``VDD_AON``, 0.872% on ``VSS`` and 0.461% on
 ``VDD_SW``, within the block's limit of 1.6%. Your grid's drop to the taps
-adds to it. At the peak workload and the typical corner run route15's
-sign-off found 126.0 mW in all, 71.4 mW of it in the clock network. Run route5 split its
+adds to it. At the peak workload and the typical corner run route17's
+sign-off found 125.7 mW in all, 71.1 mW of it in the clock network. Run route5 split its
 total as 82.1 mW from ``VDD_SW`` and 40.4 mW from ``VDD_AON`` (68 and 34 mA
 at 1.2 V), and the later runs' split was not measured.
 
@@ -259,7 +259,7 @@ Clocks and resets
 
 Each clock is buffered inside the block from its pin to its registers. The
 mean insertion below is the delay from the pin to the clock pins of the flops
-and latches in the functional mode. It was measured on run route15's final
+and latches in the functional mode. It was measured on run route17's final
 netlist with OpenSTA and each corner's SPEF, one corner to a session, without
 derates and from an ideal edge at the clock pin (``make -C checks
 liberty_arcs`` in that run's ``make signoff``). Plan your clock tree so that the chip registers that talk to
@@ -268,17 +268,17 @@ the block see their clock at the block's pin plus this insertion.
 ============== ======== ============ ================= ================= =================
 Clock          Period   Pin          Slow (ns)         Typical (ns)      Fast (ns)
 ============== ======== ============ ================= ================= =================
-``line_clk``   8.0 ns   south-west   4.02 (3.48-4.46)  2.60 (2.21-2.91)  1.75 (1.50-1.95)
-``fabric_clk`` 10.0 ns  north-west   4.20 (3.74-4.52)  2.71 (2.37-2.92)  1.82 (1.60-1.95)
-``tck``        50.0 ns  west         3.55 (3.14-3.82)  2.23 (2.01-2.40)  1.50 (1.34-1.63)
+``line_clk``   8.0 ns   south-west   3.89 (3.34-4.36)  2.52 (2.13-2.82)  1.70 (1.46-1.89)
+``fabric_clk`` 10.0 ns  north-west   3.84 (3.37-4.24)  2.48 (2.13-2.74)  1.66 (1.43-1.81)
+``tck``        50.0 ns  west         3.25 (2.90-3.40)  2.03 (1.85-2.11)  1.36 (1.23-1.42)
 ============== ======== ============ ================= ================= =================
 
 The ranges are the earliest and latest flop. The figures cover 12,068 flops on
 ``line_clk``, 6,389 on ``fabric_clk`` and the TAP's 72 on ``tck``. The TAP's
 registers are delayed towards the mean of the other two clocks, so that shift
-mode sees nearly one ``tck`` arrival at every register. In route15 they
-arrive about 0.5 ns before that mean at slow, and the sign-off's ``tck`` port
-skew in shift is 0.929 ns against its limit of 1.5 ns. In scan shift
+mode sees nearly one ``tck`` arrival at every register. In route17 they
+arrive about 0.6 ns before that mean at slow, and the sign-off's ``tck`` port
+skew in shift is 0.910 ns against its limit of 1.5 ns. In scan shift
 ``tck`` reaches every chain through the test muxes, which was not measured here.
 The three clocks are asynchronous to each other and need no alignment between
 them.
@@ -367,29 +367,30 @@ access port" and "Memory BIST".
 Known misses
 ------------
 
-Run route15 is not signed off. The project's pending list holds every open
+Run route17 is not signed off. The project's pending list holds every open
 item with its best figure. These affect you at the chip:
 
 ================= ==================================================================
-Item              Run route15
+Item              Run route17
 ================= ==================================================================
-setup and hold    functional setup -2.788 ns at slow (268 endpoints, in the merges
-                  of the four ports, worst port 2's buffer read address), met at
-                  typical and fast; functional hold -0.251 ns at slow and
-                  -0.170 ns at fast (56 and 140 endpoints between the schedulers,
-                  the configuration registers and the datapath's gate copies);
-                  in shift, hold -0.251 ns and recovery -1.031 ns from ``trst_n``
-                  at the TAP's ``tdo`` register; the port skews are within their
-                  limits
-layout            86 pins over the slew limit at slow (worst 2.979 ns against
-                  2.507) and one over the capacitance limit (306.3 fF against
-                  300); every pin is within its limits at typical and fast
-clock insertion   about 4.0 to 4.2 ns at slow, against the 2.5 ns that the
+setup and hold    functional setup -2.144 ns at slow (235 endpoints, in port 2's
+                  merge, worst from ``step[0]`` to ``phase[1]``), met at typical
+                  and fast; functional hold -0.438 ns at slow, -0.254 ns at
+                  typical and -0.208 ns at fast (47, 74 and 158 endpoints, from
+                  the schedulers into configuration scan inputs and the
+                  datapath's gate copies); shift hold -0.596 ns at slow and a
+                  shift output hold of -0.0016 ns at ``ahb_hreadyout`` at fast;
+                  power-down setup -0.563 ns in the AHB read data at slow; shift
+                  setup and the recovery from ``trst_n`` are met; the port skews
+                  are within their limits
+layout            28 pins over the slew limit at slow (worst 2.603 ns against
+                  2.507); every pin is within its limits at typical and fast
+clock insertion   about 3.8 to 3.9 ns at slow, against the 2.5 ns that the
                   specification aims at (see "Clocks and resets")
 ================= ==================================================================
 
 The list mailbox faults that earlier runs listed here are fixed in the RTL
-that route15 was built from. Run route15's bench and gate-level bench
+that route17 was built from. Run route17's bench and gate-level bench
 pass on it.
 
 The views add these limits of their own:

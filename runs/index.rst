@@ -458,3 +458,13 @@ the clock tree.
      - 0 router violations; 11 antenna nets after it
      - the frozen die
      - :doc:`eco15h`
+   * - route17
+     - release 1.0: the whole ``make signoff`` from a clean checkout, with its sign-off (``--record``), the own checks and the views, then ``make release``; SIGNOFF OPEN, open mutants, slack and electrical
+     - ``7dbf3cf``
+     - -0.845 legalized, -0.059 after the repair after legalization; -0.129 after the tree; -0.032 at global routing; -1.54 after routing (flow report), -2.256 extracted, no ECO repair kept; sign-off -2.144 func
+     - -0.3 placed; -8.2 after the tree; -0.1 at global routing; -139.4 extracted; sign-off -101.9
+     - +0.030 after the tree; -0.080 at global routing; -0.510 extracted; sign-off -0.438 func at slow, -0.596 shift
+     - 0 at global routing
+     - 0 router violations; 49 antenna nets, 0 after the ECO; sign-off DRC (main deck) and LVS clean
+     - the frozen die; 61.8% utilization
+     - :doc:`route17`

@@ -7,16 +7,16 @@ davao_tas,bench_workload_end_ns,457878
 davao_tas,bench_workload_frames,244
 davao_tas,bench_workload_line_busy_percent,89
 davao_tas,bench_workload_start_ns,9038
-davao_tas,cell_area_um2,2.3897e+06
+davao_tas,cell_area_um2,2.39593e+06
 davao_tas,core_area_um2,6.96464e+06
 davao_tas,die_area_um2,7.0551e+06
-davao_tas,excepted_endpoints,5415
+davao_tas,excepted_endpoints,5411
 davao_tas,exceptions,29
-davao_tas,hold_slack_ns,-0.250915
+davao_tas,hold_slack_ns,-0.595859
 davao_tas,max_delays_ns,68
 davao_tas,period_ns,8
-davao_tas,power_mw,126.038
-davao_tas,setup_slack_ns,-2.78815
+davao_tas,power_mw,125.712
+davao_tas,setup_slack_ns,-2.1437
 davao_tas,synth_cells,175744
-davao_tas,timed_endpoints,116630
-davao_tas,wire_length_um,1.05245e+07
+davao_tas,timed_endpoints,116628
+davao_tas,wire_length_um,1.03712e+07
