@@ -234,7 +234,10 @@ the round was dropped. The move now keeps the spread that placement gave the
 group. On route15's globally placed database this read -0.99 ns (TNS
 -68.4 ns) at global routing before repair, against -1.05 ns (TNS -71.7 ns)
 with the registers stacked, both with ideal clocks and without repair (trial
-tp3). It has not been routed yet.
+tp3). Runs route16 and route17 have it. In route17's final congestion
+picture the four groups are still the densest spots of the logic band, and
+the worst routed path runs through port 2's merge beside its group
+(runs/route17).
 
 ``flow/post_resize.tcl`` also calls the repair again while a call gains a
 tenth of the total negative slack or more. In run route14 the first call
@@ -431,6 +434,21 @@ clock wires at the platform's values from 4.53 to 4.35 ns and from 4.68 to
 4.40 ns. The port registers' largest offsets from their mean changed by
 0.03 ns or less in functional mode and fell by about 0.1 ns in shift mode,
 and the repair after the tree needed 922 hold buffers against 981.
+
+Run route17, the first routed run with the fed datapath gates, measured a
+mean insertion at slow on its final netlist of 3.89 ns on ``line_clk``,
+3.84 ns on ``fabric_clk`` and 3.25 ns on ``tck``, against 4.02, 4.20 and
+3.55 ns in route15 (the own Liberty arc check, one corner to a session).
+
+Every always-on clock gate whose registers spread over more than 50 um
+now also gets an ``sg13g2_buf_16`` at its output (``cf53518``, after
+route17), since placement holds those gates beside their enable logic and
+each ``sg13g2_slgcp_1`` drove the wire to its tree: in route15's sign-off
+the configuration commit gate drove 131.5 fF through 0.73 ns, against
+0.08 pF and 0.18 ns on placement parasitics, and the worst functional hold
+ran into a register behind it. Trial cts5 on route16's placement buffered 76
+gates with the tree stage's figures unchanged on placement parasitics; no
+routed run has it yet.
 
 Insertion is still above the 2.5 ns aimed at. Most of what remains is
 distance and the cells that every path passes. The clock enters at the west
