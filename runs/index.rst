@@ -459,7 +459,7 @@ the clock tree.
      - the frozen die
      - :doc:`eco15h`
    * - route17
-     - release 1.0: the whole ``make signoff`` from a clean checkout, with its sign-off (``--record``), the own checks and the views, then ``make release``; SIGNOFF OPEN, open mutants, slack and electrical
+     - release 1.0: the whole ``make signoff`` from a clean checkout, with its sign-off (``--record``), the own checks and the views, then ``make release``; SIGNOFF OPEN (open mutants, slack and electrical), and SIGNOFF FAIL on the release bars
      - ``7dbf3cf``
      - -0.845 legalized, -0.059 after the repair after legalization; -0.129 after the tree; -0.032 at global routing; -1.54 after routing (flow report), -2.256 extracted, no ECO repair kept; sign-off -2.144 func
      - -0.3 placed; -8.2 after the tree; -0.1 at global routing; -139.4 extracted; sign-off -101.9
