@@ -8,6 +8,8 @@
 # branch and the strip chains are therefore brought to one arrival here,
 # measured with the tree built and the functional constraints read.
 
+source $::env(FLOW_DIR)/clock_buffer.tcl
+
 proc mean_arrival {pins} {
   set total 0.0
   set count 0
@@ -50,13 +52,7 @@ proc insert_delay_chain {net loads master count tag} {
     while {[$block findInst $name] ne "NULL"} {
       append name _
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign [create_clock_buffer [[ord::get_db] findMaster $master] $name $input $x $y] buffer output
     lappend chain $buffer
     set input $output
   }
