@@ -468,3 +468,13 @@ the clock tree.
      - 0 router violations; 49 antenna nets, 0 after the ECO; sign-off DRC (main deck) and LVS clean
      - the frozen die; 61.8% utilization
      - :doc:`route17`
+   * - trial tp4
+     - placement of route17 with each moved template group spread to twice its size, then a global route without repair
+     - ``a6b4af3`` scripts and the change on route17's I/O placement
+     - -0.115 legalized (route17 -0.845); -1.496 at global routing (route17 -1.234)
+     - -2.6 placed (-11.8); -195.0 at global routing (-213.4)
+     - not timed
+     - none
+     - not routed
+     - the frozen die
+     - :doc:`tp4`
