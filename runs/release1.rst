@@ -92,6 +92,7 @@ After the release
 -----------------
 
 Commits after ``7dbf3cf`` are not in release 1.0: ``cf53518`` (a strong
-buffer at every always-on clock gate, trial cts5), ``3161eb0`` and
-``e4a3f0a`` (the ECO's first round of hold repair alone, trials eco15h and
-eco17h), and the records of this release.
+buffer at every always-on clock gate, trial cts5), ``df7582d`` (the delay
+chains drawn by the same code, trial cts6), ``3161eb0`` and ``e4a3f0a`` (the
+ECO's first round of hold repair alone, trials eco15h and eco17h), and the
+records of this release and of trial tp4.
