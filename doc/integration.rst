@@ -140,11 +140,11 @@ clamps and port buffers there. The switch for ``VDD_SW`` is the chip's
 regulator, so the block contains no switch cell.
 
 The supplies enter at the 16 taps below, at y = 597.24 um on the TopMetal1
-strap of their net. They are those of the outline frozen at the RTL freeze,
-which run route10 was the first full run to build, and the sign-off's power
-sources (``signoff/davao_tas_power.toml``, written by ``make
-power-sources``). With ideal sources there, run route17's sign-off found a
-static drop of 1.000% on ``VDD_AON``, 0.872% on ``VSS`` and 0.461% on
+strap of their net. They are the sign-off's power sources
+(``signoff/davao_tas_power.toml``), which ``make power-sources`` writes from
+the final database, and the sign-off compares that file with the taps written
+from the database that it reads. With ideal sources there, run route17's
+sign-off found a static drop of 1.000% on ``VDD_AON``, 0.872% on ``VSS`` and 0.461% on
 ``VDD_SW``, within the block's limit of 1.6%. Your grid's drop to the taps
 adds to it. At the peak workload and the typical corner run route17's
 sign-off found 125.7 mW in all, 71.1 mW of it in the clock network. Run route5 split its
@@ -159,9 +159,9 @@ that your grid can feed it from the north or the south, and join it to the
 tap's TopMetal1 strap with a TopVia2 array centred on the tap. The kit's rule
 TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for more than 50 um. A strap is therefore 10 um wide
-unless another strap stands within 15 um. No two taps are that close: the
-nearest, ``VSS`` at x = 1,468.36 um and ``VDD_SW`` at 1,526.36 um, are 58 um
-apart, so every strap is 10 um wide and 48 um or more from the next.
+unless another strap stands within 15 um. No two taps are that close. The
+nearest pair, ``VDD_AON`` at x = 472.80 um and ``VSS`` at 514.80 um, are 42 um
+apart, so every strap is 10 um wide and at least 32 um from the next.
 
 A TopVia2 is 0.9 um square with 1.06 um between vias and 0.5 um of TopMetal1
 and TopMetal2 around it (TV2.a to TV2.d). A 4 um TopMetal1 strap then holds
@@ -174,22 +174,22 @@ each ``VSS`` tap, if the taps share equally.
 =========== ========== ================== ========== ==========
 Net         Tap x (um) Strap x (um)       Width (um) TopVia2
 =========== ========== ================== ========== ==========
-``VDD_AON`` 122.80     117.80-127.80      10.0       2 x 10
-``VDD_AON`` 422.80     417.80-427.80      10.0       2 x 10
+``VDD_AON`` 172.80     167.80-177.80      10.0       2 x 10
+``VDD_AON`` 472.80     467.80-477.80      10.0       2 x 10
 ``VSS``     514.80     509.80-519.80      10.0       2 x 10
-``VDD_AON`` 722.80     717.80-727.80      10.0       2 x 10
-``VDD_AON`` 1,022.80   1,017.80-1,027.80  10.0       2 x 10
-``VSS``     1,468.36   1,463.36-1,473.36  10.0       2 x 10
-``VDD_SW``  1,526.36   1,521.36-1,531.36  10.0       2 x 10
-``VDD_SW``  2,326.36   2,321.36-2,331.36  10.0       2 x 10
-``VSS``     2,468.36   2,463.36-2,473.36  10.0       2 x 10
-``VDD_SW``  3,126.36   3,121.36-3,131.36  10.0       2 x 10
-``VSS``     3,468.36   3,463.36-3,473.36  10.0       2 x 10
-``VDD_SW``  3,926.36   3,921.36-3,931.36  10.0       2 x 10
-``VSS``     4,418.36   4,413.36-4,423.36  10.0       2 x 10
-``VDD_SW``  4,726.36   4,721.36-4,731.36  10.0       2 x 10
-``VSS``     5,418.36   5,413.36-5,423.36  10.0       2 x 10
-``VDD_SW``  5,526.36   5,521.36-5,531.36  10.0       2 x 10
+``VDD_AON`` 772.80     767.80-777.80      10.0       2 x 10
+``VDD_AON`` 1,072.80   1,067.80-1,077.80  10.0       2 x 10
+``VSS``     1,464.80   1,459.80-1,469.80  10.0       2 x 10
+``VDD_SW``  1,622.80   1,617.80-1,627.80  10.0       2 x 10
+``VDD_SW``  2,372.80   2,367.80-2,377.80  10.0       2 x 10
+``VSS``     2,464.80   2,459.80-2,469.80  10.0       2 x 10
+``VDD_SW``  3,172.80   3,167.80-3,177.80  10.0       2 x 10
+``VSS``     3,464.80   3,459.80-3,469.80  10.0       2 x 10
+``VDD_SW``  3,972.80   3,967.80-3,977.80  10.0       2 x 10
+``VSS``     4,414.80   4,409.80-4,419.80  10.0       2 x 10
+``VDD_SW``  4,722.80   4,717.80-4,727.80  10.0       2 x 10
+``VSS``     5,414.80   5,409.80-5,419.80  10.0       2 x 10
+``VDD_SW``  5,522.80   5,517.80-5,527.80  10.0       2 x 10
 =========== ========== ================== ========== ==========
 
 ``make -C checks tm2_chip_straps`` draws these straps and vias from the taps

@@ -48,8 +48,9 @@ an asynchronous clear. The side that stays up behaves as follows.
 
 ``line_rst_n`` alone returns the line copy of the committed configuration
 and the time increment to their reset values, while the fabric copy keeps the
-committed values. Write ``COMMIT`` again after such a reset. While the line
-domain is in reset, mailbox accesses end with ERROR and a ``COMMIT`` is
+committed values. Write ``COMMIT`` again after such a reset. Stored receive
+transactions of frames not yet started on the stream are not delivered. While
+the line domain is in reset, mailbox accesses end with ERROR and a ``COMMIT`` is
 dropped. The fabric side sees the end of a line reset late, so an access or
 ``COMMIT`` whose address phase ends less than 60 ns after ``line_rst_n`` rises
 may still be refused in this way. Any later one is served.
@@ -124,6 +125,7 @@ the later reset ends. It is also low while a transaction that broke the credit
 rule waits for room in its queue. ``TX_REFUSED`` counts, once each, the
 transactions that are presented to a queue whose bit was low in the cycle
 before and that find ``tx_ready`` low in the first cycle they are presented.
+A transaction that the source holds across a sleep or a reset counts once.
 A rule-breaking transaction that is taken at once is not counted. A
 rule-abiding source never sees ``tx_ready`` low in operation.
 
@@ -146,8 +148,9 @@ these limits.
 * While the class's gate is open, the current window (time until the gate
   closes), less the allowances below. The frame then leaves in this window.
 
-A frame also closes when ``IDLE_CLOSE`` fabric cycles pass with no new
-transaction for it. While a class's descriptor queue (four frames) is full, a
+A frame also closes at the ``IDLE_CLOSE``-th ``fabric_clk`` edge after its
+last transaction, and a transaction taken at that edge starts the next frame.
+Values 0 and 1 of ``IDLE_CLOSE`` act as 1. While a class's descriptor queue (four frames) is full, a
 window or idle close waits and the frame keeps growing up to its frame limit,
 never past it, so the stream never waits for a descriptor slot. A frame's line time is ``8 + 14 + 12 * n + pad + 4`` line
 cycles for ``n`` transactions (preamble and SMD, header, transactions, pad to a
@@ -155,8 +158,9 @@ cycles for ``n`` transactions (preamble and SMD, header, transactions, pad to a
 window figure less ``WINDOW_MARGIN`` and less the class allowance. The
 allowance is ``EXPRESS_RESERVE`` for a preemptable class. For the express class
 with preemption enabled it is ``64 * (1 + ADD_FRAG_SIZE) + 16``, the worst wait
-for a legal split point plus the mCRC and gap. Otherwise it is 0. The selector
-uses the same allowances.
+for a legal split point plus the mCRC and gap. Otherwise it is 0. Frame
+building takes these allowances whether or not preemption is active. The
+selector adds them only while it is active.
 
 A class whose longest window is 0 (its gate never opens in the operational list)
 discards each transaction sent to it and counts it in ``TX_NO_WINDOW``.
@@ -165,7 +169,9 @@ Frame building takes the window figures from the line domain by a repeated
 snapshot, so it follows a list switch up to 40 fabric cycles (400 ns) late.
 Until then it still treats each class by the previous list. Wait 40 fabric
 cycles after a ``LIST_STATUS`` read that reports the new list running before
-you send to a class that had no window in the previous list.
+you send to a class that had no window in the previous list. The current
+window lags in the same way, so for up to 40 fabric cycles after a gate
+closes, each transaction for its class closes a frame of one transaction.
 
 Frame format
 ~~~~~~~~~~~~
@@ -193,6 +199,9 @@ Byte   Content
 2      index of the transaction in its frame, from 0
 3      bit 7: last transaction of the frame; bits 2:0: class
 ====== ===========================================================
+
+After an abandoned remainder the sequence number counts the transactions whose
+sub-header had started, or the whole frame when a fabric reset abandoned it.
 
 A 125-transaction frame is 14 + 1500 + 4 = 1,518 bytes and takes 1,538 line
 cycles with preamble and gap. The FCS is the IEEE 802.3 CRC-32 over the frame
@@ -231,17 +240,17 @@ would send it.
   own continuation start on that port. The continuation is sent when no express
   frame is eligible and its remainder fits its class's current window,
   otherwise it waits for the class's next window.
-* On a sleep request or a list switch, a waiting remainder is abandoned and
-  counted in ``TX_ABANDONED``.
+* On a sleep request, a list switch or a fabric reset alone, a waiting
+  remainder is abandoned and counted in ``TX_ABANDONED``.
 
 A frame of the express class is eligible when its gate is open and its line
 time fits the express class's current window. While a preemptable frame is on
 the wire, the distance in bytes to its next legal split plus 16 is added to
 the line time before the compare. A preemptable frame is
 eligible when its gate is open and its line time plus ``EXPRESS_RESERVE`` fits
-its class's current window. Without preemption every frame is compared with its
-line time alone. The line time counts preamble, SMD and frame bytes, and not the
-12-byte gap, which may fall after the gate closes.
+its class's current window. While preemption is not active, every frame is
+compared with its line time alone. The line time counts preamble, SMD and
+frame bytes, and not the 12-byte gap, which may fall after the gate closes.
 
 The selector picks the express class first, then the highest eligible
 preemptable class. The decision is taken every line cycle on the inputs of that
@@ -280,7 +289,8 @@ Reassembly
 ~~~~~~~~~~
 
 The receiver decodes ``SMD-E``, ``SMD-Sx``, ``SMD-Cx``, ``SMD-V`` and
-``SMD-R`` after a preamble of at least one ``0x55`` byte. Express frames go to
+``SMD-R`` after a preamble of at least one ``0x55`` byte. Frames may follow
+each other with gaps down to 8 bytes. Express frames go to
 the express region of the port's receive buffer, preemptable frames to the
 preemptable region. A frame is in error (delivered with ``rx_error`` on its
 last transaction, and counted) when any of these hold.
@@ -296,8 +306,10 @@ last transaction, and counted) when any of these hold.
 * Its region filled while it was received (the rest is dropped).
 
 Frames that fail on ``gmiiN_rx_er``, on length or on a CRC are counted in
-``RX_CRC_ERRORS``. A frame ended by a sleep request carries ``rx_error`` and is
-not counted. A verify or respond mPacket is accepted on its mCRC alone.
+``RX_CRC_ERRORS``. A continuation with no frame open, and an open frame ended
+by a new ``SMD-S``, each count once in ``RX_SEQUENCE_ERRORS``. A frame ended by
+a sleep request carries ``rx_error`` and is not counted. A verify or respond
+mPacket is accepted on its mCRC alone.
 
 Each port keeps up to 16 frame-end markers between the line and fabric sides.
 A frame starts only while the marker queue can hold its marker. A frame refused
@@ -322,11 +334,16 @@ Port                  Dir   Meaning
 ``rx_error``          out   with ``rx_last``: the frame failed a check
 ===================== ===== ==================================================
 
-Frames are forwarded cut-through. A transaction is presented as soon as its 8
-bytes (or the frame's last bytes) are stored. Transactions of different ports
-and regions interleave in round-robin order, so a consumer reassembles frames by
-``rx_port`` and ``rx_express``. Transactions of one frame keep their order. While
-``rx_valid`` is high and ``rx_ready`` is low, every ``rx_`` output holds.
+Frames are forwarded cut-through, and a transaction can be presented once its
+8 bytes (or the frame's last bytes) are stored. Ports take turns in round-robin
+order. Within a port, stored transactions go out in the order in which their
+frames ended, and the other region's transactions wait until that frame has
+ended on the stream. A region is therefore served only while the oldest
+undelivered frame end of its port is its own, or while none is queued.
+Transactions of different ports and regions interleave, so a consumer
+reassembles frames by ``rx_port`` and ``rx_express``. Transactions of one frame
+keep their order. While ``rx_valid`` is high and ``rx_ready`` is low, every
+``rx_`` output holds.
 
 Each receive region holds 1,024 bytes by default (``RX_BOUNDARY`` = 256 words).
 Change ``RX_BOUNDARY`` only while the port receives nothing, before traffic
@@ -343,10 +360,10 @@ The slave follows AHB-Lite with 32-bit data. Only word accesses
 (``ahb_hsize`` = 2) to word-aligned addresses are supported. Any other access,
 an access to an unmapped address, a write to a read-only register, and the
 cases below complete with the two-cycle ERROR response. Register accesses take
-one wait state. List memory, statistics of the line domain and ``TIME_LO``
-reads pass through a mailbox into the line domain and take about 12 wait
-states. ``ahb_hready`` is the bus's ready input; ``ahb_hreadyout`` is the
-slave's.
+one wait state, and reads of ``TX_REFUSED`` and ``TX_NO_WINDOW`` take three.
+List memory, statistics of the line domain and ``TIME_LO`` reads pass through
+a mailbox into the line domain and take about 12 wait states. ``ahb_hready``
+is the bus's ready input; ``ahb_hreadyout`` is the slave's.
 
 A register write takes effect at the edge that completes the transfer. A
 read or write whose address phase ends at that edge, with no idle cycle
@@ -442,7 +459,7 @@ Port registers, at ``0x1000 + port * 0x100``:
 ======= ===================== ====== ========== ==============================================
 Offset  Name                  Access Reset      Content
 ======= ===================== ====== ========== ==============================================
-0x00    ``PORT_CONTROL``      RW     0          bit 0: port enable; bit 1: preemption enable; bit 2: verify enable; bits 5:4: addFragSize (committed)
+0x00    ``PORT_CONTROL``      RW     0          bit 0: transmit enable; bit 1: preemption enable; bit 2: verify enable; bits 5:4: addFragSize (committed)
 0x04    ``EXPRESS_RESERVE``   RW     0          bits 9:0: line cycles (committed)
 0x08    ``IDLE_CLOSE``        RW     64         bits 15:0: fabric cycles (committed)
 0x0C    ``WINDOW_MARGIN``     RW     32         bits 7:0: line cycles (committed)
@@ -475,7 +492,7 @@ the line domain and are read through the mailbox.
 Offset Name                    Counts
 ====== ======================= ================================================
 0x00   ``TX_FRAMES``           frames sent, all classes
-0x04   ``TX_EXPRESS_FRAMES``   express frames sent
+0x04   ``TX_EXPRESS_FRAMES``   frames of the express class sent
 0x08   ``TX_FRAGMENTS``        continuation fragments sent
 0x0C   ``TX_HOLDS``            preemptions (splits)
 0x10   ``TX_DROPPED``          queued frames dropped by the selector
@@ -520,16 +537,21 @@ intervals. Gate edges are derived from the time base, which advances by
 base keeps the edges on network time. A gate change reaches the GMII pins within
 5 line cycles of its scheduled instant: a frame that waits for a gate opening
 at time ``T`` starts (``gmiiN_tx_en`` high) at most 5 line cycles after the
-first line cycle whose time is at least ``T``.
+first line cycle whose time is at least ``T``, or at the end of the
+inter-frame gap of a frame that ended before ``T``, if that is later.
 
 The time until a class's gate closes is counted in line cycles from the edges
 (rounded down), looked ahead across entries and the list's end, and saturates at
 4,095. The longest window of a class is the longest run of consecutive entries
 (joined across the list's end) in which it is open, in line cycles, also
-saturating at 4,095.
+saturating at 4,095. A class that is open in every entry never closes, and
+its time until close and longest window read 4,095.
 
-Until the first ``LIST_COMMIT`` takes effect, every gate is closed. With
-``PORT_CONTROL`` bit 0 low, the port sends nothing and every gate is closed.
+Until the first ``LIST_COMMIT`` takes effect, every gate is closed.
+``PORT_CONTROL`` bit 0 enables transmission. With it low, the port sends
+nothing and every gate is closed, but it still receives. Transactions
+for a disabled port are built into frames under its operational list and sent
+once it is enabled.
 
 Line cycle 0 begins at the first rising edge of ``line_clk`` at which
 ``line_rst_n`` is sampled high, and line cycle ``n`` begins ``n`` edges later.
@@ -651,8 +673,9 @@ Port               Dir   Meaning
 
 Sleep. When ``pm_sleep_req`` rises (and ``pm_sleep_ack`` is low):
 
-1. ``tx_ready`` and ``tx_space`` fall, and every receiver stops taking new
-   frames; a frame being received is ended with ``rx_error`` at once.
+1. ``tx_ready`` and ``tx_space`` fall within 5 fabric cycles, and every
+   receiver stops taking new frames; a frame being received is ended with
+   ``rx_error`` at once.
 2. Every port finishes the frame on the wire and abandons a waiting preempted
    remainder. Queued transmit frames are dropped.
 3. The receive stream delivers every stored transaction and ends each open frame
@@ -673,8 +696,9 @@ Wake. When ``pm_sleep_req`` is low and ``pm_power_good`` is high, the
 sequencer waits 16 fabric cycles, releases the datapath reset, waits 8 cycles
 for the datapath's reset synchronisers, starts the clocks, opens the clamps in
 the next cycle, waits 16 more cycles, and drops ``pm_sleep_ack``. ``tx_ready``,
-``tx_space`` and ``rx_valid`` stay low until ``pm_sleep_ack`` has fallen. Buffers
-and statistics start empty. Registers, lists, templates and the time survive.
+``tx_space`` and ``rx_valid`` stay low until ``pm_sleep_ack`` has fallen. With
+``VERIFY_ENABLE`` set, a verify mPacket can start once the clamps open, before
+``pm_sleep_ack`` falls. Buffers and statistics start empty. Registers, lists, templates and the time survive.
 
 The datapath is powered down or waking from the cycle in which its clocks stop
 until ``pm_sleep_ack`` falls. In that time a statistics access ends with ERROR
@@ -711,8 +735,8 @@ Unused codes select ``BYPASS``. Test-Logic-Reset, reached by ``trst_n`` or by
 five ``tck`` cycles with ``tms`` high, selects ``IDCODE`` and clears test mode
 and the MBIST run requests. ``TEST`` captures its current value, so it can be
 read back. ``MBIST`` captures ``{buffer fail, buffer
-done, list fail, list done}`` and, on Update-DR, takes bits 1:0 as the run
-requests of the list and buffer tests. ``TEST`` bit 0 sets test mode, in
+done, list fail, list done}``. On Update-DR, its bit 0 requests the list test
+and bit 1 the buffer test. ``TEST`` bit 0 sets test mode, in
 which ``line_clk`` and ``fabric_clk`` are replaced by ``tck``, the reset
 synchronisers are bypassed, isolation is held off and ``pm_sleep_ack`` is held
 low. With a ``SCAN`` instruction and test mode set, the chain flops shift on

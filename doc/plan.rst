@@ -36,8 +36,10 @@ splits preemptable frames around express frames.
 
 Receive bytes are checked and reassembled per port and written into the port's
 receive buffer, which is split into an express region and a preemptable region.
-The egress forwards every stored transaction cut-through, interleaving ports
-and regions in round-robin order, and flags each frame's result on its last
+The egress forwards stored transactions cut-through, and the ports take turns
+in round-robin order. Within a port, stored transactions go out in the order in
+which their frames ended, and the other region's transactions wait until that
+frame has ended on the stream. The egress flags each frame's result on its last
 transaction.
 
 Units
