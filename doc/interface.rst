@@ -263,11 +263,19 @@ class's longest window (after a list switch) is dropped and counted in
 Verification. With ``VERIFY_ENABLE`` set, the port sends a verify mPacket
 (7 preamble bytes, ``SMD-V``, 60 zero bytes, mCRC) every 10 ms of network time
 until it receives a respond mPacket (``SMD-R``), at most 3 times, and then
-reports the result in ``PORT_STATUS``. The wait is counted in steps of
-16,384 ns of network time, so attempts start between 10.01 and 10.03 ms
-apart. Preemption is used only after a successful verification. A received verify mPacket is answered with a respond
-mPacket (``SMD-R``, 60 zero bytes, mCRC) at the next frame boundary, whether or
+reports the result in ``PORT_STATUS``. The wait is counted from the start of
+the previous attempt in steps of 16,384 ns of network time, so attempts start
+between 10.01 and 10.03 ms apart while the express gate is open. Preemption is
+used only after a successful verification. A received verify mPacket is
+answered with a respond mPacket (``SMD-R``, 60 zero bytes, mCRC), whether or
 not verification is enabled.
+
+The gates treat a verify or respond mPacket as an express frame of 72 line
+cycles. It starts between frames, only while the express class's gate is open
+and its current window holds those 72 cycles, and an eligible express frame
+starts ahead of it. An mPacket therefore waits for the next express window and
+never delays an express frame that waits for its gate to open. A port whose
+list never opens the express class sends no mPacket.
 
 Receive side
 ------------

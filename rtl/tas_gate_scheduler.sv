@@ -67,6 +67,7 @@ module tas_gate_scheduler
 
   // Running list
   logic [5:0]  running_entries;
+  logic        current_last;
   logic        generation;
   logic [63:0] target;
   logic        target_generation;
@@ -699,8 +700,9 @@ module tas_gate_scheduler
     end
   end
 
+  assign current_last = (current_index == running_entries - 6'd1);
   assign next_is_new_list = ~list_running |
-                            (switch_pending & switch_at_boundary & (current_index == running_entries - 6'd1)) |
+                            (switch_pending & switch_at_boundary & current_last & switch_known & (switch_negative | switch_zero)) |
                             (switch_pending & ~switch_at_boundary & ~switch_at_once & (switch_negative | switch_zero));
   assign truncate_current = list_running & switch_pending & ~switch_at_boundary & ~switch_at_once & switch_negative;
   assign clamp_to_switch = ~advance & (truncate_current | (~list_running & switch_pending & ~switch_at_once));
@@ -731,11 +733,14 @@ module tas_gate_scheduler
   end
 
   // Hold the requested switch time and length
+  // A past base time with a list running is no longer needed after its
+  // decision, so the register takes the time of the decision instead. A cycle
+  // end before it is one that a walk after a step passes, and is not taken.
   logic switch_clk;
 
   tas_clock_gate u_switch_gate (
     .clk(clk),
-    .enable(switch_accept | reset_clock),
+    .enable(switch_accept | end_clamp | reset_clock),
     .test_enable(test_mode),
     .gated_clk(switch_clk)
   );
@@ -744,6 +749,8 @@ module tas_gate_scheduler
     if (!rst_n) begin
       switch_time <= '0;
       switch_entries <= 6'd1;
+    end else if (end_clamp) begin
+      switch_time <= time_ns;
     end else begin
       switch_time <= switch_base_time;
       switch_entries <= request_entries;
@@ -775,7 +782,7 @@ module tas_gate_scheduler
         CONTROL_START: begin
           if (switch_setup) begin
             control <= CONTROL_PAST_COMPARE;
-          end else if (switch_pending && list_running && !switch_at_boundary && !switch_known) begin
+          end else if (switch_pending && list_running && (!switch_at_boundary || current_last) && !switch_known) begin
             control <= CONTROL_SWITCH_COMPARE;
           end else if (switch_pending || list_running) begin
             control <= CONTROL_CLAMP;

@@ -138,7 +138,7 @@ module tas_registers
   logic [31:0] read_value;
 
   // Handshake
-  logic stall_busy;
+  logic commit_in_flight;
   logic write_now;
   logic write_pending;
   logic mailbox_read_now;
@@ -192,7 +192,7 @@ module tas_registers
         end
         GLOBAL_STATUS: begin
           read_only = 1'b1;
-          read_value = {29'd0, commit_busy, pm_sleep_ack, datapath_on};
+          read_value = {29'd0, commit_in_flight, pm_sleep_ack, datapath_on};
         end
         GLOBAL_SCRATCH: begin
           read_value = scratch;
@@ -314,8 +314,10 @@ module tas_registers
                             (((state == REG_IDLE) && bus_request && !access_error) || (state == REG_MAILBOX) ||
                              (state == REG_STAT_FIRST) || (state == REG_STAT_SECOND));
 
-  // Hold writes to committed registers while a commit is in flight
-  assign stall_busy = commit_busy || commit_request;
+  // Count a commit in flight from the edge that completes its write
+  // The busy level of the crossing rises an edge after the request, so both
+  // are taken, by STATUS bit 2 and by the stall of committed writes alike.
+  assign commit_in_flight = commit_busy || commit_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,14 +332,14 @@ module tas_registers
               expect_high <= time_capture;
             end else if (fabric_statistic) begin
               state <= REG_STAT_FIRST;
-            end else if (bus_write && committed && stall_busy) begin
+            end else if (bus_write && committed && commit_in_flight) begin
               state <= REG_STALL;
             end
           end
         end
 
         REG_STALL: begin
-          if (!stall_busy) begin
+          if (!commit_in_flight) begin
             state <= REG_IDLE;
           end
         end
@@ -369,11 +371,11 @@ module tas_registers
     bus_rdata = read_value;
     case (state)
       REG_IDLE: begin
-        bus_done = bus_request && (access_error || (!through_mailbox && !fabric_statistic && !(bus_write && committed && stall_busy)));
+        bus_done = bus_request && (access_error || (!through_mailbox && !fabric_statistic && !(bus_write && committed && commit_in_flight)));
         bus_error = access_error;
       end
       REG_STALL: begin
-        bus_done = !stall_busy;
+        bus_done = !commit_in_flight;
       end
       REG_STAT_FIRST: begin
         bus_done = 1'b0;
@@ -391,7 +393,7 @@ module tas_registers
   end
 
   // Decide a write now, or once the stall ends
-  assign write_now = bus_write && (((state == REG_IDLE) && bus_request && !access_error && !through_mailbox && !(committed && stall_busy)) || ((state == REG_STALL) && !stall_busy));
+  assign write_now = bus_write && (((state == REG_IDLE) && bus_request && !access_error && !through_mailbox && !(committed && commit_in_flight)) || ((state == REG_STALL) && !commit_in_flight));
   assign mailbox_read_now = (state == REG_IDLE) && bus_request && !access_error && through_mailbox && !bus_write;
   assign mailbox_write_now = (state == REG_IDLE) && bus_request && !access_error && through_mailbox && bus_write;
   assign capture_high = (state == REG_MAILBOX) && mailbox_done && expect_high && !mailbox_error;

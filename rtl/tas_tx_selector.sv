@@ -170,8 +170,15 @@ module tas_tx_selector
 
   // Pick what starts on the next byte
   logic start_allowed;
+  logic mpacket_fits;
 
   assign start_allowed = merge_idle & cfg.port_enable & fabric_up & ~drain;
+
+  // Schedule an mPacket as a short express frame
+  // It goes only while the express gate is open with room for its 72 line
+  // cycles, and behind an eligible express frame, so it never holds back a
+  // frame that waits for the express opening.
+  assign mpacket_fits = gate.open[EXPRESS_CLASS] & (SHORT_FRAME <= gate.close_cycles[EXPRESS_CLASS]);
 
   always_comb begin
     start = 1'b0;
@@ -186,12 +193,12 @@ module tas_tx_selector
           start_kind = START_CONTINUATION;
           start_class = remainder_class;
         end
-      end else if (respond_pending) begin
-        start = 1'b1;
-        start_kind = START_RESPOND;
       end else if (eligible[EXPRESS_CLASS]) begin
         start = 1'b1;
-      end else if (verify_pending) begin
+      end else if (respond_pending && mpacket_fits) begin
+        start = 1'b1;
+        start_kind = START_RESPOND;
+      end else if (verify_pending && mpacket_fits) begin
         start = 1'b1;
         start_kind = START_VERIFY;
       end else if (preempt_any) begin
