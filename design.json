@@ -93,7 +93,8 @@
       "+test=tap",
       "+test=ahb",
       "+test=review",
-      "+test=switch"
+      "+test=switch",
+      "+test=schedule"
     ]
   },
   "spec": "doc/plan.rst",

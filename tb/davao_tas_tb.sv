@@ -5291,6 +5291,263 @@ module davao_tas_tb;
     finish_run();
   endtask
 
+  // STATUS behind a COMMIT. A back-to-back read has its address phase end at the edge that completes the COMMIT.
+  task automatic status_behind_commit();
+    for (int trial = 0; trial < 4; trial++) begin
+      transfer_t items[$];
+
+      // Read STATUS back to back with the COMMIT
+      items = {transfer(1, REG_COMMIT, 32'h1), transfer(0, REG_STATUS)};
+      ahb.run_sequence(items);
+      expect_served(items[0], "COMMIT");
+      expect_read(items[1], 32'h5, 32'h7,
+                  "AHB-Lite slave: a read right behind a COMMIT sees STATUS bit 2 set until the COMMIT takes effect");
+      wait_commit();
+
+      // Read STATUS with its address phase one cycle after the COMMIT completes
+      ahb.write_ok(REG_COMMIT, 32'h1);
+      ahb.read_expect(REG_STATUS, 32'h5, 32'h7,
+                      "Register map: STATUS bit 2 reads 1 in a read one cycle after a COMMIT");
+      wait_commit();
+
+      // Move the next COMMIT against the line clock
+      wait_line(trial + 1);
+    end
+  endtask
+
+  // Past base time after a forward step. The running cycle is 12,800 ns and the admin cycle 8,896 ns, which
+  // divides neither one nor two running cycles, so a switch at an earlier end of the running cycle shows as a
+  // shifted gate phase.
+  localparam longint PAST_STEP_NS = 24000;
+  localparam longint RUNNING_CYCLE_NS = 8 * 1600;
+  localparam longint ADMIN_CYCLE_NS = 8 * 1112;
+
+  int past_idle_cycles [NUM_PORTS] = '{0, 3, 8, 16};
+
+  function automatic word_queue_t past_running_list();
+    return '{entry(ALL_GATES, 900), entry(8'h00, 700)};
+  endfunction
+
+  function automatic word_queue_t past_admin_list();
+    return '{entry(ALL_GATES, 500), entry(8'h00, 612)};
+  endfunction
+
+  // Write a stepping COMMIT, then LIST_COMMIT with its address phase ending a number of fabric edges after the
+  // edge that completes the COMMIT. A sequential access adds one edge, so 0 needs the pipelined pair.
+  task automatic step_then_list_commit(input int port, input int idle);
+    transfer_t items[$];
+    if (idle == 0) begin
+      items = {transfer(1, REG_COMMIT, 32'h3), transfer(1, port_reg(port, LIST_COMMIT), 32'h1)};
+      ahb.run_sequence(items);
+      expect_served(items[0], "stepping COMMIT");
+      expect_served(items[1], "LIST_COMMIT right behind a stepping COMMIT");
+      return;
+    end
+    ahb.write_ok(REG_COMMIT, 32'h3);
+    repeat (idle - 1) @(posedge fabric_clk);
+    ahb.write_ok(port_reg(port, LIST_COMMIT), 32'h1);
+  endtask
+
+  task automatic past_switch_trial(input int port, input int idle);
+    word_queue_t admin;
+    logic [31:0] status;
+    longint running_base;
+    longint cycle_start;
+    longint written;
+    longint done;
+    longint switch_ns;
+    longint switch_cycle;
+    longint early_cycle;
+    longint late_cycle;
+    longint opening;
+    longint queued;
+    logic [31:0] early_status;
+    logic [31:0] late_status;
+    bit old_bank;
+    int latency;
+    string what;
+    Frame frame;
+
+    admin = past_admin_list();
+    running_base = schedule_base_ns[port];
+    what = $sformatf("port %0d, LIST_COMMIT %0d idle cycles after the COMMIT", port, idle);
+
+    // Stage the admin list based 12,000 ns after a commit planned 6,000 ns into an open entry
+    cycle_start = cycle_start_after(running_base, RUNNING_CYCLE_NS, now_ns() + 2000.0);
+    ahb.read_ok(port_reg(port, LIST_STATUS), status);
+    old_bank = status[0];
+    stage_list(port, admin, cycle_start + 6000 + 12000);
+    write_offset(PAST_STEP_NS);
+    clear_bursts(port);
+
+    // Step the time past the base time and commit the list behind the step
+    wait_time_ns(real'(cycle_start) + 6000.0);
+    written = line_cycle;
+    step_then_list_commit(port, idle);
+    done = line_cycle;
+    add_step(written, done, real'(PAST_STEP_NS));
+    write_offset(0);
+
+    // Expect the switch at the first end of the running cycle after the commit
+    switch_ns = cycle_start_after(running_base, RUNNING_CYCLE_NS, time_at(done));
+    switch_cycle = cycle_at(real'(switch_ns));
+    schedule_list(port, admin, switch_ns, switch_ns);
+    note($sformatf("%s: committed at %0d ns after the step, running cycle ends at %0d ns", what,
+                   longint'(time_at(done)), switch_ns));
+
+    // Poll LIST_STATUS until just after that end
+    early_cycle = -1;
+    late_cycle = -1;
+    while (line_cycle < switch_cycle + 100) begin
+      longint start;
+      start = line_cycle;
+      ahb.read_ok(port_reg(port, LIST_STATUS), status);
+      if (early_cycle < 0 && line_cycle < switch_cycle && (status[0] != old_bank || !status[1])) begin
+        early_cycle = line_cycle;
+        early_status = status;
+      end
+      if (late_cycle < 0 && start > switch_cycle + GATE_LATENCY_MAX && (status[0] == old_bank || status[1])) begin
+        late_cycle = start;
+        late_status = status;
+      end
+    end
+    check(early_cycle < 0, "List switch: a past base time switches at the first end of the running cycle after the commit",
+          $sformatf("%s: LIST_STATUS %08x at line cycle %0d, %0d cycles before that end", what, early_status,
+                    early_cycle, switch_cycle - early_cycle));
+    check(late_cycle < 0, "List switch: a past base time switches at the first end of the running cycle after the commit",
+          $sformatf("%s: LIST_STATUS %08x at line cycle %0d, %0d cycles after that end", what, late_status, late_cycle,
+                    late_cycle - switch_cycle));
+
+    // Queue an express frame in the closed entry, to wait for the opening one admin cycle after the switch. Look
+    // for it up to one more admin cycle on, so that a shifted phase shows by how much.
+    wait_time_ns(real'(switch_ns) + 8.0 * 600);
+    queued = line_cycle;
+    send(port, EXPRESS, 2);
+    opening = cycle_at(real'(switch_ns + ADMIN_CYCLE_NS));
+    wait_line_cycle(opening + ADMIN_CYCLE_NS / 8 + 200);
+    frame = first_burst(port, EXPRESS, queued);
+    latency = start_latency(frame, opening);
+    note($sformatf("%s: express starts %0d cycles after the second opening of the new list", what, latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX,
+          "List switch: entries of a list with a past base time count from the end of the running cycle",
+          $sformatf("%s: express frame started %0d line cycles after the opening at %0d ns", what, latency,
+                    switch_ns + ADMIN_CYCLE_NS));
+  endtask
+
+  // Verify mPackets before an express opening
+  int verify_leads [NUM_PORTS] = '{8, 10, 30, 60};
+
+  function automatic word_queue_t verify_list();
+    return '{entry(8'h00, 3000), entry(8'(1 << EXPRESS), 600)};
+  endfunction
+
+  function automatic Frame verify_mpacket();
+    Frame burst;
+    byte unsigned body[$];
+    logic [31:0] mcrc;
+    burst = new();
+    repeat (7) burst.data.push_back(8'h55);
+    burst.data.push_back(SMD_V);
+    repeat (60) body.push_back(8'h00);
+    foreach (body[i])
+      burst.data.push_back(body[i]);
+    mcrc = fcs_of(body, 0, 60) ^ 32'hFFFF_0000;
+    for (int i = 0; i < 4; i++)
+      burst.data.push_back(mcrc[8 * i +: 8]);
+    return burst;
+  endfunction
+
+  // The last byte of the verify mPacket is on gmii_rxd the given number of line cycles before the express opening
+  task automatic verify_trial(input int port, input longint base, input int lead);
+    Frame verify;
+    Frame frame;
+    longint opening;
+    longint start;
+    longint queued;
+    int responds;
+    int latency;
+    int lead_seen;
+    string what;
+
+    verify = verify_mpacket();
+    opening = cycle_at(real'(base) + 8.0 * 3000);
+    what = $sformatf("port %0d, verify mPacket ending %0d line cycles before the express opening", port, lead);
+    responds = respond_sent[port];
+
+    // Queue one express transaction in the closed entry
+    wait_time_ns(real'(base) + 8000.0);
+    clear_bursts(port);
+    queued = line_cycle;
+    send(port, EXPRESS, 1);
+
+    // Drive the first verify byte at the line edge after cycle start
+    start = opening - lead - verify.data.size();
+    wait_line_cycle(start - 2);
+    #(INPUT_SKEW);
+    while (line_cycle < start) begin
+      @(posedge line_clk);
+      #(INPUT_SKEW);
+    end
+    inject_burst(port, verify);
+
+    wait_line_cycle(opening + 300);
+    lead_seen = int'(opening - verify.last_cycle - 1);
+    check(lead_seen == lead, "verify mPacket placed before the opening",
+          $sformatf("%s: it ended %0d cycles before", what, lead_seen));
+    frame = first_burst(port, EXPRESS, queued);
+    latency = start_latency(frame, opening);
+    note($sformatf("%s: express starts %0d cycles after the opening", what, latency));
+    check(latency >= 0 && latency <= GATE_LATENCY_MAX,
+          "Gate schedule: a waiting frame starts within 5 line cycles of its opening, whatever mPacket was received",
+          $sformatf("%s: express frame started %0d line cycles after the opening", what, latency));
+
+    // Allow the respond to wait up to the end of the next express window
+    wait_time_ns(real'(base) + 2.0 * 8.0 * 3600);
+    check(respond_sent[port] == responds + 1, "Verification: a received verify mPacket is answered with a respond",
+          $sformatf("%s: %0d respond mPackets sent", what, respond_sent[port] - responds));
+  endtask
+
+  task automatic run_schedule();
+    real base;
+
+    note("bring-up, every class open");
+    bring_up_open(0, 0);
+    source.enable = 1;
+
+    note("STATUS read right behind a COMMIT, and one cycle after it");
+    status_behind_commit();
+
+    note("past base time committed behind a step of 24,000 ns, 0, 3, 8 and 16 idle cycles after the COMMIT");
+    base = now_ns() + LIST_LEAD_NS;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      program_list(p, past_running_list(), longint'(base));
+      keep_bursts(p, 1);
+    end
+    wait_time_ns(base + LIST_SETTLE_NS);
+    for (int p = 0; p < NUM_PORTS; p++)
+      past_switch_trial(p, past_idle_cycles[p]);
+    drain(40000.0, "past base times behind a step");
+
+    note("verify mPackets received just before an express opening, without preemption");
+    base = now_ns() + LIST_LEAD_NS;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      program_list(p, verify_list(), longint'(base) + 1000 * p);
+      loopback[p] = 0;
+    end
+    fork
+      verify_trial(0, longint'(base), verify_leads[0]);
+      verify_trial(1, longint'(base) + 1000, verify_leads[1]);
+      verify_trial(2, longint'(base) + 2000, verify_leads[2]);
+      verify_trial(3, longint'(base) + 3000, verify_leads[3]);
+    join
+    drain(40000.0, "frames behind verify mPackets");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      loopback[p] = 1;
+      keep_bursts(p, 0);
+    end
+    finish_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -5328,6 +5585,8 @@ module davao_tas_tb;
       "ahb":      begin watchdog_ns = 0.8e6; fork run_ahb(); join_none end
       "review":   begin watchdog_ns = 1.4e6; fork run_review(); join_none end
       "switch":   begin watchdog_ns = 2.0e6; fork run_switch(); join_none end
+
+      "schedule": begin watchdog_ns = 0.8e6; fork run_schedule(); join_none end
       default: begin
         $display("%s: unknown run", test_name);
         $display("BENCH FAIL unknown run %s", test_name);
