@@ -150,9 +150,15 @@ these limits.
 
 A frame also closes at the ``IDLE_CLOSE``-th ``fabric_clk`` edge after its
 last transaction, and a transaction taken at that edge starts the next frame.
-Values 0 and 1 of ``IDLE_CLOSE`` act as 1. While a class's descriptor queue (four frames) is full, a
-window or idle close waits and the frame keeps growing up to its frame limit,
-never past it, so the stream never waits for a descriptor slot. A frame's line time is ``8 + 14 + 12 * n + pad + 4`` line
+Values 0 and 1 of ``IDLE_CLOSE`` act as 1. While a class's descriptor queue
+(four frames) is full, the open frame does not close. It grows only up to the
+frame limit and the longest window limit. Its ``tx_space`` bit falls as the
+frame comes within 4 transactions of that size, and the source waits until a
+frame leaves the queue. A class whose longest window less the allowances is
+under 86 line cycles (a limit under 5 transactions) can hold ``tx_ready`` low
+for a rule-abiding source when its queue fills, because the transactions
+already granted credit no longer fit the open frame. The stream then waits,
+and no transaction is lost. A frame's line time is ``8 + 14 + 12 * n + pad + 4`` line
 cycles for ``n`` transactions (preamble and SMD, header, transactions, pad to a
 60-byte frame, FCS). The window limits compare that line time against the
 window figure less ``WINDOW_MARGIN`` and less the class allowance. The

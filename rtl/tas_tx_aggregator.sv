@@ -223,6 +223,7 @@ module tas_tx_aggregator
   logic [CLASS_BITS-1:0]  second_class;
   logic                   second_no_window;
   logic [WINDOW_BITS-3:0] second_window;
+  logic [WINDOW_BITS-3:0] second_longest;
 
   assign fit_longest = (first_longest[WINDOW_BITS] | (first_longest[WINDOW_BITS-1:0] < WINDOW_BITS'(SHORT_FRAME_CYCLES - 2)))
                      ? '0 : first_longest[WINDOW_BITS-1:2];
@@ -241,29 +242,37 @@ module tas_tx_aggregator
     second_class <= first_class;
     second_no_window <= first_no_window;
     second_window <= (first_open & (fit_close < fit_longest)) ? fit_close : fit_longest;
+    second_longest <= fit_longest;
   end
 
-  // Scan stage 3: limit on three times the frame count, frame limit included
+  // Scan stage 3: limits on three times the frame count, frame limit included
   logic [WINDOW_BITS-3:0] window_spare;
+  logic [WINDOW_BITS-3:0] longest_spare;
   logic [6:0]             cap_frames;
   logic [8:0]             cap_limit;
   logic [8:0]             new_limit;
+  logic [8:0]             new_longest_limit;
 
   assign window_spare = (second_window < 10'd9) ? '0 : second_window - 10'd9;
+  assign longest_spare = (second_longest < 10'd9) ? '0 : second_longest - 10'd9;
   assign cap_frames = frame_limit[second_class];
   assign cap_limit = {2'b00, cap_frames} + {1'b0, cap_frames, 1'b0} - 9'd1;
   assign new_limit = (window_spare < {1'b0, cap_limit}) ? window_spare[8:0] : cap_limit;
+  assign new_longest_limit = (longest_spare < {1'b0, cap_limit}) ? longest_spare[8:0] : cap_limit;
 
   logic [NUM_CLASSES-1:0][8:0] limit;
+  logic [NUM_CLASSES-1:0][8:0] longest_limit;
   logic [NUM_CLASSES-1:0]      no_window;
 
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_limit
     always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
       if (!fabric_rst_n) begin
         limit[class_index] <= '0;
+        longest_limit[class_index] <= '0;
         no_window[class_index] <= 1'b0;
       end else if (second_valid & (second_class == CLASS_BITS'(class_index))) begin
         limit[class_index] <= new_limit;
+        longest_limit[class_index] <= new_longest_limit;
         no_window[class_index] <= second_no_window;
       end
     end
@@ -467,10 +476,9 @@ module tas_tx_aggregator
 
     assign free = release_plus_size - allocated;
 
-    // Close when the frame cannot take one more transaction, or has been idle.
-    // While the descriptor queue is full a close waits and the frame may grow up to its frame limit,
-    // so the stream never waits for a descriptor slot. Closing can precede the last buffer write by
-    // up to five cycles, which the line side covers because it reads payload after preamble and header.
+    // Close when the frame cannot take one more transaction, or has been idle. A close waits while the
+    // descriptor queue is full. Closing can precede the last buffer write by up to five cycles, which the
+    // line side covers because it reads payload after preamble and header.
     assign frame_count3 = {2'b00, frame_count} + {1'b0, frame_count, 1'b0};
     assign window_full = (frame_count3 > limit[class_index]);
     assign idle_expired = (idle_left[15:1] == 15'd0);
@@ -528,10 +536,15 @@ module tas_tx_aggregator
       .read_empty(descriptor_empty[class_index])
     );
 
-    // Credit and room, counting the transaction presented now
+    logic [9:0] count_next3;
+
+    // Credit and room, counting the transaction presented now. While the descriptor queue is full the open
+    // frame grows only up to its longest window limit, because a longer frame would never be sent. A frame of
+    // n transactions fits while 3 x (n - 1) is within the limit, so the reserve adds 3 x (CREDIT_RESERVE - 1).
     assign count_next = (frame_open ? {1'b0, frame_count} : 8'd0) + {7'd0, arrive[class_index]};
-    assign descriptor_credit = ~fifo_full | (count_next + 8'(CREDIT_RESERVE) <= {1'b0, frame_limit[class_index]});
-    assign descriptor_room = ~fifo_full | (count_next < {1'b0, frame_limit[class_index]});
+    assign count_next3 = {2'b00, count_next} + {1'b0, count_next, 1'b0};
+    assign descriptor_credit = ~fifo_full | (count_next3 + 10'(3 * (CREDIT_RESERVE - 1)) <= {1'b0, longest_limit[class_index]});
+    assign descriptor_room = ~fifo_full | (count_next3 <= {1'b0, longest_limit[class_index]});
     assign space_credit = (free >= 9'(CREDIT_RESERVE) + {8'd0, arrive[class_index]});
     assign space_room = (free >= 9'd1 + {8'd0, arrive[class_index]});
 

@@ -276,24 +276,40 @@ module tas_tx_selector
     logic [6:0] bulk_count;
     logic       sent;
     logic       step;
+    logic       remainder_here;
+    logic       sending;
+    logic       sending_next;
+    logic       held;
 
     assign abandoned = abandon_release & (remainder_class == CLASS_BITS'(class_index));
     assign bulk = abandoned | drop_now[class_index] | drain_now[class_index];
     assign bulk_count = abandoned ? abandon_count : descriptor[class_index].transactions;
     assign sent = release_one & (release_class == CLASS_BITS'(class_index));
-    assign step = (pending != 9'd0) & ~sent & ~bulk;
+    assign step = (pending != 9'd0) & ~sent & ~bulk & ~held;
     assign pending_zero[class_index] = (pending == 9'd0);
+
+    // Track a frame of this class in the merge, from its start until the merge is idle with no remainder of it.
+    // A dropped or drained frame lies behind that frame in the ring, so its release waits until the merge has
+    // released every transaction of that frame, to avoid freeing words that are still to be read.
+    assign remainder_here = remainder_waiting & (remainder_class == CLASS_BITS'(class_index));
+    assign sending_next = start_now[class_index] | (sending & ~abandoned & ~(merge_idle & ~remainder_here));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending <= '0;
         count <= '0;
+        sending <= 1'b0;
+        held <= 1'b0;
         release_gray[class_index] <= '0;
       end else if (!fabric_up) begin
         pending <= '0;
         count <= '0;
+        sending <= 1'b0;
+        held <= 1'b0;
         release_gray[class_index] <= '0;
       end else begin
+        sending <= sending_next;
+        held <= (drop_now[class_index] | drain_now[class_index] | held) & sending_next;
         if (bulk) begin
           pending <= pending + {2'b00, bulk_count};
         end else if (step) begin
