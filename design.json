@@ -94,6 +94,7 @@
       "+test=ahb",
       "+test=review",
       "+test=switch",
+      "+test=frames",
       "+test=schedule"
     ]
   },

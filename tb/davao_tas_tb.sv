@@ -5545,6 +5545,327 @@ module davao_tas_tb;
       loopback[p] = 1;
       keep_bursts(p, 0);
     end
+  // Transmit frame cases
+  typedef logic [63:0] payload_t[$];
+
+  localparam logic [7:0] EXPRESS_GATE = 8'(1 << EXPRESS);
+  localparam int FRAMES_MARGIN = 32;
+
+  function automatic void append_payload(ref payload_t into, input payload_t more);
+    foreach (more[i])
+      into.push_back(more[i]);
+  endfunction
+
+  // Queue transactions for the source and return a copy of their data
+  function automatic payload_t send_kept(input int port, input int klass, input int count);
+    payload_t data;
+    int queue;
+    queue = queue_of(port, klass);
+    send(port, klass, count);
+    for (int i = pending[queue].size() - count; i < pending[queue].size(); i++)
+      data.push_back(pending[queue][i]);
+    return data;
+  endfunction
+
+  // Push one frame's worth of transactions, keep their data and let the frame close on the idle time
+  task automatic send_frame_kept(input int port, input int klass, input int count, output payload_t data);
+    data = send_kept(port, klass, count);
+    while (pending[queue_of(port, klass)].size() > 0)
+      @(posedge fabric_clk);
+    wait_fabric(idle_close_value[port] + 16);
+  endtask
+
+  // Transactions of a frame sent whole, in wire order
+  function automatic payload_t burst_payload(Frame burst);
+    payload_t data;
+    int at;
+    bit last;
+
+    // Skip the preamble, SMD-E and header template
+    at = 22;
+    last = 0;
+    while (!last && at + 12 <= burst.data.size()) begin
+      logic [63:0] word;
+      last = burst.data[at + 3][7];
+      for (int i = 0; i < 8; i++)
+        word[63 - 8 * i -: 8] = burst.data[at + 4 + i];
+      data.push_back(word);
+      at += 12;
+    end
+    return data;
+  endfunction
+
+  // Every transaction of one class that the port sent from a line cycle on
+  function automatic payload_t wire_payload(input int port, input int klass, input longint from_cycle);
+    payload_t data;
+    for (int i = 0; i < burst_count(port); i++) begin
+      Frame burst;
+      burst = burst_at(port, i);
+      if (burst.first_cycle >= from_cycle && burst_class(burst) == klass)
+        append_payload(data, burst_payload(burst));
+    end
+    return data;
+  endfunction
+
+  // The serial number of the bench's payload sits in bits 55:32
+  function automatic void compare_payload(input payload_t expected, input payload_t actual, input string rule,
+                                          input string what);
+    int first;
+    first = 0;
+    while (first < expected.size() && first < actual.size() && expected[first] == actual[first])
+      first++;
+    if (first < expected.size() && first < actual.size())
+      check(0, rule, $sformatf("%s: transaction %0d of %0d carries serial %0d (%016x), expected serial %0d (%016x)",
+                               what, first, expected.size(), actual[first][55:32], actual[first],
+                               expected[first][55:32], expected[first]));
+    else
+      check(first == expected.size() && first == actual.size(), rule,
+            $sformatf("%s: %0d transactions sent, %0d expected, the first %0d in order", what, actual.size(),
+                      expected.size(), first));
+  endfunction
+
+  // Wait until one port has sent and received everything accepted for it
+  task automatic drain_port(input int port, input real limit_ns, input string what);
+    real start;
+    int left;
+    start = $realtime;
+    do begin
+      wait_fabric(16);
+      left = 0;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        left += outstanding(port, c);
+    end while ((left > 0 || wire_frames[port][0].size() + wire_frames[port][1].size() > 0) && $realtime - start < limit_ns);
+    wait_fabric(64);
+    check(left == 0, $sformatf("%s: every transaction of a rule-abiding source is sent", what),
+          $sformatf("port %0d: %0d transactions not seen on the wire after %0d ns", port, left, longint'(limit_ns)));
+    check(wire_frames[port][0].size() + wire_frames[port][1].size() == 0, $sformatf("%s: every frame received", what),
+          $sformatf("port %0d: %0d sent frames not received", port, wire_frames[port][0].size() + wire_frames[port][1].size()));
+  endtask
+
+  function automatic word_queue_t full_queue_list();
+    return '{entry(8'h00, 8000), entry(EXPRESS_GATE, 240)};
+  endfunction
+
+  function automatic word_queue_t full_queue_preempt_list();
+    return '{entry(8'h01, 1000), entry(EXPRESS_GATE, 180)};
+  endfunction
+
+  function automatic word_queue_t drop_running_list();
+    return '{entry(8'h00, 6000), entry(EXPRESS_GATE, 2400)};
+  endfunction
+
+  function automatic word_queue_t drop_new_list();
+    return '{entry(EXPRESS_GATE, 600), entry(8'h00, 4800)};
+  endfunction
+
+  // Express frames against their window while the descriptor queue is full. A frame may take at most 15
+  // transactions, since 26 + 12n line cycles must fit the 240-cycle window less WINDOW_MARGIN.
+  task automatic full_queue_case(input int port, input real base);
+    payload_t kept;
+    payload_t part;
+    payload_t later;
+    int queue;
+    int accepted;
+    int window_limit;
+    longint opening_cycle;
+    longint from_cycle;
+    longint cycle_ns;
+
+    queue = queue_of(port, EXPRESS);
+    window_limit = 240 - FRAMES_MARGIN;
+    cycle_ns = list_cycle_ns(full_queue_list());
+    wait_time_ns(base + 8.0 * 150);
+
+    note($sformatf("port %0d: four one-transaction express frames fill the descriptor queue in the closed entry", port));
+    for (int i = 0; i < 4; i++) begin
+      send_frame_kept(port, EXPRESS, 1, part);
+      append_payload(kept, part);
+    end
+
+    note($sformatf("port %0d: 20 more express transactions under the credit rule", port));
+    append_payload(kept, send_kept(port, EXPRESS, 20));
+    opening_cycle = cycle_at(base + 8.0 * 8000);
+    wait_line_cycle(opening_cycle - 40);
+    accepted = 20 - pending[queue].size();
+    check(line_cycles(accepted) <= window_limit, "frame building: the open frame stops at its window limit while the descriptor queue is full",
+          $sformatf("port %0d: %0d transactions taken into the open frame, %0d line cycles against %0d",
+                    port, accepted, line_cycles(accepted), window_limit));
+    check(tx_space[queue] === 1'b0 && pending[queue].size() > 0,
+          "tx_space falls while the descriptor queue is full and the open frame is at its window limit",
+          $sformatf("port %0d: tx_space bit %b with %0d of 20 transactions taken", port, tx_space[queue], accepted));
+
+    wait_line_cycle(opening_cycle + 100);
+    check(start_latency(first_burst(port, EXPRESS, 0), opening_cycle) inside {[0:GATE_LATENCY_MAX]},
+          "a queued frame starts within 5 line cycles of its gate opening",
+          $sformatf("port %0d: first express frame %0d line cycles after the opening", port,
+                    start_latency(first_burst(port, EXPRESS, 0), opening_cycle)));
+
+    note($sformatf("port %0d: drain the 24 transactions", port));
+    drain_port(port, 5.0 * cycle_ns, "window limit with a full descriptor queue");
+    compare_payload(kept, wire_payload(port, EXPRESS, 0), "every accepted transaction is sent once, in order",
+                    $sformatf("port %0d express", port));
+    for (int i = 0; i < burst_count(port); i++) begin
+      int count;
+      count = burst_payload(burst_at(port, i)).size();
+      check(line_cycles(count) <= window_limit, "frame building: line time within the longest window less WINDOW_MARGIN",
+            $sformatf("port %0d: express frame of %0d transactions takes %0d line cycles, limit %0d",
+                      port, count, line_cycles(count), window_limit));
+    end
+
+    note($sformatf("port %0d: the express class keeps sending", port));
+    from_cycle = line_cycle;
+    later = send_kept(port, EXPRESS, 3);
+    drain_port(port, 2.0 * cycle_ns, "express class after a full descriptor queue");
+    compare_payload(later, wire_payload(port, EXPRESS, from_cycle), "the express class keeps sending",
+                    $sformatf("port %0d express", port));
+    expect_stat(port, TX_DROPPED, 0, "TX_DROPPED without a list switch");
+  endtask
+
+  // The same with preemption on. The express allowance of 80 and the margin leave 68 line cycles of the 180-cycle
+  // window, less than the 72 of a one-transaction frame, so every express frame closes on its first transaction.
+  task automatic full_queue_preempt_case(input int port, input real base);
+    payload_t kept;
+    payload_t part;
+
+    wait_time_ns(base + 8.0 * 150);
+    note($sformatf("port %0d: preemption on, four express frames and 20 more transactions behind 180-unit windows", port));
+    for (int i = 0; i < 4; i++) begin
+      send_frame_kept(port, EXPRESS, 1, part);
+      append_payload(kept, part);
+    end
+    append_payload(kept, send_kept(port, EXPRESS, 20));
+    drain_port(port, 20.0 * list_cycle_ns(full_queue_preempt_list()), "short express windows with preemption");
+    compare_payload(kept, wire_payload(port, EXPRESS, 0), "every accepted transaction is sent once, in order",
+                    $sformatf("port %0d express", port));
+    expect_stat(port, TX_DROPPED, 0, "TX_DROPPED without a list switch");
+  endtask
+
+  // A frame dropped at a list switch while the frame ahead of it in the same buffer is on the wire
+  task automatic drop_case(input int port, input real base);
+    payload_t first;
+    payload_t dropped;
+    payload_t third;
+    payload_t fourth;
+    payload_t later;
+    payload_t expected;
+    payload_t remaining;
+    bit is_dropped[logic [63:0]];
+    Frame sent;
+    int queue;
+    real new_base;
+    longint new_cycle;
+
+    queue = queue_of(port, EXPRESS);
+    wait_time_ns(base + 8.0 * 150);
+
+    note($sformatf("port %0d: express frames of 30, 110, 40 and 40 transactions in the closed entry", port));
+    send_frame_kept(port, EXPRESS, 30, first);
+    send_frame_kept(port, EXPRESS, 110, dropped);
+    send_frame_kept(port, EXPRESS, 40, third);
+    send_frame_kept(port, EXPRESS, 40, fourth);
+    later = send_kept(port, EXPRESS, 50);
+    wait_fabric(200);
+    note($sformatf("port %0d: %0d of 50 further transactions taken, the rest wait for credit", port,
+                   50 - pending[queue].size()));
+
+    // Commit 2,100 line cycles ahead, inside the running list's closed entry
+    new_base = 8.0 * $ceil((now_ns() + 8.0 * 2100) / 8.0);
+    check(new_base < base + 8.0 * 6000, "bench: new base time inside the closed entry",
+          $sformatf("port %0d: base %0d ns, closed entry ends at %0d ns", port, longint'(new_base),
+                    longint'(base + 8.0 * 6000)));
+    program_list(port, drop_new_list(), longint'(new_base));
+    new_cycle = cycle_at(new_base);
+    wait_time_ns(new_base + 8.0 * 600 + 200.0);
+
+    expect_stat(port, TX_DROPPED, 1, "TX_DROPPED: a queued frame longer than the new longest window");
+    sent = first_burst(port, EXPRESS, new_cycle);
+    check(sent != null, "a frame that fits the new window starts at the base time",
+          $sformatf("port %0d: no express frame after the switch", port));
+    if (sent == null)
+      return;
+    compare_payload(first, burst_payload(sent),
+                    "a frame on the wire carries its own transactions while the frame behind it is dropped",
+                    $sformatf("port %0d first frame at the switch", port));
+
+    // Take the dropped frame out of the scoreboard
+    foreach (dropped[i])
+      is_dropped[dropped[i]] = 1;
+    foreach (expected_tx[queue][i])
+      if (!is_dropped.exists(expected_tx[queue][i]))
+        remaining.push_back(expected_tx[queue][i]);
+    expected_tx[queue] = remaining;
+
+    note($sformatf("port %0d: drain the frames behind the dropped one", port));
+    drain_port(port, 5.0 * list_cycle_ns(drop_new_list()), "frames behind a dropped frame");
+    expected = third;
+    append_payload(expected, fourth);
+    append_payload(expected, later);
+    compare_payload(expected, wire_payload(port, EXPRESS, sent.last_cycle + 1),
+                    "every frame sent after a drop carries its own transactions, in order", $sformatf("port %0d express", port));
+    expect_stat(port, TX_DROPPED, 1, "TX_DROPPED: only the frame that no longer fits");
+  endtask
+
+  // A region moved as the register map allows: port disabled, class 0 empty
+  task automatic region_case(input int port);
+    int earlier;
+    longint from_cycle;
+    payload_t kept;
+
+    wait_list_running(port);
+    earlier = (NUM_CLASSES == 2) ? 130 : 30;
+    note($sformatf("port %0d: %0d transactions through class 0 before the region change", port, earlier));
+    send(port, 0, earlier);
+    drain_port(port, 40000.0, "traffic before the region change");
+
+    note($sformatf("port %0d: disable, move class 0, enable, and send 10 transactions", port));
+    ahb.write_ok(port_reg(port, PORT_CONTROL), 32'h0);
+    commit();
+    region_value[port][0] = (NUM_CLASSES == 2) ? region(288, 152) : region(484, 28);
+    ahb.write_ok(port_reg(port, REGION_BASE), region_value[port][0]);
+    ahb.write_ok(port_reg(port, PORT_CONTROL), 32'h1);
+    commit();
+    from_cycle = line_cycle;
+    kept = send_kept(port, 0, 10);
+    drain_port(port, 40000.0, "traffic after the region change");
+    compare_payload(kept, wire_payload(port, 0, from_cycle),
+                    "every frame carries its own transactions after a region change with the port disabled",
+                    $sformatf("port %0d class 0", port));
+  endtask
+
+  task automatic run_frames();
+    real base;
+
+    note("bring-up: express lists on ports 0 to 2, every class open on port 3");
+    reset_all();
+    default_templates();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      default_settings(p);
+      if (p == 1)
+        port_control_value[p] = control(1, 0, 0);
+      write_templates(p);
+      write_settings(p);
+      ahb.write_ok(port_reg(p, WINDOW_MARGIN), 32'(FRAMES_MARGIN));
+      keep_bursts(p, 1);
+    end
+    commit();
+    base = 8.0 * $ceil((now_ns() + LIST_LEAD_NS) / 8.0);
+    program_list(0, full_queue_list(), longint'(base));
+    program_list(1, full_queue_preempt_list(), longint'(base));
+    program_list(2, drop_running_list(), longint'(base));
+    program_list(3, always_open(), 0);
+    for (int p = 0; p < 3; p++) begin
+      schedule_checked[p] = 1;
+      schedule_from_cycle[p] = cycle_at(base);
+    end
+    source.enable = 1;
+    source.check_ready = 1;
+
+    fork
+      full_queue_case(0, base);
+      full_queue_preempt_case(1, base);
+      drop_case(2, base);
+      region_case(3);
+    join
     finish_run();
   endtask
 
@@ -5585,7 +5906,7 @@ module davao_tas_tb;
       "ahb":      begin watchdog_ns = 0.8e6; fork run_ahb(); join_none end
       "review":   begin watchdog_ns = 1.4e6; fork run_review(); join_none end
       "switch":   begin watchdog_ns = 2.0e6; fork run_switch(); join_none end
-
+      "frames":   begin watchdog_ns = 0.8e6; fork run_frames(); join_none end
       "schedule": begin watchdog_ns = 0.8e6; fork run_schedule(); join_none end
       default: begin
         $display("%s: unknown run", test_name);

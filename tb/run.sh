@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BENCH_BUILD:-/tmp/davao_tas_bench}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RUNS="workload figures preempt resets power tap ahb review switch schedule"
+RUNS="workload figures preempt resets power tap ahb review switch frames schedule"
 
 # Pick the runs
 if [ $# -gt 0 ] && [ "$1" != "all" ]; then
