@@ -3,7 +3,7 @@
 module tas_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_BITS = 2,
-  parameter logic RETIME_WRITE_POINTER = 1'b0
+  parameter int RETIME_WRITE_POINTER = 0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -109,15 +109,22 @@ module tas_async_fifo #(
     );
   end
 
-  // Retime the synchronised write pointer when asked
-  if (RETIME_WRITE_POINTER) begin : g_write_retime
+  // Retime the synchronised write pointer by RETIME_WRITE_POINTER registers
+  if (RETIME_WRITE_POINTER > 0) begin : g_write_retime
+    logic [RETIME_WRITE_POINTER-1:0][DEPTH_BITS:0] write_gray_delay;
+
     always_ff @(posedge read_clk or negedge read_rst_n) begin
       if (!read_rst_n) begin
-        write_gray_seen <= '0;
+        write_gray_delay <= '0;
       end else begin
-        write_gray_seen <= write_gray_synced;
+        write_gray_delay[0] <= write_gray_synced;
+        for (int stage = 1; stage < RETIME_WRITE_POINTER; stage++) begin
+          write_gray_delay[stage] <= write_gray_delay[stage - 1];
+        end
       end
     end
+
+    assign write_gray_seen = write_gray_delay[RETIME_WRITE_POINTER-1];
   end else begin : g_write_direct
     assign write_gray_seen = write_gray_synced;
   end

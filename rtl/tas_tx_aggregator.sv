@@ -48,6 +48,7 @@ module tas_tx_aggregator
   logic [NUM_CLASSES-1:0][8:0] region_size;
   logic [NUM_CLASSES-1:0][6:0] frame_limit;
   logic [NUM_CLASSES-1:0]      class_buffer;
+  logic [NUM_CLASSES-1:0]      region_moved;
 
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_region
     if (class_index == EXPRESS_CLASS) begin : g_express
@@ -56,9 +57,12 @@ module tas_tx_aggregator
       assign region_size[class_index] = 9'd256;
       assign frame_limit[class_index] = 7'(MAX_FRAME_TRANSACTIONS);
       assign class_buffer[class_index] = 1'(EXPRESS_BUFFER);
+      assign region_moved[class_index] = 1'b0;
     end else begin : g_preempt
       logic [9:0] spare_words;
       logic [7:0] half_spare;
+      logic [8:0] base_held;
+      logic [9:0] words_held;
 
       assign region_base[class_index] = cfg.region_base[class_index];
       assign region_words[class_index] = cfg.region_words[class_index];
@@ -79,6 +83,19 @@ module tas_tx_aggregator
       end
 
       assign class_buffer[class_index] = 1'(PREEMPT_BUFFER);
+
+      // Flag a committed region change
+      always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+        if (!fabric_rst_n) begin
+          base_held <= '0;
+          words_held <= '0;
+        end else begin
+          base_held <= cfg.region_base[class_index];
+          words_held <= cfg.region_words[class_index];
+        end
+      end
+
+      assign region_moved[class_index] = (base_held != cfg.region_base[class_index]) | (words_held != cfg.region_words[class_index]);
     end
   end
 
@@ -435,6 +452,8 @@ module tas_tx_aggregator
     assign fill_step = {1'b0, fill_offset} + 10'd2;
     assign fill_addr[class_index] = region_base[class_index] + fill_offset;
 
+    // Restart at the region base when the region changes. The region may only change while the class
+    // holds no unsent words, and an old offset can lie outside the new region.
     always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
       if (!fabric_rst_n) begin
         fill_offset <= '0;
@@ -442,9 +461,15 @@ module tas_tx_aggregator
       end else if (!line_up) begin
         fill_offset <= '0;
         allocated <= '0;
-      end else if (accept[class_index]) begin
-        fill_offset <= (fill_step >= region_words[class_index]) ? 9'(fill_step - region_words[class_index]) : fill_step[8:0];
-        allocated <= allocated + 9'd1;
+      end else begin
+        if (region_moved[class_index]) begin
+          fill_offset <= '0;
+        end else if (accept[class_index]) begin
+          fill_offset <= (fill_step >= region_words[class_index]) ? 9'(fill_step - region_words[class_index]) : fill_step[8:0];
+        end
+        if (accept[class_index]) begin
+          allocated <= allocated + 9'd1;
+        end
       end
     end
 
@@ -517,9 +542,13 @@ module tas_tx_aggregator
     assign closed.start_word = frame_start;
     assign closed.transactions = frame_count;
 
+    // Register the synchronised write pointer twice more. A fabric reset alone clears the write pointer at
+    // once, and its synchroniser can take the cleared value a line edge before the fabric-up synchroniser
+    // sees the reset, so a descriptor sent long ago could otherwise start while fabric_up is still high.
     tas_async_fifo #(
       .WIDTH($bits(tx_descriptor_t)),
-      .DEPTH_BITS(2)
+      .DEPTH_BITS(2),
+      .RETIME_WRITE_POINTER(2)
     ) u_descriptor_fifo (
       .write_clk(fabric_clk),
       .write_rst_n(fabric_rst_n),

@@ -110,14 +110,14 @@ reason = "Window figures are captured on the line side while the synchronised re
 scheme = "synchroniser"
 from = ["u_datapath.g_port[*].u_tx_aggregator.g_class[*].u_descriptor_fifo.write_gray", "u_datapath.g_port[*].u_tx_aggregator.g_class[*].u_descriptor_fifo.read_gray"]
 to = ["u_datapath.g_port[*].u_tx_aggregator.g_class[*].u_descriptor_fifo.g_pointer_sync[*].*.stage1"]
-reason = "Gray write and read pointers of the descriptor FIFO, one two-flop synchroniser per bit in the other domain."
+reason = "Gray write and read pointers of the descriptor FIFO, one two-flop synchroniser per bit in the other domain. A fabric reset alone clears the write pointer at once, while the read pointer clears only when fabric_up falls, and fabric_up comes through its own synchroniser and a copy register. Either synchroniser can capture the reset a line edge before the other. The line side therefore registers the synchronised write pointer twice more before its empty compare, so the cleared pointer reaches the selector no earlier than the edge at which the selector's fabric_up falls, and the selector's head register, which samples both, never takes the stale descriptor."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_datapath.g_port[*].u_tx_aggregator.g_class[*].u_descriptor_fifo.g_entry[*].entry_data"]
 to = ["u_datapath.g_port[*].u_tx_merge.*", "u_datapath.g_port[*].u_tx_selector.*"]
 gated_by = ["u_datapath.g_port[*].u_tx_aggregator.g_class[*].u_descriptor_fifo.g_pointer_sync[*].u_write_to_read"]
-reason = "Descriptor FIFO entries are written before the Gray write pointer moves and are not written again until the read pointer has passed them. The line side selects an entry by its read pointer and uses it only while the synchronised write pointer shows it written."
+reason = "Descriptor FIFO entries are written before the Gray write pointer moves and are not written again until the read pointer has passed them. The line side selects an entry by its read pointer and uses it only while the synchronised write pointer, registered twice more, shows it written."
 
 # Marker FIFOs
 # The binary and Gray pointers share their top bit, which synthesis keeps
