@@ -151,14 +151,17 @@ these limits.
 A frame also closes at the ``IDLE_CLOSE``-th ``fabric_clk`` edge after its
 last transaction, and a transaction taken at that edge starts the next frame.
 Values 0 and 1 of ``IDLE_CLOSE`` act as 1. While a class's descriptor queue
-(four frames) is full, the open frame does not close. It grows only up to the
-frame limit and the longest window limit. Its ``tx_space`` bit falls as the
-frame comes within 4 transactions of that size, and the source waits until a
-frame leaves the queue. A class whose longest window less the allowances is
-under 86 line cycles (a limit under 5 transactions) can hold ``tx_ready`` low
-for a rule-abiding source when its queue fills, because the transactions
-already granted credit no longer fit the open frame. The stream then waits,
-and no transaction is lost. A frame's line time is ``8 + 14 + 12 * n + pad + 4`` line
+(four frames) is full, the open frame does not close, and it grows only up to
+the frame limit and the longest window limit. The class's ``tx_space`` bit
+falls while the queue is full, or about to be, and the open frame is within 4
+transactions of its longest window limit. The source then waits until a frame
+leaves the queue. Because a frame can close on its first transaction, the bit
+counts each free descriptor slot as one transaction. With ``k`` slots free it
+is high only if ``k - 1`` plus the longest window limit in transactions is at
+least 4, so a class whose limit is one transaction waits until all four slots
+are free, and a class whose limit is two transactions until three are.
+
+A frame's line time is ``8 + 14 + 12 * n + pad + 4`` line
 cycles for ``n`` transactions (preamble and SMD, header, transactions, pad to a
 60-byte frame, FCS). The window limits compare that line time against the
 window figure less ``WINDOW_MARGIN`` and less the class allowance. The

@@ -12,6 +12,7 @@ module tas_async_fifo #(
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
+  output logic [DEPTH_BITS:0] write_free,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
@@ -33,6 +34,7 @@ module tas_async_fifo #(
   logic [DEPTH_BITS:0] read_gray_synced;
   logic [DEPTH_BITS:0] write_binary_next;
   logic [DEPTH_BITS:0] read_binary_next;
+  logic [DEPTH_BITS:0] read_binary_synced;
 
   // Write side
   assign write_binary_next = write_binary + 1'b1;
@@ -72,6 +74,15 @@ module tas_async_fifo #(
   end
 
   assign write_full = (write_gray == {~read_gray_synced[DEPTH_BITS:DEPTH_BITS-1], read_gray_synced[DEPTH_BITS-2:0]});
+
+  // Count free entries as seen from the write side
+  assign read_binary_synced[DEPTH_BITS] = read_gray_synced[DEPTH_BITS];
+
+  for (genvar bit_index = 0; bit_index < DEPTH_BITS; bit_index++) begin : g_read_binary
+    assign read_binary_synced[bit_index] = read_binary_synced[bit_index + 1] ^ read_gray_synced[bit_index];
+  end
+
+  assign write_free = (DEPTH_BITS + 1)'(DEPTH) - (write_binary - read_binary_synced);
 
   // Read side
   assign read_binary_next = read_binary + 1'b1;

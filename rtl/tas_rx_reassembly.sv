@@ -689,6 +689,7 @@ module tas_rx_reassembly
     .write_enable(marker_write),
     .write_data(marker_next),
     .write_full(),
+    .write_free(),
     .read_clk(fabric_clk),
     .read_rst_n(fabric_rst_n),
     .read_clear(~line_up),

@@ -441,6 +441,7 @@ module tas_tx_aggregator
     logic        idle_expired;
     logic        close;
     logic        fifo_full;
+    logic [2:0]  fifo_free;
     logic [7:0]  count_next;
     logic        descriptor_credit;
     logic        descriptor_room;
@@ -557,6 +558,7 @@ module tas_tx_aggregator
       .write_enable(close),
       .write_data(closed),
       .write_full(fifo_full),
+      .write_free(fifo_free),
       .read_clk(line_clk),
       .read_rst_n(line_rst_n),
       .read_clear(~fabric_up),
@@ -565,15 +567,37 @@ module tas_tx_aggregator
       .read_empty(descriptor_empty[class_index])
     );
 
-    logic [9:0] count_next3;
+    logic [2:0] free_after;
+    logic [7:0] count_after;
+    logic [9:0] count_after3;
+    logic [7:0] extra_needed;
+    logic [9:0] extra_needed3;
 
-    // Credit and room, counting the transaction presented now. While the descriptor queue is full the open
-    // frame grows only up to its longest window limit, because a longer frame would never be sent. A frame of
-    // n transactions fits while 3 x (n - 1) is within the limit, so the reserve adds 3 x (CREDIT_RESERVE - 1).
+    // Take the descriptor slots and the open frame as they stand after this cycle's close
     assign count_next = (frame_open ? {1'b0, frame_count} : 8'd0) + {7'd0, arrive[class_index]};
-    assign count_next3 = {2'b00, count_next} + {1'b0, count_next, 1'b0};
-    assign descriptor_credit = ~fifo_full | (count_next3 + 10'(3 * (CREDIT_RESERVE - 1)) <= {1'b0, longest_limit[class_index]});
-    assign descriptor_room = ~fifo_full | (count_next3 <= {1'b0, longest_limit[class_index]});
+    assign free_after = fifo_free - {2'b00, close};
+    assign count_after = close ? {7'd0, arrive[class_index]} : count_next;
+    assign count_after3 = {2'b00, count_after} + {1'b0, count_after, 1'b0};
+
+    // Grant credit only if the reserve fits in the worst packing, counted as transactions that the last open
+    // frame must take beyond its first. With k slots left every frame may close on its first transaction
+    // (IDLE_CLOSE 1, or a window that fits one), so the slots take k - 1 of the reserve and the frame held open
+    // at the end takes the rest. A frame of n transactions fits while 3 x (n - 1) is within the limit.
+    always_comb begin
+      if (free_after == 3'd0) begin
+        extra_needed = count_after + 8'(CREDIT_RESERVE - 1);
+      end else if (free_after >= 3'(CREDIT_RESERVE)) begin
+        extra_needed = 8'd0;
+      end else begin
+        extra_needed = 8'(CREDIT_RESERVE) - {5'd0, free_after};
+      end
+    end
+
+    assign extra_needed3 = {2'b00, extra_needed} + {1'b0, extra_needed, 1'b0};
+
+    // Hold the open frame to its longest window limit once no slot is left, because a longer frame is never sent
+    assign descriptor_credit = (extra_needed3 <= {1'b0, longest_limit[class_index]});
+    assign descriptor_room = (free_after != 3'd0) | (count_after3 <= {1'b0, longest_limit[class_index]});
     assign space_credit = (free >= 9'(CREDIT_RESERVE) + {8'd0, arrive[class_index]});
     assign space_room = (free >= 9'd1 + {8'd0, arrive[class_index]});
 
