@@ -86,7 +86,8 @@ wire-rc: $(RESULTS)/5_route.odb $(WORK)/results/ihp-sg13g2/davao_tas/eco/eco_bef
 # Repair on the routed database, written as the flow variant eco, whose
 # finishing steps then give its final database, netlist and GDS
 # Each step runs in a session of its own: extraction of the routed database,
-# a round of hold repair alone, a recovery, setup and hold repair in scan
+# delay ahead of the clock branches of early port registers, a round of hold
+# repair alone, a recovery, setup and hold repair in scan
 # shift mode, kept only within the functional check's bounds, then up to
 # ECO_ROUNDS - 1 rounds of setup repair by sizing, driver sizing and hold
 # repair (another only after a round that gained), which also answer the
@@ -113,6 +114,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	rm -rf $(ECO_OBJECTS)
 	cp -a $(WORK)/objects/ihp-sg13g2/davao_tas/base $(ECO_OBJECTS)
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_0.log
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_clock.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_clock.log
 	set -o pipefail; ( $(VARS) ECO_ROUND=1 $(ECO_SESSION) $(CURDIR)/flow/eco.tcl ) 2>&1 | tee $(ECO_LOGS)/5_4_eco_1.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_shift.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check.log

@@ -5,10 +5,7 @@ set round $::env(ECO_ROUND)
 file delete $::env(ECO_RESULTS)/eco_next_round
 
 eco_load $::env(ECO_RESULTS)/5_route.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
-set_propagated_clock [all_clocks]
-read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
+read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc] $::env(ECO_RESULTS)/eco_current.spef
 set start [summary start_$round]
 step_time "round_$round load"
 if {$round == 1 && [lindex $start 2] >= 0.0} {

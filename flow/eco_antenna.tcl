@@ -8,10 +8,7 @@ source $::env(FLOW_DIR)/eco_steps.tcl
 file delete $::env(ECO_RESULTS)/eco_antenna.odb
 
 eco_load $::env(ECO_RESULTS)/5_route.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
-set_propagated_clock [all_clocks]
-read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
+read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc] $::env(ECO_RESULTS)/eco_current.spef
 lassign [summary antenna_start] setup_start tns_start hold_start
 set start [antenna_count antenna_start]
 step_time "antenna load"

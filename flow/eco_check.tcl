@@ -8,10 +8,7 @@ if {![file exists $::env(ECO_RESULTS)/eco_shift.odb]} {
 }
 
 eco_load $::env(ECO_RESULTS)/eco_shift.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
-set_propagated_clock [all_clocks]
-read_corner_spefs $::env(ECO_RESULTS)/eco_shift.spef
+read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc] $::env(ECO_RESULTS)/eco_shift.spef
 lassign [summary shift_func] setup tns hold
 
 set fh [open $::env(ECO_RESULTS)/eco_current.figures]

@@ -7,9 +7,7 @@ source $::env(FLOW_DIR)/eco_steps.tcl
 file delete $::env(ECO_RESULTS)/eco_shift.odb
 
 eco_load $::env(ECO_RESULTS)/5_route.odb
-read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_shift.sdc
-set_propagated_clock [all_clocks]
-read_corner_spefs $::env(ECO_RESULTS)/eco_current.spef
+read_mode $::env(DAVAO_CONSTRAINTS)/davao_tas_shift.sdc $::env(ECO_RESULTS)/eco_current.spef
 summary shift_start
 step_time "shift load"
 

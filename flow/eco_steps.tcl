@@ -53,6 +53,22 @@ proc read_corner_spefs {spef} {
   }
 }
 
+# Read a mode's constraints against extracted parasitics
+# The port budgets take the register nearest the mean clock arrival as their
+# reference pin when the constraints are read, so the parasitics go in first.
+# Read after the constraints alone, the pin is chosen on wires with no
+# parasitics and the ECO's input hold can differ from the sign-off's. The
+# parasitics are read again after the constraints, because a load set after
+# them is timed wrongly until they are.
+proc read_mode {sdcs spef} {
+  read_corner_spefs $spef
+  foreach sdc $sdcs {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+  read_corner_spefs $spef
+}
+
 # Parasitics from the routed wires
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
