@@ -331,9 +331,29 @@ Run           What it checks
               ``LIST_COMMIT`` plus 50 for the ``COMMIT`` itself, the time must read 400 ns ahead, the
               new list's express opening must be met within 5 line cycles, and a frame that has not
               started before the step was seen done must wait for the new list's class 0 window.
+``frames``    Four cases side by side, one per port. Port 0 fills the express descriptor queue
+              with four one-transaction frames in a closed entry of 8,000 units, then offers 20
+              express transactions under the credit rule: every frame must fit the 240-unit window
+              less ``WINDOW_MARGIN`` (at most 15 transactions), ``tx_space`` must fall while the
+              queue is full, and all 24 transactions must be sent in order with nothing dropped.
+              Port 1 repeats it with preemption on and 180-unit express windows between
+              preemptable entries, with ``tx_ready`` never low. Port 2 queues express frames of
+              30, 110, 40 and 40 transactions, then 50 more, and commits a list whose express
+              window fits only the first. The second must be dropped (``TX_DROPPED`` 1) while the
+              first is on the wire, and every frame sent must carry its own transactions. Port 3
+              changes ``REGION_0`` while the port is disabled and empty, after traffic that left
+              the fill offset beyond the new size (152 words at base 288 for two classes, 28 at
+              484 for eight), and the next 10 transactions must come out in order.
+``schedule``  A ``STATUS`` read whose address phase ends at the edge that completes a ``COMMIT``
+              must read bit 2 set. A ``LIST_COMMIT`` with a past base time, 0, 3, 8 or 16 bus
+              cycles behind a ``COMMIT`` that steps the time 24,000 ns forward, must switch at the
+              first end of the running list's cycle after the commit, seen in ``LIST_STATUS`` and
+              in the phase of the new list's express opening. A verify mPacket that ends 8 to 60
+              line cycles before an express opening must not delay a waiting express frame past
+              5 line cycles after it, and the respond must still be sent.
 ============= =====================================================================================
 
-``tb/run.sh`` and the sign-off bench of ``design.json`` both run all nine.
+``tb/run.sh`` and the sign-off bench of ``design.json`` both run all eleven.
 
 Each Capture-DR clocks only the domains whose capture bit is set, so no capture
 launches in one domain and captures in the other, and paths between the line
@@ -662,6 +682,26 @@ Run either from the repository root with ``tests/unit/list_mailbox/run.sh`` or
 ``tests/unit/tas_config_sync/run.sh``, or with every other unit bench through
 ``make units``. Each builds with Verilator under ``/tmp/tas_control_path``,
 prints one line per case and ends with its count of passed and failed checks.
+
+Descriptor crossing unit bench
+------------------------------
+
+A fabric reset alone clears a descriptor FIFO's write pointer at once, and the
+line side learns of it through two synchronisers, the pointer's own and the
+fabric-up level's, which sample the event along different paths. A zero-delay
+simulation of the whole block captures both at the same line edge, so the top
+bench cannot show the order in which they arrive. The unit bench
+``tx_descriptor_crossing`` instantiates the aggregator and the selector with
+the fabric-up synchroniser and copy registers of the datapath, and drives the
+reset to the pointer flops and to the synchroniser's input on separate nets.
+It runs traffic through every class so that each queue is empty at a non-zero
+pointer, asserts the fabric reset alone, and repeats with the fabric-up level
+captured one line edge after the pointer, at the same edge and one edge
+before. No frame may start, pop, drop or split from the reset until new
+traffic, the aggregator's ``descriptor_valid`` may be high while the
+selector's ``fabric_up`` is high for no more line cycles than the level lags,
+and every frame started afterwards must be one that was queued. Run it with
+``tests/unit/tx_descriptor_crossing/run.sh``.
 
 Not checked
 -----------
