@@ -5545,6 +5545,9 @@ module davao_tas_tb;
       loopback[p] = 1;
       keep_bursts(p, 0);
     end
+    finish_run();
+  endtask
+
   // Transmit frame cases
   typedef logic [63:0] payload_t[$];
 
