@@ -15,7 +15,7 @@ VARS = cd $(FLOW_HOME) && source $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.
 OPENROAD = $(VARS) openroad -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds ci-flow check-placed check-floorplan \
-	early-signoff placement-image clean-flow views power-sources signoff eco release wire-rc
+	early-signoff placement-image clean-flow views power-sources signoff eco release wire-rc eco-clock
 
 # Flow stages
 synth:
@@ -86,8 +86,7 @@ wire-rc: $(RESULTS)/5_route.odb $(WORK)/results/ihp-sg13g2/davao_tas/eco/eco_bef
 # Repair on the routed database, written as the flow variant eco, whose
 # finishing steps then give its final database, netlist and GDS
 # Each step runs in a session of its own: extraction of the routed database,
-# delay ahead of the clock branches of early port registers, a round of hold
-# repair alone, a recovery, setup and hold repair in scan
+# a round of hold repair alone, a recovery, setup and hold repair in scan
 # shift mode, kept only within the functional check's bounds, then up to
 # ECO_ROUNDS - 1 rounds of setup repair by sizing, driver sizing and hold
 # repair (another only after a round that gained), which also answer the
@@ -114,7 +113,6 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	rm -rf $(ECO_OBJECTS)
 	cp -a $(WORK)/objects/ihp-sg13g2/davao_tas/base $(ECO_OBJECTS)
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_0.log
-	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_clock.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_clock.log
 	set -o pipefail; ( $(VARS) ECO_ROUND=1 $(ECO_SESSION) $(CURDIR)/flow/eco.tcl ) 2>&1 | tee $(ECO_LOGS)/5_4_eco_1.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_shift.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check.log
@@ -126,6 +124,15 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_antenna.tcl 2>&1 | tee $(ECO_LOGS)/5_7_eco_antenna.log
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Delay ahead of the clock branches of early port registers, on the ECO's
+# present database, outside the ECO's sequence
+# In trial eco19p it brought fabric_clk's port skew from 0.569 to 0.390 ns but
+# setup from -0.486 to -1.006 ns, and its reroute took 21 minutes, so it is
+# not in the sequence. Its later bounds (0.45 ns trigger, 0.2 ns before the
+# mean, branches at least half early) have not been run.
+eco-clock: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_clock.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_clock.log
 
 # Supply taps of the final database, the sign-off's power sources
 POWER_TOML = signoff/davao_tas_power.toml

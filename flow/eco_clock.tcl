@@ -38,14 +38,19 @@ proc port_registers {clock} {
   return [dict values $pins]
 }
 
-# Mean arrival and the farthest register from it, as text
+# Mean arrival, and the farthest register from it with its distance
 proc port_skew {clock pins} {
   set mean [mean_arrival $pins]
   set worst 0.0
+  set farthest {}
   foreach pin $pins {
-    set worst [expr {max($worst, abs([mean_arrival [list $pin]] - $mean))}]
+    set distance [expr {abs([mean_arrival [list $pin]] - $mean)}]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest [get_full_name $pin]
+    }
   }
-  return [list $mean $worst]
+  return [list $mean $worst $farthest]
 }
 
 # Clock buffer that drives a register's clock pin, or NULL
@@ -58,7 +63,11 @@ proc clock_driver {pin} {
   return [$driver getInst]
 }
 
-# Highest buffer above a register whose port registers are all early
+# Highest buffer above a register whose port registers are all early, and
+# at least half of whose registers are early port registers
+# Climbing further delays registers that need no delay. In trial eco19p, on
+# a rebuild of route18's layout, seven branches, one of them at the second
+# level of the line_clk tree, cost 0.47 ns of setup before any repair.
 proc early_branch {buffer early} {
   while {1} {
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
@@ -66,11 +75,19 @@ proc early_branch {buffer early} {
       return $buffer
     }
     set upper [$driver getInst]
-    foreach pin [tree_sinks [list [$upper findITerm A]]] {
+    set sinks [tree_sinks [list [$upper findITerm A]]]
+    set count 0
+    foreach pin $sinks {
       set name [get_full_name $pin]
       if {[dict exists $::port_pins $name] && ![dict exists $early $name]} {
         return $buffer
       }
+      if {[dict exists $early $name]} {
+        incr count
+      }
+    }
+    if {2 * $count < [llength $sinks]} {
+      return $buffer
     }
     set buffer $upper
   }
@@ -82,17 +99,21 @@ read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_
 set start [summary clock_start]
 step_time "clock load"
 
-# Find the early port registers of each clock
-# A register more than 0.3 ns before the mean is taken up to 0.05 ns before
-# it, which leaves the sign-off's 0.5 ns for what rerouting moves.
+# Find the early port registers of each clock whose farthest port register
+# is more than 0.45 ns from the mean
+# A register more than 0.3 ns before the mean is taken up to 0.2 ns before
+# it, which leaves 0.3 ns of the sign-off's 0.5 ns for what rerouting moves.
 set branches {}
 set skew_start {}
 foreach clock {line_clk fabric_clk} {
   set pins [port_registers $clock]
-  lassign [port_skew $clock $pins] mean worst
+  lassign [port_skew $clock $pins] mean worst farthest
   dict set skew_start $clock $worst
-  puts [format "ECO clock: %s, %d port registers, mean %.3f ns, farthest %.3f ns from it" \
-    $clock [llength $pins] $mean $worst]
+  puts [format "ECO clock: %s, %d port registers, mean %.3f ns, farthest %.3f ns from it (%s)" \
+    $clock [llength $pins] $mean $worst $farthest]
+  if {$worst <= 0.45} {
+    continue
+  }
   set ::port_pins {}
   set early {}
   foreach pin $pins {
@@ -108,11 +129,11 @@ foreach clock {line_clk fabric_clk} {
       continue
     }
     set branch [early_branch $buffer $early]
-    dict set branches [$branch getName] [list $clock [expr {$mean - 0.05}] [dict keys $early]]
+    dict set branches [$branch getName] [list $clock [expr {$mean - 0.2}] [dict keys $early]]
   }
 }
 if {![dict size $branches]} {
-  puts "ECO clock: every port register within 0.3 ns of its mean, nothing to change"
+  puts "ECO clock: no early branch to delay, nothing to change"
   exit
 }
 
@@ -141,9 +162,9 @@ set after [finish_step clock]
 # setup no more than 25 ps of WNS and 20% of TNS; the hold round follows
 set better 1
 foreach clock {line_clk fabric_clk} {
-  lassign [port_skew $clock [port_registers $clock]] mean worst
-  puts [format "ECO clock: %s after the step, mean %.3f ns, farthest %.3f ns from it (%.3f before)" \
-    $clock $mean $worst [dict get $skew_start $clock]]
+  lassign [port_skew $clock [port_registers $clock]] mean worst farthest
+  puts [format "ECO clock: %s after the step, mean %.3f ns, farthest %.3f ns from it (%s; %.3f before)" \
+    $clock $mean $worst $farthest [dict get $skew_start $clock]]
   if {$worst > [dict get $skew_start $clock] + 0.01} {
     set better 0
   }
