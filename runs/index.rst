@@ -518,3 +518,13 @@ the clock tree.
      - 0 router violations, 0 antenna nets; sign-off DRC and LVS clean
      - the frozen die
      - :doc:`eco18f`
+   * - trial eco19p
+     - the ECO clock step (``flow/eco_clock.tcl`` of ``a246352``) on run route19p's routed database, a rebuild of route18's flow from ``bf7c541``; dropped by its own bounds
+     - ``bf7c541`` database, step of ``a246352``
+     - -0.486 before, -1.006 after (own extraction)
+     - -3.7 before, -13.9 after
+     - -0.191 before, -0.240 after
+     - none
+     - 0 router violations
+     - the frozen die
+     - :doc:`eco19p`
