@@ -518,8 +518,8 @@ SRAM kit models (with ``FUNCTIONAL``) and the bench with Verilator into
 ``/tmp/davao_tas_bench`` (or ``BENCH_BUILD``), runs each selected run with
 ``+period_ns=8``, keeps its log there, and prints its last lines and wall time.
 It exits non-zero when any run fails. The build takes about three minutes on
-three threads (set ``BENCH_JOBS`` for another count), and the nine runs
-together take about 37 s.
+three threads (set ``BENCH_JOBS`` for another count), and the eleven runs
+together take about 43 s.
 
 Traffic classes
 ---------------

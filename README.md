@@ -57,8 +57,8 @@ clamp register left early; the setup and hold misses stayed as in route18
 | Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route18 and route17 sign-offs; CI on `bf9d908` |
 | Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | route18 and route17 sign-offs; CI on `bf9d908` |
 | Receive stream (`rx_stream_cycles`) | at most 256 | 256 | route18 and route17 sign-offs; CI on `bf9d908` |
-| Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix) | sign-off bench, `5b1144a` |
-| Bench runs at RTL | all pass | 9 of 9 sign-off runs pass, `switch` with its commits around an opening and its time steps included | CI on `bf9d908` |
+| Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix); 0 behind a verify mPacket received 8 to 60 line cycles before an express opening (bench run `schedule`; 29 to 81 before mPackets waited for the gates), and 0 at the express openings of a list switched behind a time step | sign-off bench, `5b1144a`; bench runs `switch` and `schedule` on `c705cf7` |
+| Bench runs at RTL | all pass | 11 of 11 runs pass on `c705cf7`, with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on `c705cf7`; CI on `bf9d908` for the nine earlier runs |
 | Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15 (open); 24 of 30 and 19 of 20 in CI. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route18 `fedf323`; route17 `7dbf3cf`; route15 `8eb490d`; CI on `bf9d908` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
