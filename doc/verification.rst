@@ -331,19 +331,22 @@ Run           What it checks
               ``LIST_COMMIT`` plus 50 for the ``COMMIT`` itself, the time must read 400 ns ahead, the
               new list's express opening must be met within 5 line cycles, and a frame that has not
               started before the step was seen done must wait for the new list's class 0 window.
-``frames``    Four cases side by side, one per port. Port 0 fills the express descriptor queue
-              with four one-transaction frames in a closed entry of 8,000 units, then offers 20
-              express transactions under the credit rule: every frame must fit the 240-unit window
-              less ``WINDOW_MARGIN`` (at most 15 transactions), ``tx_space`` must fall while the
-              queue is full, and all 24 transactions must be sent in order with nothing dropped.
-              Port 1 repeats it with preemption on and 180-unit express windows between
-              preemptable entries, with ``tx_ready`` never low. Port 2 queues express frames of
-              30, 110, 40 and 40 transactions, then 50 more, and commits a list whose express
-              window fits only the first. The second must be dropped (``TX_DROPPED`` 1) while the
-              first is on the wire, and every frame sent must carry its own transactions. Port 3
-              changes ``REGION_0`` while the port is disabled and empty, after traffic that left
-              the fill offset beyond the new size (152 words at base 288 for two classes, 28 at
-              484 for eight), and the next 10 transactions must come out in order.
+``frames``    Four cases side by side. Port 3 fills the express descriptor queue with four
+              one-transaction frames in a closed entry of 8,000 units, then offers 20 express
+              transactions under the credit rule: every frame must fit the 240-unit window less
+              ``WINDOW_MARGIN`` (at most 15 transactions), ``tx_space`` must fall while the queue
+              is full, and all 24 transactions must be sent in order with nothing dropped. Port 1
+              repeats it with preemption on and 180-unit express windows between preemptable
+              entries, with ``tx_ready`` never low. Ports 0 and 2 queue frames of 30, 110, 40 and
+              40 transactions in one class (class 0 on port 0, the express class on port 2), then
+              50 more that wait for credit, and commit a list whose window for that class fits
+              only the first. The second must be dropped (``TX_DROPPED`` 1) while the first is on
+              the wire, and every frame sent must carry its own transactions. A dropped frame
+              whose words were released before the first frame had been read would let the
+              waiting transactions overwrite the first frame. Port 3 then moves to an open list
+              and changes ``REGION_0`` while the port is disabled and empty, after traffic that
+              left the fill offset beyond the new size (152 words at base 288 for two classes, 28
+              at 484 for eight), and the next 10 transactions must come out in order.
 ``schedule``  A ``STATUS`` read whose address phase ends at the edge that completes a ``COMMIT``
               must read bit 2 set. A ``LIST_COMMIT`` with a past base time, 0, 3, 8 or 16 bus
               cycles behind a ``COMMIT`` that steps the time 24,000 ns forward, must switch at the

@@ -5653,12 +5653,12 @@ module davao_tas_tb;
     return '{entry(8'h01, 1000), entry(EXPRESS_GATE, 180)};
   endfunction
 
-  function automatic word_queue_t drop_running_list();
-    return '{entry(8'h00, 6000), entry(EXPRESS_GATE, 2400)};
+  function automatic word_queue_t drop_running_list(input int klass);
+    return '{entry(8'h00, 6000), entry(8'(1 << klass), 2400)};
   endfunction
 
-  function automatic word_queue_t drop_new_list();
-    return '{entry(EXPRESS_GATE, 600), entry(8'h00, 4800)};
+  function automatic word_queue_t drop_new_list(input int klass);
+    return '{entry(8'(1 << klass), 600), entry(8'h00, 4800)};
   endfunction
 
   // Express frames against their window while the descriptor queue is full. A frame may take at most 15
@@ -5743,8 +5743,10 @@ module davao_tas_tb;
     expect_stat(port, TX_DROPPED, 0, "TX_DROPPED without a list switch");
   endtask
 
-  // A frame dropped at a list switch while the frame ahead of it in the same buffer is on the wire
-  task automatic drop_case(input int port, input real base);
+  // A frame dropped at a list switch while the frame ahead of it in the same class is on the wire. The source
+  // waits for credit, so words of the frame on the wire that are freed too early are written again before
+  // they are sent.
+  task automatic drop_case(input int port, input int klass, input real base);
     payload_t first;
     payload_t dropped;
     payload_t third;
@@ -5758,15 +5760,15 @@ module davao_tas_tb;
     real new_base;
     longint new_cycle;
 
-    queue = queue_of(port, EXPRESS);
+    queue = queue_of(port, klass);
     wait_time_ns(base + 8.0 * 150);
 
-    note($sformatf("port %0d: express frames of 30, 110, 40 and 40 transactions in the closed entry", port));
-    send_frame_kept(port, EXPRESS, 30, first);
-    send_frame_kept(port, EXPRESS, 110, dropped);
-    send_frame_kept(port, EXPRESS, 40, third);
-    send_frame_kept(port, EXPRESS, 40, fourth);
-    later = send_kept(port, EXPRESS, 50);
+    note($sformatf("port %0d: class %0d frames of 30, 110, 40 and 40 transactions in the closed entry", port, klass));
+    send_frame_kept(port, klass, 30, first);
+    send_frame_kept(port, klass, 110, dropped);
+    send_frame_kept(port, klass, 40, third);
+    send_frame_kept(port, klass, 40, fourth);
+    later = send_kept(port, klass, 50);
     wait_fabric(200);
     note($sformatf("port %0d: %0d of 50 further transactions taken, the rest wait for credit", port,
                    50 - pending[queue].size()));
@@ -5776,14 +5778,14 @@ module davao_tas_tb;
     check(new_base < base + 8.0 * 6000, "bench: new base time inside the closed entry",
           $sformatf("port %0d: base %0d ns, closed entry ends at %0d ns", port, longint'(new_base),
                     longint'(base + 8.0 * 6000)));
-    program_list(port, drop_new_list(), longint'(new_base));
+    program_list(port, drop_new_list(klass), longint'(new_base));
     new_cycle = cycle_at(new_base);
     wait_time_ns(new_base + 8.0 * 600 + 200.0);
 
     expect_stat(port, TX_DROPPED, 1, "TX_DROPPED: a queued frame longer than the new longest window");
-    sent = first_burst(port, EXPRESS, new_cycle);
+    sent = first_burst(port, klass, new_cycle);
     check(sent != null, "a frame that fits the new window starts at the base time",
-          $sformatf("port %0d: no express frame after the switch", port));
+          $sformatf("port %0d: no class %0d frame after the switch", port, klass));
     if (sent == null)
       return;
     compare_payload(first, burst_payload(sent),
@@ -5799,12 +5801,13 @@ module davao_tas_tb;
     expected_tx[queue] = remaining;
 
     note($sformatf("port %0d: drain the frames behind the dropped one", port));
-    drain_port(port, 5.0 * list_cycle_ns(drop_new_list()), "frames behind a dropped frame");
+    drain_port(port, 5.0 * list_cycle_ns(drop_new_list(klass)), "frames behind a dropped frame");
     expected = third;
     append_payload(expected, fourth);
     append_payload(expected, later);
-    compare_payload(expected, wire_payload(port, EXPRESS, sent.last_cycle + 1),
-                    "every frame sent after a drop carries its own transactions, in order", $sformatf("port %0d express", port));
+    compare_payload(expected, wire_payload(port, klass, sent.last_cycle + 1),
+                    "every frame sent after a drop carries its own transactions, in order",
+                    $sformatf("port %0d class %0d", port, klass));
     expect_stat(port, TX_DROPPED, 1, "TX_DROPPED: only the frame that no longer fits");
   endtask
 
@@ -5835,10 +5838,20 @@ module davao_tas_tb;
                     $sformatf("port %0d class 0", port));
   endtask
 
+  // Move the port to an open list once its full queue case is done
+  task automatic full_queue_region_cases(input int port, input real base);
+    real open_base;
+    full_queue_case(port, base);
+    open_base = 8.0 * $ceil((now_ns() + LIST_LEAD_NS) / 8.0);
+    program_list(port, always_open(), longint'(open_base));
+    wait_time_ns(open_base);
+    region_case(port);
+  endtask
+
   task automatic run_frames();
     real base;
 
-    note("bring-up: express lists on ports 0 to 2, every class open on port 3");
+    note("bring-up: one class per list on every port, class 0 on port 0 and the express class on the others");
     reset_all();
     default_templates();
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -5852,11 +5865,11 @@ module davao_tas_tb;
     end
     commit();
     base = 8.0 * $ceil((now_ns() + LIST_LEAD_NS) / 8.0);
-    program_list(0, full_queue_list(), longint'(base));
+    program_list(0, drop_running_list(0), longint'(base));
     program_list(1, full_queue_preempt_list(), longint'(base));
-    program_list(2, drop_running_list(), longint'(base));
-    program_list(3, always_open(), 0);
-    for (int p = 0; p < 3; p++) begin
+    program_list(2, drop_running_list(EXPRESS), longint'(base));
+    program_list(3, full_queue_list(), longint'(base));
+    for (int p = 0; p < NUM_PORTS; p++) begin
       schedule_checked[p] = 1;
       schedule_from_cycle[p] = cycle_at(base);
     end
@@ -5864,10 +5877,10 @@ module davao_tas_tb;
     source.check_ready = 1;
 
     fork
-      full_queue_case(0, base);
+      drop_case(0, 0, base);
       full_queue_preempt_case(1, base);
-      drop_case(2, base);
-      region_case(3);
+      drop_case(2, EXPRESS, base);
+      full_queue_region_cases(3, base);
     join
     finish_run();
   endtask
