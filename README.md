@@ -61,7 +61,7 @@ clamp register left early; the setup and hold misses stayed as in route18
 | Bench runs at RTL | all pass | 11 of 11 runs pass on `c705cf7`, with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on `c705cf7`; CI on `bf9d908` for the nine earlier runs |
 | Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15 (open); 24 of 30 and 19 of 20 in CI. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route18 `fedf323`; route17 `7dbf3cf`; route15 `8eb490d`; CI on `bf9d908` |
-| Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis | freeze, `0ffc993` |
+| Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis at the freeze; the RTL of `c705cf7` synthesizes to 181,975 cells in all with 18,813 flip-flops, against 175,758 and 18,561 for `bf7c541` (buffers and tie cells included, the same flow) | freeze, `0ffc993`; synthesis of runs route19 and route19p |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route18 and route17 (the die area goal passes) |
 | Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 62.3% of the core in cells and macros on the final layout (route18; 61.8% in route17) | route18 |
 | Always-on region | at most 1,260 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,222.6 um with the time step fix and the line-up copies; 1,204.3 um in route12 | CI flow of `7ec5720`; route12 `c223d6a` |
