@@ -528,3 +528,13 @@ the clock tree.
      - 0 router violations
      - the frozen die
      - :doc:`eco19p`
+   * - route19
+     - global routing (not finished; no routed database, ECO or sign-off)
+     - ``a246352`` clone, brought forward to ``543960d`` (ECO recipe, bench and records only)
+     - -0.050 after placement; -0.332 after the tree; -2.397 fresh global route, -0.182 after the first repair call
+     - -2.3 after the first repair call
+     - +0.030 after the tree; +0.019 after the first repair call
+     - 7 at global routing
+     - not routed
+     - the frozen die
+     - :doc:`route19`
