@@ -20,7 +20,22 @@ run route17: one uninterrupted `make signoff` in a clean clone, then `make
 release`, SIGNOFF OPEN (slack, electrical and mutants open) and SIGNOFF FAIL
 on the release bars ([runs/release1.rst](runs/release1.rst)).
 
-The latest whole run is route18: `make signoff` of commit `fedf323` in a
+The RTL has changed since the last complete layout. Commits `58be909` to
+`5ddcc1c` mend seven transmit, schedule and status defects (a frame built
+while its descriptor queue is full grew past every window of its class, a
+dropped frame freed the unsent words of the frame ahead of it, fill offsets
+outlived a region change, a fabric reset alone could start a stale
+descriptor, `STATUS` right behind a `COMMIT` read bit 2 clear, a past base
+time taken after a time step switched at a cycle end already passed, and
+verify and respond mPackets ignored the gates), each with a bench test that
+fails on the RTL before it. Run route19, the layout of that RTL, had not left
+global routing when its session ended, and it met new critical paths in the
+gate scheduler on the way (-0.182 ns after its first global routing repair,
+against -0.001 ns in route18; [runs/route19.rst](runs/route19.rst)). The
+layout, taps and sign-off figures below are still route18's, of the RTL of
+`bf7c541`.
+
+The latest complete whole run is route18: `make signoff` of commit `fedf323` in a
 clean clone, whose clone was brought forward to the ECO of `47cf8b6` while
 detailed routing ran ([runs/route18.rst](runs/route18.rst)). Its verdict is
 SIGNOFF FAIL: 25 checks pass; the `fabric_clk` port skew, which passed in
