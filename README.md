@@ -27,8 +27,8 @@ dropped frame freed the unsent words of the frame ahead of it, fill offsets
 outlived a region change, a fabric reset alone could start a stale
 descriptor, `STATUS` right behind a `COMMIT` read bit 2 clear, a past base
 time taken after a time step switched at a cycle end already passed, and
-verify and respond mPackets ignored the gates), each with a bench test that
-fails on the RTL before it. Run route19, the layout of that RTL, had not left
+verify and respond mPackets ignored the gates), each with a test (a bench
+run, or a unit bench for the crossing) that fails on the RTL before it. Run route19, the layout of that RTL, had not left
 global routing when its session ended, and it met new critical paths in the
 gate scheduler on the way (-0.182 ns after its first global routing repair,
 against -0.001 ns in route18; [runs/route19.rst](runs/route19.rst)). The
