@@ -52,3 +52,19 @@ proc remove_buffer_chains {{shortest 4}} {
   }
   return [llength $names]
 }
+
+# Repair setup, then remove the chains that the repair strung and size again
+# The tree's setup repair strung 21 sg13g2_buf_1 in series from one
+# sg13g2_o21ai_1 output to one gate window register of a gate scheduler in
+# run route19: 2.3 ns of a path that then failed by 0.224 ns at the clock
+# tree and led its global routing. On route19's clock tree database the
+# chains' removal and a sizing pass without buffering moved that endpoint
+# from -0.224 ns to above -0.05 ns (trial cts19, runs/route20.rst).
+proc repair_setup_unchained {args} {
+  repair_timing_helper -setup {*}$args
+  set removed [remove_buffer_chains]
+  if {$removed > 0} {
+    repair_timing_helper -setup -skip_buffering {*}$args
+  }
+  return $removed
+}

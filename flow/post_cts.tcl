@@ -37,7 +37,10 @@ unset_case_analysis $scan_enable_pin
 repair_design -verbose -max_wire_length 600 -match_cell_footprint -slew_margin 15 -cap_margin 15
 read_sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc
 
-repair_timing_helper
+# Setup first, without the repair's buffer chains, then hold
+source $::env(FLOW_DIR)/buffer_chains.tcl
+repair_setup_unchained
+repair_timing_helper -hold
 
 source $::env(FLOW_DIR)/domain_cells.tcl
 detailed_placement

@@ -24,6 +24,11 @@ proc route_figures {label} {
 }
 
 route_figures "after the stage's repair"
+
+# Take out the buffer chains of the stage's repair before the fresh route
+# (flow/buffer_chains.tcl); the repair calls below size what they leave.
+source $::env(FLOW_DIR)/buffer_chains.tcl
+remove_buffer_chains
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt
 estimate_parasitics -global_routing
@@ -36,7 +41,8 @@ for {set call 1} {$call <= 3} {incr call} {
   }
   record_cells
   repair_design -slew_margin 15 -cap_margin 15
-  repair_timing_helper
+  repair_setup_unchained
+  repair_timing_helper -hold
   global_route -start_incremental
   place_changed
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$call.rpt
