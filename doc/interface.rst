@@ -125,8 +125,9 @@ the later reset ends. It is also low while a transaction that broke the credit
 rule waits for room in its queue. ``TX_REFUSED`` counts, once each, the
 transactions that are presented to a queue whose bit was low in the cycle
 before and that find ``tx_ready`` low in the first cycle they are presented.
-A transaction that the source holds across a sleep or a reset counts once.
-A rule-breaking transaction that is taken at once is not counted. A
+A transaction that the source holds across a sleep is counted once after the
+wake. One that it holds across a reset is not counted during or after the
+reset. A rule-breaking transaction that is taken at once is not counted. A
 rule-abiding source never sees ``tx_ready`` low in operation.
 
 A class with class number ``NUM_CLASSES-1`` or below is valid. A transaction to
@@ -617,14 +618,16 @@ running list ends at the base time.
 In the other three rows the switch instant is not a scheduled instant and the
 gate latency does not apply. The computation ends within 2,000 line cycles of
 the commit for a list of 48 entries. For a base time in the past the switch
-is at the first end of the running list's cycle after the commit, or at the
-end after it when the commit completes less than 8 line cycles before the
-first. Until the switch the running list's windows end at the
-instant in the last column, so no frame of a closing class starts that would
-end after it. When the new list's entry 0 would already have ended at the
-switch, the scheduler walks through the entries that have ended, at up to
-120 line cycles each and with their windows closed, until it reaches the
-entry that the table's phase gives.
+is at the first end of the running list's cycle after the commit if the commit
+completes 6 or more line cycles before that end, and at the end after it if
+the commit completes 4 or fewer line cycles before. At 5 it can be either,
+because the line domain's acknowledge reaches the bus through a synchroniser.
+A trimmed time base occasionally moves either limit by one line cycle. Until
+the switch the running list's windows end at the instant in the last column,
+so no frame of a closing class starts that would end after it. When the new
+list's entry 0 would already have ended at the switch, the scheduler walks
+through the entries that have ended, at up to 120 line cycles each and with
+their windows closed, until it reaches the entry that the table's phase gives.
 
 A switch settles from the ``LIST_COMMIT`` until the scheduler has compared the
 base time with the time and has limited the running entry's windows to the
