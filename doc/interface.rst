@@ -125,9 +125,10 @@ the later reset ends. It is also low while a transaction that broke the credit
 rule waits for room in its queue. ``TX_REFUSED`` counts, once each, the
 transactions that are presented to a queue whose bit was low in the cycle
 before and that find ``tx_ready`` low in the first cycle they are presented.
-A transaction that the source holds across a sleep is counted once after the
-wake. One that it holds across a reset is not counted during or after the
-reset. A rule-breaking transaction that is taken at once is not counted. A
+A transaction that the source holds across a sleep counts once after the wake,
+even if it kept to the credit rule when it was first presented. One that it
+holds across a line or fabric reset is not counted during or after the reset.
+A rule-breaking transaction that is taken at once is not counted. A
 rule-abiding source never sees ``tx_ready`` low in operation.
 
 A class with class number ``NUM_CLASSES-1`` or below is valid. A transaction to
@@ -503,8 +504,10 @@ frame already in the buffer is read back with the region of its class at the
 time it is sent.
 
 Port statistics, read only, at ``0x2000 + port * 0x100``. Each counter is 32
-bits, saturates, and clears on reset and wake. Counters 0x00 to 0x34 count in
-the line domain and are read through the mailbox.
+bits and saturates. Counters 0x00 to 0x34 count in the line domain, are read
+through the mailbox, and clear on ``line_rst_n`` and on wake. ``TX_REFUSED``
+and ``TX_NO_WINDOW`` count in the fabric domain and clear on ``fabric_rst_n``
+and on wake.
 
 ====== ======================= ================================================
 Offset Name                    Counts
