@@ -70,7 +70,10 @@ later cycle, and a run that commits a trimmed increment continues from the
 commit at the trimmed rate. Every scheduled instant is computed from this time
 and the list's base time. Traffic that depends on a new list is sent at least
 500 ns after its base time, or 40 fabric cycles after ``LIST_STATUS`` reports
-it running, since frame building follows a switch up to 400 ns late. Gate
+it running, since frame building follows a switch up to 400 ns late. A list
+with a past base time starts only at the end of the running list's cycle, so
+the bench polls ``LIST_STATUS`` for that cycle and 2,000 line cycles more
+before it reports ``list starts`` as failed. Gate
 latency is the number of line cycles from the
 first cycle whose time is at least the scheduled instant to the cycle in which
 ``gmiiN_tx_en`` is first high. Every list is committed at least 24 us ahead of
@@ -138,7 +141,8 @@ Run           What it checks
               in ``RX_VERIFY``, and a port's own verification. R9 with a 300-unit express
               window. A preempted remainder that waits past its window and is abandoned at a list
               switch (``TX_ABANDONED``, no continuation, the next ``SMD-S`` with the next frame
-              count). A verification that nobody answers, on all four ports at once, with the time
+              count). The express frame that preempts it is a maximum frame, so the remainder
+              cannot fit what is left of the window at any frame limit. A verification that nobody answers, on all four ports at once, with the time
               running at 4,096 ns per line cycle: three verify mPackets 10 ms of network time
               apart, ``PORT_STATUS`` running and then failed, and class 0 sent with ``SMD-E``
               after it.
@@ -549,6 +553,31 @@ change:
   only when there are more than two of them.
 * R5's class without a window is the express class, whose gate the list never
   opens. This holds at every class count.
+
+At ``NUM_CLASSES`` = 8 the seven preemptable classes share the buffer, so the
+regions and their frame limits are small:
+
+==============================  =====  ===========
+Region                          Words  Frame limit
+==============================  =====  ===========
+reset value, preemptable class  72     16
+wide layout, class 0            344    84
+wide layout, other classes      28     5
+R7 case, classes 5 and 6        186    44
+==============================  =====  ===========
+
+A class 0 frame can then hold at most 84 transactions (1,034 line cycles).
+Steps that need class 0 frames of more than 16 transactions give class 0 the
+wide layout: the remainder case of ``preempt``, R5 and the switch at the cycle
+boundary of ``review``, every port in ``switch``, and port 0 in ``frames``.
+The remainder case sends one frame at the frame limit, and the drop case of
+``frames`` on port 0 sends frames of 30, 84, 27 and 27 transactions, so that
+all four fit in the 172 transactions of the region. The model makes the first
+R7 frame 50 transactions or the frame limit, whichever is smaller, and it
+refuses to write a case in which a frame exceeds the frame limit of its region.
+
+All eleven runs pass at ``NUM_CLASSES`` = 2, the committed value, and at 8.
+Class counts 3 to 7 have not been run.
 
 
 Readings of the specification

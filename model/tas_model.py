@@ -11,6 +11,7 @@ NUM_CLASSES = 4
 EXPRESS_CLASS = NUM_CLASSES - 1
 MAX_FRAME_TRANSACTIONS = 125
 PREEMPTABLE_WORDS = 512
+EXPRESS_WORDS = 512
 MIN_REGION_WORDS = 28
 CASE_REGIONS = 7
 
@@ -239,7 +240,17 @@ class Case:
         self.payloads = []
         self.bursts = []
 
+    def frame_limit(self, klass):
+        words = EXPRESS_WORDS if klass == EXPRESS_CLASS else self.regions[klass] >> 16
+        return frame_limit(words)
+
     def build(self, generator):
+        # Refuse a frame that the block would close early at its region's frame limit
+        for klass, count in self.frames:
+            assert count <= self.frame_limit(klass), \
+                "port %d: class %d frame of %d transactions above its frame limit of %d" % (
+                    self.port, klass, count, self.frame_limit(klass))
+
         sequence = [0] * NUM_CLASSES
         queued = {klass: [] for klass in range(NUM_CLASSES)}
         for klass, count in self.frames:
@@ -326,11 +337,15 @@ def r7_case(express):
     opens with the express gate.
     """
     if EXPRESS_CLASS == 1:
-        return Case(1, 2, 160, 0b1, 0b1 | express, [(0, 50), (0, 10), (EXPRESS_CLASS, 5)], wide_regions())
+        regions = wide_regions()
+        first = min(50, frame_limit(regions[0] >> 16))
+        return Case(1, 2, 160, 0b1, 0b1 | express, [(0, first), (0, 10), (EXPRESS_CLASS, 5)], regions)
     low = EXPRESS_CLASS - 2
     high = EXPRESS_CLASS - 1
+    regions = pair_regions(low, high)
+    first = min(50, frame_limit(regions[low] >> 16))
     return Case(1, 2, 160, 1 << low, (1 << low) | (1 << high) | express,
-                [(low, 50), (high, 10), (EXPRESS_CLASS, 5)], pair_regions(low, high))
+                [(low, first), (high, 10), (EXPRESS_CLASS, 5)], regions)
 
 
 def cases():

@@ -518,10 +518,14 @@ module davao_tas_tb;
     end
   endfunction
 
+  function automatic int region_transactions(input int port, input int klass);
+    return (klass == EXPRESS) ? 256 : int'(region_value[port][klass][25:16]) / 2;
+  endfunction
+
   // Frame limit, min(125, (R - 4) / 2) for a region of R transactions
   function automatic int frame_limit(input int port, input int klass);
     int transactions;
-    transactions = (klass == EXPRESS) ? 256 : int'(region_value[port][klass][25:16]) / 2;
+    transactions = region_transactions(port, klass);
     if ((transactions - 4) / 2 < MAX_FRAME_TRANSACTIONS)
       return (transactions - 4) / 2;
     return MAX_FRAME_TRANSACTIONS;
@@ -573,17 +577,21 @@ module davao_tas_tb;
     program_list(port, entries, base_ns);
   endtask
 
-  // Wait until the port runs its newest list, then 40 fabric cycles more for frame building to follow it
+  // Wait until the port runs its newest list, then 40 fabric cycles more for frame building to follow it.
+  // A list with a past base time starts only at the end of the running list's cycle, so poll for that cycle
+  // and the 2,000 line cycles that a list may take to compute.
   task automatic wait_list_running(input int port);
     logic [31:0] status;
-    for (int i = 0; i < 60; i++) begin
+    real limit;
+    limit = $realtime + real'(previous_cycle_ns[port]) + 2000.0 * LINE_PERIOD;
+    do begin
       ahb.read_ok(port_reg(port, LIST_STATUS), status);
       if (status[2] && !status[1]) begin
         wait_fabric(40);
         return;
       end
       wait_fabric(20);
-    end
+    end while ($realtime < limit);
     check(0, "list starts", $sformatf("port %0d LIST_STATUS %08x", port, status));
   endtask
 
@@ -1152,6 +1160,7 @@ module davao_tas_tb;
     int cases;
     real base;
     int sequence_before;
+    int transactions;
     int verify_first[NUM_PORTS];
 
     $readmemh("tb/vectors/preempt_cases.hex", case_table);
@@ -1320,6 +1329,7 @@ module davao_tas_tb;
     note("remainder waiting for its window, abandoned at a list switch");
     loopback[2] = 0;
     default_settings(2);
+    wide_regions(2);
     port_control_value[2] = control(1, 0, 0);
     idle_close_value[2] = 32;
     write_settings(2);
@@ -1336,12 +1346,16 @@ module davao_tas_tb;
     end
     wait_time_ns(base + LIST_SETTLE_NS);
     sequence_before = sequence_next[queue_of(2, 0)];
-    send(2, 0, MAX_FRAME_TRANSACTIONS);
+    transactions = frame_limit(2, 0);
+    send(2, 0, transactions);
     wait_time_ns(base + 8.0 * 1600);
     for (int i = 0; i < 2000 && gmii_tx_en[2] !== 1'b1; i++)
       @(posedge line_clk);
     wait_line(100);
-    send(2, EXPRESS, 60);
+
+    // Preempt with a maximum express frame, so that the remainder cannot fit what is left of the 2,000-unit
+    // window even when a small class 0 region limits the frame
+    send(2, EXPRESS, MAX_FRAME_TRANSACTIONS);
     wait_time_ns(base + 8.0 * 3600 + 2000.0);
     check(gmii2.open_frame != null, "remainder waits past its window", "no start fragment waiting for its continuation");
     expect_stat(2, TX_ABANDONED, 0, "TX_ABANDONED while the remainder waits");
@@ -1355,7 +1369,7 @@ module davao_tas_tb;
       int whole;
       cut = gmii2.abandon_open_frame();
       whole = (cut == null) ? 0 : (cut.data.size() - 14) / 12;
-      for (int i = 0; i < MAX_FRAME_TRANSACTIONS; i++)
+      for (int i = 0; i < transactions; i++)
         void'(expected_tx[queue_of(2, 0)].pop_front());
       sequence_next[queue_of(2, 0)] = sequence_before + whole;
       sequence_slack[queue_of(2, 0)] = (cut != null) && ((cut.data.size() - 14) % 12 != 0);
@@ -3927,6 +3941,12 @@ module davao_tas_tb;
     wait_list_running(2);
 
     note("R5: traffic queued behind a closed gate forms full frames");
+
+    // Give class 0 room for all 80 transactions. In a smaller region the source waits for credit, and the idle
+    // close ends frames short.
+    wide_regions(3);
+    write_settings(3);
+    commit();
     entries = {};
     entries.push_back(entry(8'h00, 1000));
     entries.push_back(entry(8'h01, 1000));
@@ -3997,7 +4017,7 @@ module davao_tas_tb;
     transactions = frame_limit(0, 0);
     entries = {};
     entries.push_back(entry(8'h01, 2000));
-    entries.push_back(entry(8'h03, 1000));
+    entries.push_back(entry(8'h01 | 8'(1 << EXPRESS), 1000));
     base = now_ns() + LIST_LEAD_NS;
     program_list(0, entries, longint'(base));
     wait_time_ns(base + LIST_SETTLE_NS);
@@ -4011,7 +4031,12 @@ module davao_tas_tb;
                       burst_at(0, i).first_cycle - burst_at(0, i - 1).first_cycle));
 
     note("case 4: a window that saturates lets a maximum express frame preempt");
-    program_list(0, always_open(), 0);
+
+    // Switch at a base time ahead. A past base time would switch at the end of the running cycle, which the
+    // bench's gate model does not follow.
+    base = now_ns() + LIST_LEAD_NS;
+    program_list(0, always_open(), longint'(base));
+    wait_time_ns(base);
     wait_list_running(0);
     transactions = holds_seen[0];
     clear_bursts(0);
@@ -4125,7 +4150,9 @@ module davao_tas_tb;
     reserve_value[1] = 0;
     write_settings(1);
     commit();
-    program_list(1, always_open(), 0);
+    base = now_ns() + LIST_LEAD_NS;
+    program_list(1, always_open(), longint'(base));
+    wait_time_ns(base);
     wait_list_running(1);
     clear_bursts(1);
     source.spacing[queue_of(1, 0)] = 9;
@@ -4139,6 +4166,7 @@ module davao_tas_tb;
     note("a switch at the cycle boundary cuts a window that runs across the list end");
     for (int p = 1; p < 3; p++) begin
       default_settings(p);
+      wide_regions(p);
       port_control_value[p] = control(1, 0, 0);
       write_settings(p);
       schedule_checked[p] = 0;
@@ -5213,8 +5241,14 @@ module davao_tas_tb;
     int distinct;
     bit seen [25];
 
-    note("bring-up, every class open");
-    bring_up_open(0, 0);
+    // Give class 0 the wide region, so that the frames of 20 to 26 transactions stay whole at every class count
+    note("bring-up, every class open, class 0 with the wide region");
+    default_templates();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      default_settings(p);
+      wide_regions(p);
+    end
+    bring_up();
     source.enable = 1;
 
     note("running list on every port: an express window, then four class 0 entries");
@@ -5757,17 +5791,27 @@ module davao_tas_tb;
     bit is_dropped[logic [63:0]];
     Frame sent;
     int queue;
+    int dropped_count;
+    int behind_count;
     real new_base;
     longint new_cycle;
 
     queue = queue_of(port, klass);
     wait_time_ns(base + 8.0 * 150);
 
-    note($sformatf("port %0d: class %0d frames of 30, 110, 40 and 40 transactions in the closed entry", port, klass));
+    // Size the frames to the region. The four must fit in it together, or the source waits for credit until the
+    // gate opens. A region of 172 transactions (class 0 at eight classes) takes frames of 30, 84, 27 and 27.
+    dropped_count = (frame_limit(port, klass) < 110) ? frame_limit(port, klass) : 110;
+    behind_count = (region_transactions(port, klass) - CREDIT_RESERVE - 30 - dropped_count) / 2;
+    if (behind_count > 40)
+      behind_count = 40;
+
+    note($sformatf("port %0d: class %0d frames of 30, %0d, %0d and %0d transactions in the closed entry", port, klass,
+                   dropped_count, behind_count, behind_count));
     send_frame_kept(port, klass, 30, first);
-    send_frame_kept(port, klass, 110, dropped);
-    send_frame_kept(port, klass, 40, third);
-    send_frame_kept(port, klass, 40, fourth);
+    send_frame_kept(port, klass, dropped_count, dropped);
+    send_frame_kept(port, klass, behind_count, third);
+    send_frame_kept(port, klass, behind_count, fourth);
     later = send_kept(port, klass, 50);
     wait_fabric(200);
     note($sformatf("port %0d: %0d of 50 further transactions taken, the rest wait for credit", port,
@@ -5856,6 +5900,8 @@ module davao_tas_tb;
     default_templates();
     for (int p = 0; p < NUM_PORTS; p++) begin
       default_settings(p);
+      if (p == 0)
+        wide_regions(p);
       if (p == 1)
         port_control_value[p] = control(1, 0, 0);
       write_templates(p);
