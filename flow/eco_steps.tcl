@@ -228,8 +228,10 @@ proc drivers_over_limits {report} {
     if {$net eq ""} {
       continue
     }
-    # Clock nets keep the tree's balance
-    set dbnet [[ord::get_db_block] findNet [get_full_name $net]]
+    # Clock nets keep the tree's balance. The database net comes from the
+    # timer's, since a lookup by name misses names with brackets (route20's
+    # u_datapath.g_port[2].express_write_enable)
+    set dbnet [sta::sta_to_db_net $net]
     if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} {
       continue
     }
