@@ -181,7 +181,7 @@ Net         Tap x (um) Strap x (um)       Width (um) TopVia2
 ``VDD_AON`` 1,072.80   1,067.80-1,077.80  10.0       2 x 10
 ``VSS``     1,464.80   1,459.80-1,469.80  10.0       2 x 10
 ``VDD_SW``  1,622.80   1,617.80-1,627.80  10.0       2 x 10
-``VDD_SW``  2,372.80   2,367.80-2,377.80  10.0       2 x 10
+``VDD_SW``  2,422.80   2,417.80-2,427.80  10.0       2 x 10
 ``VSS``     2,464.80   2,459.80-2,469.80  10.0       2 x 10
 ``VDD_SW``  3,172.80   3,167.80-3,177.80  10.0       2 x 10
 ``VSS``     3,464.80   3,459.80-3,469.80  10.0       2 x 10
