@@ -250,6 +250,19 @@ stopped after 1,400 moves, once its total stopped falling on a path that it
 could not shorten, with scheduler paths still driven through chains of
 ``sg13g2_buf_1``.
 
+The setup repair's buffering strings such chains of single-load
+``sg13g2_buf_1`` at every stage, not only at placement. After each setup
+repair at placement (not the one after legalization), after the tree and in
+each repair call at global routing, ``remove_buffer_chains`` (``flow/buffer_chains.tcl``) takes out
+every run of four or more and a repair without buffering sizes what is left;
+hold repair follows as a call of its own, so that no chain is left on a hold
+path. Global routing also drops the stock repair's chains before its fresh
+route. In run route19 the tree's repair had strung 21 of them between one
+``sg13g2_o21ai_1`` and a gate window register of port 3's scheduler, 2.3 ns
+of a path that failed by 0.224 ns and then led global routing. Run route20,
+with the same placement, read +0.14 ns there after the tree
+(runs/route20).
+
 Macros
 ------
 

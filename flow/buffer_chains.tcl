@@ -58,8 +58,9 @@ proc remove_buffer_chains {{shortest 4}} {
 # sg13g2_o21ai_1 output to one gate window register of a gate scheduler in
 # run route19: 2.3 ns of a path that then failed by 0.224 ns at the clock
 # tree and led its global routing. On route19's clock tree database the
-# chains' removal and a sizing pass without buffering moved that endpoint
-# from -0.224 ns to above -0.05 ns (trial cts19, runs/route20.rst).
+# chains' removal and a sizing pass without buffering took that endpoint out
+# of the ten worst (trial cts19), and run route20 read +0.14 ns there after
+# the tree (runs/route20.rst).
 proc repair_setup_unchained {args} {
   repair_timing_helper -setup {*}$args
   set removed [remove_buffer_chains]

@@ -538,3 +538,23 @@ the clock tree.
      - not routed
      - the frozen die
      - :doc:`route19`
+   * - route20
+     - one ``make signoff NUM_CORES=12`` in a clean clone, from synthesis to the sign-off; the mended RTL, and the repair's buffer chains removed after the tree's and global routing's repairs; SIGNOFF FAIL (``rebuilt``: one supply tap moved; open slack, electrical, clocks and mutants)
+     - ``29b0b34``
+     - -0.050 after placement; -0.176 at global routing; -0.653 before the ECO, -0.217 after (own extraction); sign-off -0.093 func and powerdown at slow
+     - -1.3 after the ECO; sign-off 0.293 over 6 endpoints
+     - +0.027 after the ECO; every hold check of the sign-off passes
+     - none
+     - 0 router violations, 0 antenna nets; sign-off DRC and LVS clean
+     - the frozen die
+     - :doc:`route20`
+   * - trial eco20t
+     - one more ECO round (``flow/eco.tcl``, round 4) with the driver lookup of ``b4e719d`` on route20's final ECO database; dropped by its own rule, then stopped
+     - route20's database, step of ``b4e719d``
+     - -0.217 before, -0.231 after (own extraction)
+     - -1.3 before and after
+     - +0.027 before, +0.028 after
+     - none
+     - 0 router violations
+     - the frozen die
+     - :doc:`route20`

@@ -52,8 +52,12 @@ same endpoint starts at ``next_new_list`` and meets timing by 0.201 ns. The
 scheduler's mend for a past base time after a step adds the decision time to
 the switch time register and a compare at the last entry of the running
 list, and the global routing repair's worst endpoints were then the gate,
-``settle_limit`` and ``update_high`` registers of the schedulers. Which term
-of the new logic sits on the ``generation`` path has not been traced.
+``settle_limit`` and ``update_high`` registers of the schedulers.
+
+The chain, not the new logic, made that path fail: the tree stage's setup
+repair had inserted it (it is absent from the placed database), and without
+its 2.3 ns the path meets timing. Run route20 (:doc:`route20`) removes such
+chains after every setup repair from the tree on.
 
 Not run: detailed routing, the ECO, the sign-off, the own checks on the final
 netlist and the views. The layout, figures and taps of route18 (the RTL of

@@ -3,20 +3,20 @@ davao_tas,bench_gate_latency_cycles,0
 davao_tas,bench_rx_stream_cycles,256
 davao_tas,bench_tx_frame_cycles,1538
 davao_tas,bench_tx_stream_cycles,256
-davao_tas,bench_workload_end_ns,457878
-davao_tas,bench_workload_frames,244
+davao_tas,bench_workload_end_ns,471598
+davao_tas,bench_workload_frames,254
 davao_tas,bench_workload_line_busy_percent,89
 davao_tas,bench_workload_start_ns,9038
-davao_tas,cell_area_um2,2.43205e+06
+davao_tas,cell_area_um2,2.4805e+06
 davao_tas,core_area_um2,6.96464e+06
 davao_tas,die_area_um2,7.0551e+06
 davao_tas,excepted_endpoints,5419
 davao_tas,exceptions,29
-davao_tas,hold_slack_ns,-0.007035
+davao_tas,hold_slack_ns,0.043606
 davao_tas,max_delays_ns,68
 davao_tas,period_ns,8
-davao_tas,power_mw,127.526
-davao_tas,setup_slack_ns,-0.025763
-davao_tas,synth_cells,175744
-davao_tas,timed_endpoints,116636
-davao_tas,wire_length_um,1.02071e+07
+davao_tas,power_mw,128.832
+davao_tas,setup_slack_ns,-0.09337
+davao_tas,synth_cells,181961
+davao_tas,timed_endpoints,118064
+davao_tas,wire_length_um,1.03744e+07
