@@ -8,93 +8,74 @@ reassembles preempted frames on the receive side. It is one flat block,
 `davao_tas`, in IHP SG13G2 at 125 MHz, with 14 SRAM macros, a switched datapath
 supply (`VDD_SW`) and an always-on domain (`VDD_AON`).
 
-![Final layout, run route18](runs/route18_layout.png)
+![Final layout, run route20](runs/route20_layout.png)
 
-*Final layout of run route18 (commit `fedf323` with the ECO of `47cf8b6`; the
-frozen die of 5,915.04 x 1,192.74 um): the always-on region at the west end,
-twelve buffer macros in two rows facing the logic band, TopMetal1 straps over
-all. See [runs/route18.rst](runs/route18.rst).*
+*Final layout of run route20 (commit `29b0b34`; the frozen die of 5,915.04 x
+1,192.74 um): the always-on region at the west end, twelve buffer macros in
+two rows facing the logic band, TopMetal1 straps over all. See
+[runs/route20.rst](runs/route20.rst).*
 
 **The design is not signed off.** Release 1.0 is commit `7dbf3cf`, built by
 run route17: one uninterrupted `make signoff` in a clean clone, then `make
 release`, SIGNOFF OPEN (slack, electrical and mutants open) and SIGNOFF FAIL
 on the release bars ([runs/release1.rst](runs/release1.rst)).
 
-The RTL has changed since the last complete layout. Commits `58be909` to
-`5ddcc1c` mend seven transmit, schedule and status defects (a frame built
-while its descriptor queue is full grew past every window of its class, a
-dropped frame freed the unsent words of the frame ahead of it, fill offsets
-outlived a region change, a fabric reset alone could start a stale
-descriptor, `STATUS` right behind a `COMMIT` read bit 2 clear, a past base
-time taken after a time step switched at a cycle end already passed, and
-verify and respond mPackets ignored the gates), each with a test (a bench
-run, or a unit bench for the crossing) that fails on the RTL before it. Run route19, the layout of that RTL, had not left
-global routing when its session ended, and it met new critical paths in the
-gate scheduler on the way (-0.182 ns after its first global routing repair,
-against -0.001 ns in route18; [runs/route19.rst](runs/route19.rst)). The
-layout, taps and sign-off figures below are still route18's, of the RTL of
-`bf7c541`.
+The latest complete whole run is route20: one uninterrupted `make signoff`
+of commit `29b0b34` in a clean clone, the RTL that mends seven transmit,
+schedule and status defects (a frame built while its descriptor queue is
+full grew past every window of its class, a dropped frame freed the unsent
+words of the frame ahead of it, fill offsets outlived a region change, a
+fabric reset alone could start a stale descriptor, `STATUS` right behind a
+`COMMIT` read bit 2 clear, a past base time taken after a time step switched
+at a cycle end already passed, and verify and respond mPackets ignored the
+gates), each with a test that fails on the RTL before it. The flow now
+removes the setup repair's chains of single-load buffers after the clock
+tree's and global routing's repairs, which in run route19 had put 2.3 ns of
+buffers on a gate scheduler path ([runs/route20.rst](runs/route20.rst)).
 
-The latest complete whole run is route18: `make signoff` of commit `fedf323` in a
-clean clone, whose clone was brought forward to the ECO of `47cf8b6` while
-detailed routing ran ([runs/route18.rst](runs/route18.rst)). Its verdict is
-SIGNOFF FAIL: 25 checks pass; the `fabric_clk` port skew, which passed in
-route17, failed (0.573 ns against 0.5) and now stands in `signoff/pending`
-beside the three open items:
-- slack: functional setup -0.026 ns at slow at one endpoint (a buffer macro
-  read; route17 -2.144 ns at 235), hold -0.007 ns (func) and -0.003 ns
-  (shift) at fast from two input ports, met at slow and typical; power-down
-  setup met (+0.006 ns);
-- electrical: one macro input pin at 0.762 ns of slew against 0.595
-  (route17: 28 pins);
+Its verdict is SIGNOFF FAIL: 24 checks pass, every hold check and the
+`fabric_clk` port skew (0.328 ns) among them. The FAIL is `rebuilt`, since
+one `VDD_SW` tap of the new layout moved by 50 um; its taps are now
+committed. Four items stay open in `signoff/pending`:
+- slack: functional and power-down setup -0.093 ns at slow at one AHB read
+  path (6 endpoints; route18 -0.026 ns at a buffer macro read);
+- electrical: two macro enables of one buffer at 0.670 ns of slew against
+  0.595, whose driver the ECO's sizing missed (the lookup is mended in
+  `b4e719d`, not yet in a kept round), and one macro output at 67.2 fF
+  against 64;
+- clocks: slew at typical at three clock pins of port 0's gate scheduler,
+  436 ps against 150 (new, not yet traced);
 - mutants, 24 of 30 against 26 (the six survivors are argued in
   `signoff/pending`).
 
-Two changes made the difference. Every estimate before routing now takes
-wire values fitted to an extraction of this design (`flow/wire_rc.tcl`,
-[runs/rcfit.rst](runs/rcfit.rst)): the platform's gave Metal5 under half its
-extracted capacitance, so route17's repairs had worked to long nets at half
-their load (-0.032 ns at global routing, -2.256 ns once routed); route18 read
--0.001 and -0.486 ns. And the ECO repairs setup by sizing and pin swaps
-alone, since the nets of any buffer it adds have no parasitics in its
-session until routed ([runs/ecoS.rst](runs/ecoS.rst)): route18's ECO took
--0.486 ns to -0.094 ns and hold from -0.191 to +0.017 ns by its own
-extraction.
-
-Trial eco18f, one scripted ECO round on route18's final database outside the
-flow, then the whole sign-off, cleared the electrical item and brought the
-port skew to 0.546 ns, with three strip copies of the power sequencer's
-clamp register left early; the setup and hold misses stayed as in route18
-([runs/eco18f.rst](runs/eco18f.rst)). Its clock edit is not in the flow yet.
-
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
-| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route18 and route17 sign-offs; CI on `bf9d908` |
-| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | route18 and route17 sign-offs; CI on `bf9d908` |
-| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | route18 and route17 sign-offs; CI on `bf9d908` |
+| Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route20 and route18 sign-offs; CI on `4885a35` |
+| Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | route20 and route18 sign-offs; CI on `4885a35` |
+| Receive stream (`rx_stream_cycles`) | at most 256 | 256 | route20 and route18 sign-offs; CI on `4885a35` |
 | Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix); 0 behind a verify mPacket received 8 to 60 line cycles before an express opening (bench run `schedule`; 29 to 81 before mPackets waited for the gates), and 0 at the express openings of a list switched behind a time step | sign-off bench, `5b1144a`; bench runs `switch` and `schedule` on `c705cf7` |
-| Bench runs at RTL | all pass | 11 of 11 runs pass on `c705cf7`, with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on `c705cf7`; CI on `bf9d908` for the nine earlier runs |
+| Bench runs at RTL | all pass | 11 of 11 runs pass at `NUM_CLASSES` = 2 and at 8 (3 to 7 not run), with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on the bench of `4885a35` at both class counts; CI replica of `4885a35` (bench 16 of 16) |
 | Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15 (open); 24 of 30 and 19 of 20 in CI. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route18 `fedf323`; route17 `7dbf3cf`; route15 `8eb490d`; CI on `bf9d908` |
-| Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis at the freeze; the RTL of `c705cf7` synthesizes to 181,975 cells in all with 18,813 flip-flops, against 175,758 and 18,561 for `bf7c541` (buffers and tie cells included, the same flow) | freeze, `0ffc993`; synthesis of runs route19 and route19p |
-| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route18 and route17 (the die area goal passes) |
-| Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 62.3% of the core in cells and macros on the final layout (route18; 61.8% in route17) | route18 |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open) and 18 of 20 in the sign-off of route20 and in CI on `4885a35`; 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route20 `29b0b34`; CI replica of `4885a35`; route18 `fedf323` |
+| Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis at the freeze; the RTL of `29b0b34` synthesizes to 181,975 cells in all with 18,813 flip-flops, against 175,758 and 18,561 for `bf7c541` (buffers and tie cells included, the same flow) | freeze, `0ffc993`; synthesis of runs route20 and route19p |
+| Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route20 and route18 (the die area goal passes) |
+| Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 63.0% of the core in cells and macros on the final layout (route20; 62.3% in route18) | route20 |
 | Always-on region | at most 1,260 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,222.6 um with the time step fix and the line-up copies; 1,204.3 um in route12 | CI flow of `7ec5720`; route12 `c223d6a` |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
-| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | met in route18: -0.079 ns (TNS -0.3 ns) after detailed placement and the repair after it, which legalizes only what it changed; the legal placement read -0.164 ns before that repair (route17: -0.845 ns, before the template spread) (flow log). Route15: -0.53 ns line after detailed placement (open by 0.13 ns); route14 -1.69 ns line and -1.71 ns fabric | route18 `fedf323`; route17 `7dbf3cf`; route15 `8eb490d`; route14 `facae94` |
-| Scan shift through every chain | all chains shift | 8 chains (longest 2,750) and `SCAN_ALL` (18,457 shifts) pass on the final netlist | route18 |
-| Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route18 |
-| Clock-domain crossings | every crossing listed | 30 of 30 | route18 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route18's sign-off: func setup -0.026 ns at slow at one endpoint (a buffer macro read), met at typical (+1.889) and fast (+2.866); func hold met at slow (+0.114) and typical (+0.034), -0.007 ns at fast from `gmii3_rxd[1]`; shift setup and recovery met (+1.353 ns), shift hold met at slow (+0.070), -0.003 ns at fast from `tx_data[54]`; powerdown setup +0.006 ns, hold met (open). Route17's sign-off: func setup -2.144 ns at slow (235 endpoints), func hold -0.438 ns and shift hold -0.596 ns at slow, powerdown setup -0.563 ns | route18 `fedf323`; route17 `7dbf3cf` |
-| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 0.979% (11.7 mV), `VSS` 0.890% (10.7 mV), `VDD_SW` 0.467% (5.6 mV), with the taps of `signoff/davao_tas_power.toml` (met) | route18 |
-| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: 0 always-on flops and 0 output samples unknown asleep or after wake, 8 frames before and after on all four ports (4 express, 4 preemptable) | route18 |
-| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route18; planted faults route11 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.181 ns `line_clk`, 0.573 ns `fabric_clk` (limit 0.5: fails, the AHB read data registers 0.57 ns before the mean of the port registers; 0.274 ns in power-down mode), `tck` 0.420 ns and 0.533 ns in shift (limit 1.5); route17 passed with 0.399 ns on `fabric_clk` | route18; route17 |
-| Clock insertion | 2.5 ns or less at the slow corner | route18's final layout: mean 3.814 ns (`line_clk`), 4.076 ns (`fabric_clk`), 3.964 ns (TAP) at slow, 2.48, 2.66 and 2.47 ns at typical, 1.68, 1.79 and 1.63 ns at fast (open; route17: 3.889, 3.840 and 3.248 ns at slow). The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route18; route17 |
-| Routing, LVS and DRC | clean | route18: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked) | route18; route14 record |
-| Gate-level bench on the final netlist | every run passes | 18 of 18 | route18 |
-| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route18 |
-| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route18's views: pin order (330 pins), TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps at slow, typical and fast pass | route18 |
+| Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | met in route20: -0.050 ns (TNS -0.3 ns) after detailed placement and the repair after it, which legalizes only what it changed; the legal placement read -0.558 ns before that repair (flow log). Route18: -0.079 ns; route15: -0.53 ns line after detailed placement (open by 0.13 ns) | route20 `29b0b34`; route18 `fedf323`; route15 `8eb490d` |
+| Scan shift through every chain | all chains shift | 8 chains (longest 2,771) and `SCAN_ALL` (18,709 shifts) pass on the final netlist | route20 |
+| Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route20 |
+| Clock-domain crossings | every crossing listed | 30 of 30 | route20 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route20's sign-off: func setup -0.093 ns at slow at one AHB read path (6 endpoints, 0.293 ns in all), met at typical (+1.999) and fast (+2.983); power-down setup -0.093 ns at slow on the same path; every hold check passes (func hold +0.190 ns slow, +0.050 ns fast; shift hold +0.185 and +0.050 ns); shift setup and recovery met (open). Route18: func setup -0.026 ns at slow, hold -0.007 ns func and -0.003 ns shift at fast | route20 `29b0b34`; route18 `fedf323` |
+| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 1.019% (12.2 mV), `VSS` 0.882% (10.6 mV), `VDD_SW` 0.461% (5.5 mV), with the taps committed before route20, one `VDD_SW` tap of which sits 50 um from the new layout's (met; not yet run with the new taps) | route20 |
+| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: no always-on flop or output unknown while asleep, traffic on all four ports and always-on state correct after wake | route20 |
+| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route20; planted faults route11 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.178 ns `line_clk`, 0.328 ns `fabric_clk` (route18 0.573 ns, which failed), `tck` 0.531 ns and 1.388 ns in shift (limit 1.5); every port budget passes | route20; route18 |
+| Clock insertion | 2.5 ns or less at the slow corner | route20's final layout, port registers at slow (`checks/measure`): mean 4.277 ns (`line_clk`), 4.253 ns (`fabric_clk`), 3.625 ns (TAP) (open). Route18 over all registers: 3.814, 4.076 and 3.964 ns at slow, 2.48, 2.66 and 2.47 ns at typical. The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route20; route18 |
+| Routing, LVS and DRC | clean | route20: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked) | route20; route14 record |
+| Gate-level bench on the final netlist | every run passes | 22 of 22 | route20 |
+| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route20 |
+| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route20's views: pin order (330 pins), TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps at slow, typical and fast pass | route20 |
 
 `NUM_CLASSES` is 2, the value nearest the cell estimate within the accepted
 range of 2 to 8. The first synthesis gave about three times the estimate at
