@@ -53,7 +53,7 @@ committed. Four items stay open in `signoff/pending`:
 | Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route20 and route18 sign-offs; CI on `4885a35` |
 | Transmit stream (`tx_stream_cycles`) | at most 256 | 256 | route20 and route18 sign-offs; CI on `4885a35` |
 | Receive stream (`rx_stream_cycles`) | at most 256 | 256 | route20 and route18 sign-offs; CI on `4885a35` |
-| Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix); 0 behind a verify mPacket received 8 to 60 line cycles before an express opening (bench run `schedule`; 29 to 81 before mPackets waited for the gates), and 0 at the express openings of a list switched behind a time step | sign-off bench, `5b1144a`; bench runs `switch` and `schedule` on `c705cf7` |
+| Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix); 0 behind a verify mPacket received 8 to 60 line cycles before an express opening (bench run `schedule`; 29 to 81 before mPackets waited for the gates), and 0 at the express openings of a list switched behind a time step | 0 in route20's sign-off bench (`29b0b34`) and in CI on `4885a35`; bench runs `switch` and `schedule` on `c705cf7`, and at `NUM_CLASSES` 2 and 8 on the bench of `4885a35` |
 | Bench runs at RTL | all pass | 11 of 11 runs pass at `NUM_CLASSES` = 2 and at 8 (3 to 7 not run), with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on the bench of `4885a35` at both class counts; CI replica of `4885a35` (bench 16 of 16) |
 | Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (open) and 18 of 20 in the sign-off of route20 and in CI on `4885a35`; 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route20 `29b0b34`; CI replica of `4885a35`; route18 `fedf323` |
@@ -106,7 +106,7 @@ products go to `build/`.
 | `make eco` | repair on the routed database as the flow variant `eco`, each step routing only the nets it touches and reading the extracted parasitics before the constraints, so that the port budgets take the sign-off's reference register: a round of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)), a recovery, setup and hold repair in scan shift mode kept within bounds of functional timing (see [runs/eco4.rst](runs/eco4.rst)), up to three rounds of setup repair by sizing and pin swaps alone with driver sizing and hold repair ([runs/ecoS.rst](runs/ecoS.rst)), and antenna diodes with only their nets routed again; part of `make signoff` |
 | `make signoff` | the flow to GDS, the ECO, then the whole sign-off with `--record` and, beside it, the own gate-level checks on the final netlist and the views; the sign-off's log (`build/signoff_full.log`) is printed once all have ended |
 | `make release` | the sign-off's release bars (`signoff run signoff/davao_tas.toml --release`) on what `make signoff` built, log in `build/signoff_release.log` |
-| `make eco-clock` | on the ECO's present database, delay ahead of the clock branches of port registers that stand early of their clock's mean arrival, routed and kept within bounds; not part of `make eco` ([runs/eco19p.rst](runs/eco19p.rst)) |
+| `make eco-clock` | on the ECO's present database, delay ahead of the clock branches of port registers that stand early of their clock's mean arrival, routed and kept within bounds; not part of `make eco` and not needed by route20's layout, whose port skew passes; last run at `a246352` in trial eco19p ([runs/eco19p.rst](runs/eco19p.rst)) |
 | `make wire-rc WIRE_RC_SOURCE="run and commit"` | `flow/wire_rc.tcl`, the wire resistance and capacitance per um that every estimate before routing uses, fitted by `scripts/fit_wire_rc.py` to the ECO's first extraction of the build's routed database ([runs/rcfit.rst](runs/rcfit.rst)) |
 | `make views` | the hand-off views: abstract LEF, Liberty at each corner, netlist, SDC, SPEF, GDS and UPF |
 | `make -C checks all` | the project's own gate-level checks, see [checks/README.rst](checks/README.rst) |
