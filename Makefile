@@ -87,9 +87,11 @@ wire-rc: $(RESULTS)/5_route.odb $(WORK)/results/ihp-sg13g2/davao_tas/eco/eco_bef
 # finishing steps then give its final database, netlist and GDS
 # Each step runs in a session of its own: extraction of the routed database,
 # a round of hold repair alone, a recovery, setup and hold repair in scan
-# shift mode, kept only within the functional check's bounds, then up to
-# ECO_ROUNDS - 1 rounds of setup repair by sizing, driver sizing and hold
-# repair (another only after a round that gained), which also answer the
+# shift mode, kept only within the functional check's bounds, a step that
+# repairs pins over the slew and capacitance limits and slow clock sinks,
+# kept on its own figures, then up to ECO_ROUNDS - 1 rounds of setup repair
+# by sizing and by buffers beside slow single-size gates, driver sizing and
+# hold repair (another only after a round that gained), which also answer the
 # functional setup that the earlier steps' rerouting moved, and antenna
 # diodes with their nets routed again.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
@@ -116,6 +118,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	set -o pipefail; ( $(VARS) ECO_ROUND=1 $(ECO_SESSION) $(CURDIR)/flow/eco.tcl ) 2>&1 | tee $(ECO_LOGS)/5_4_eco_1.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_shift.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_check.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_check.log
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_drv.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_drv.log
 	set -o pipefail; touch $(ECO_RESULTS)/eco_next_round; for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  ( $(VARS) ECO_ROUND=$$round $(ECO_SESSION) $(CURDIR)/flow/eco.tcl ) 2>&1 | \
 	    tee $(ECO_LOGS)/5_4_eco_$$round.log || exit 1; \

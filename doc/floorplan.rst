@@ -722,9 +722,28 @@ The ECO repairs hold first, then shift timing, then setup by sizing and pin
 swaps alone, because the nets of any buffer it adds have no parasitics in
 its session until routed: route17's round that buffered read -0.261 ns by
 its own figures and -7.474 ns once routed, and one round of sizing alone on
-the same database -0.438 ns (runs/ecoS). The drivers of nets over a slew or
-capacitance limit are sized up within their family, and a gate that the
-kit has in one size only gets one buffer beside it a round.
+the same database -0.438 ns (runs/ecoS). A few buffers are added where the
+wire they drive keeps its extracted parasitics, because each stands beside
+the driver whose loads it takes. On a path that misses setup, a driver
+whose output slew at slow is over 0.4 ns gets its next size, or a buffer
+beside it where the kit has one size of that gate only (``sg13g2_nand3b_1``
+and ``sg13g2_nand4_1`` on route20's AHB read path each gave 1.0 ns of slew
+into a long wire).
+
+Before the setup rounds, a step of its own (``flow/eco_drv.tcl``) repairs
+the pins over a slew or capacitance limit and the slow clock sinks, and is
+kept on its own figures, so that a setup round dropped for its setup no
+longer takes these repairs with it. The drivers of nets over a limit are
+sized up within their family, a gate that the kit has in one size only gets
+one buffer beside it, and a macro output over a limit gets an
+``sg13g2_buf_8`` 5 um outside the macro's edge nearest the pin. The
+sign-off holds register and clock gate clock pins to 150 ps of slew at
+typical; the ECO times slow and fast only, and slews at slow are the larger,
+so a clock net with such a pin over 0.15 ns at slow gets a buffer of its
+driver's cell, which takes the slowest pin and every sink nearer to it than
+to the driver, at their centre. The tree had put two target registers of
+port 0's gate scheduler 700 um from their leaf buffer, at 436 ps of slew at
+typical in route20.
 
 The asynchronous reset trees that ``repair_design`` builds from
 ``sg13g2_buf_1`` are sized up for their loads after the placement repair

@@ -29,7 +29,8 @@ step_time "round_$round antenna diodes"
 # went with it. A round of hold repair alone on the same database added
 # 845 hold buffers, routed 842 nets again and came out at hold -0.023 ns and
 # setup -2.945 ns against -2.930 ns (trial eco15h).
-# Later rounds repair setup by sizing and pin swaps alone, size up the
+# Later rounds size up or buffer the slow stages of paths that miss setup
+# (buffer_slow_stages), repair setup by sizing and pin swaps, size up the
 # drivers of nets over a slew or capacitance limit, and repair hold.
 # Sizing keeps every net and its extracted wires, so the repair times what
 # the router will give, but the nets of new buffers have no parasitics until
@@ -44,6 +45,7 @@ global_route -start_incremental
 if {$round == 1} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 } else {
+  buffer_slow_stages round_$round
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
   summary sized_$round
   size_drivers round_$round

@@ -316,3 +316,226 @@ proc size_drivers {label} {
   puts "ECO $label: $buffered outputs of single-size drivers buffered"
   return [expr {$total + $buffered}]
 }
+
+# Largest slew at a pin over rise and fall, at any corner read
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# The timer's pin and net of a database pin and net, found by name: the
+# database keeps the brackets of the names escaped
+proc timer_pin {iterm} {
+  return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc timer_net {net} {
+  return [sta::find_net [string map {\\ {}} [$net getName]]]
+}
+
+# Register and clock gate clock pins whose slew is over the bound at slow,
+# by clock net: a list of the net and its slow pins
+# The sign-off holds these pins to 150 ps of slew at typical, and the ECO
+# reads only the slow and fast corners, where slow slews are the larger.
+# The tree's own buffers and the clock ports are left out, as the sign-off
+# leaves them out.
+set ::eco_clock_slew 0.15
+
+proc slow_clock_sinks {} {
+  set sinks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" ||
+          [regexp {^sg13g2_(buf|inv|antenna|mux)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [timer_pin $iterm]
+      if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $::eco_clock_slew} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow]} {
+      lappend sinks [list $net $slow]
+    }
+  }
+  return $sinks
+}
+
+# Centre of a pin's shapes, in database units
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# On each clock net with a slow pin, a clock buffer takes the slowest pin
+# and every sink nearer to it than to the net's driver, and stands at their
+# centre
+# The tree grouped sinks 700 um apart under one leaf buffer on route20's
+# database (two target registers of port 0's gate scheduler at 436 ps of
+# slew at typical). The buffer is the driver's own cell, so the branch keeps
+# the tree's drive, and its output net is a clock net.
+proc split_clock_leaves {label} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set split 0
+  foreach entry [slow_clock_sinks] {
+    lassign $entry net slow
+    set net_name [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 963 "ECO: clock net $net_name has slow sinks and no buffer driving it"
+      continue
+    }
+    # The slowest sink, and every sink nearer to it than to the driver
+    set slowest [lindex $slow 0]
+    foreach iterm $slow {
+      if {[pin_slew [timer_pin $iterm]] > [pin_slew [timer_pin $slowest]]} {
+        set slowest $iterm
+      }
+    }
+    lassign [iterm_centre $slowest] sx sy
+    lassign [iterm_centre $driver] dx dy
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      if {abs($x - $sx) + abs($y - $sy) <= abs($x - $dx) + abs($y - $dy)} {
+        lappend loads [timer_pin $iterm]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set cx [expr {$sum_x / [llength $loads]}]
+    set cy [expr {$sum_y / [llength $loads]}]
+    incr split
+    set name eco_${label}_clk_$split
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] \
+      -net [timer_net $net] -load_pins $loads \
+      -location [list [expr {double($cx) / $units}] [expr {double($cy) / $units}]] \
+      -buffer_name $name -net_name ${name}_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "ECO $label: clock net $net_name, [llength $slow] slow sinks; $name takes [llength $loads] sinks at\
+      ([format %.1f [expr {double($cx) / $units}]], [format %.1f [expr {double($cy) / $units}]])"
+  }
+  puts "ECO $label: $split clock nets split"
+  return $split
+}
+
+# A buffer just outside a macro's edge takes the loads of each macro output
+# over the capacitance or slew limit
+# The driver sizing skips macros, being fixed: on route20's database port 1's
+# preempt buffer drove 67.2 fF from B_DOUT[7] against 64.
+proc buffer_macro_outputs {label} {
+  report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_${label}_macros.drv
+  set buffered 0
+  set done {}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set fh [open $::env(ECO_REPORTS)/eco_${label}_macros.drv]
+  while {[gets $fh line] >= 0} {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [dict exists $done [get_full_name $driver]]} {
+        continue
+      }
+      dict set done [get_full_name $driver] 1
+      # Step out of the macro's nearest edge by 5 um
+      lassign [iterm_centre $iterm] x y
+      set box [[$iterm getInst] getBBox]
+      set gap [expr {round(5.0 * $units)}]
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+      incr buffered
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+        -location [list [expr {double($bx) / $units}] [expr {double($by) / $units}]] \
+        -buffer_name eco_${label}_macro_$buffered -net_name eco_${label}_macro_${buffered}_net
+      puts "ECO $label: [get_full_name $driver] buffered by eco_${label}_macro_$buffered"
+    }
+  }
+  close $fh
+  puts "ECO $label: $buffered macro outputs buffered"
+  return $buffered
+}
+
+# The kit's single-size gates drive long wires slowly: on route20's AHB read
+# path, u_ahb_slave.bus_addr[2] to hrdata[2], a sg13g2_nand4_1 and a
+# sg13g2_nand3b_1 each gave 1.0 ns of slew into 56 and 78 fF, and the
+# second's slew cost 0.6 ns of setup time at the register. Sizing cannot
+# answer them, and the setup repair here does not buffer (flow/eco.tcl).
+# On the worst path to each endpoint that misses setup, each driver whose
+# output slew at slow is over the bound gets its next size, or, where its
+# family has none, a buffer beside it that takes its loads, as in
+# size_drivers.
+set ::eco_stage_slew 0.4
+
+proc buffer_slow_stages {label} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max 0.0 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port] || [pin_slew $pin] <= $::eco_stage_slew} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set dbinst [sta::sta_to_db_inst $cell]
+      if {$dbinst eq "NULL" || [$dbinst isFixed] || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set dbnet [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
+      if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set drivers [get_full_name $pin] [list $cell $dbinst $net]
+    }
+  }
+  set sized 0
+  set buffered 0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set seen {}
+  dict for {name driver} $drivers {
+    lassign $driver cell dbinst net
+    set master [[$dbinst getMaster] getName]
+    set next [next_drive $master]
+    if {$next ne ""} {
+      if {![dict exists $seen [$dbinst getName]]} {
+        replace_cell $cell [lindex [get_lib_cells $next] 0]
+        incr sized
+        dict set seen [$dbinst getName] 1
+      }
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      continue
+    }
+    lassign [$dbinst getLocation] x y
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_${label}_stage_$buffered -net_name eco_${label}_stage_${buffered}_net
+  }
+  puts "ECO $label: [dict size $drivers] slow drivers on paths that miss setup, $sized sized up, $buffered buffered"
+  return [expr {$sized + $buffered}]
+}
