@@ -5,7 +5,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_SDC = $(addprefix constraints/davao_tas_,func.sdc shift.sdc powerdown.sdc clocks.sdc \
 	derates.sdc control.sdc ports.sdc crossings.sdc)
 
-.PHONY: views
+.PHONY: views clock-arrival
 
 # Write SPEF and Liberty of each corner in a session of its own, the
 # abstract and netlist in the first, then copy the rest and check the views
@@ -28,3 +28,15 @@ views: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
 	$(MAKE) --no-print-directory -C checks tm2_spacing GDS=$(VIEWS)/davao_tas.gds
 	$(MAKE) --no-print-directory -C checks liberty_arcs VIEWS=$(VIEWS)
 	@echo "views: written to $(VIEWS)"
+
+# Clock arrival at every register of each clock at each corner, on the final
+# database and the views' extracted parasitics (scripts/clock_arrival.tcl);
+# run after the views, with the RESULTS they were made from
+clock-arrival: $(WORK)/objects/ihp-sg13g2/davao_tas/base/vars.sh
+	set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	  $(VARS) ARRIVAL_CORNER=$$corner ARRIVAL_ODB=$(RESULTS)/6_final.odb \
+	    ARRIVAL_SPEF=$(VIEWS)/davao_tas_$$corner.spef DAVAO_CONSTRAINTS=$(CURDIR)/constraints \
+	    openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/scripts/clock_arrival.tcl \
+	    2>&1 | tee $(VIEWS)/clock_arrival_$$corner.log | grep -A5 "^clock_arrival:\|FAIL" || exit 1; \
+	  grep -q "^PASS clock_arrival" $(VIEWS)/clock_arrival_$$corner.log || exit 1; \
+	done

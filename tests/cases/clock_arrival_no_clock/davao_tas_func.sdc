@@ -1,0 +1,1 @@
+# Bad input for scripts/clock_arrival.tcl: functional constraints with no clock
