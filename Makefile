@@ -151,7 +151,8 @@ $(BUILD)/davao_tas_power.toml: $(ECO_RESULTS)/6_final.gds $(WORK)/objects/ihp-sg
 	  openroad -no_init -exit $(CURDIR)/scripts/power_sources.tcl
 
 # Flow to GDS, the ECO, the whole sign-off with its record, the project's own
-# checks on the final netlist and database, and the hand-off views
+# checks on the final netlist and database, the hand-off views and the clock
+# arrival at every register
 # Every step runs even when an earlier one fails, and the target fails if any
 # did. The sign-off only reads the final database, so the own checks and the
 # views run beside it, and its log follows once all have ended (the sign-off
@@ -167,6 +168,7 @@ signoff: gds
 	  NETLIST=$(ECO_RESULTS)/6_final.v || failed=1; \
 	$(MAKE) --no-print-directory -C checks measure ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) || failed=1; \
+	$(MAKE) --no-print-directory clock-arrival RESULTS=$(ECO_RESULTS) || failed=1; \
 	wait $$signoff_pid || failed=1; \
 	cat $(SIGNOFF_LOG); \
 	[ $$failed -eq 0 ]
