@@ -340,7 +340,10 @@ proc timer_net {net} {
 # leaves them out.
 set ::eco_clock_slew 0.15
 
-proc slow_clock_sinks {} {
+proc slow_clock_sinks {{bound ""}} {
+  if {$bound eq ""} {
+    set bound $::eco_clock_slew
+  }
   set sinks {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -353,7 +356,7 @@ proc slow_clock_sinks {} {
         continue
       }
       set pin [timer_pin $iterm]
-      if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $::eco_clock_slew} {
+      if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $bound} {
         lappend slow $iterm
       }
     }
@@ -538,4 +541,151 @@ proc buffer_slow_stages {label} {
   }
   puts "ECO $label: [dict size $drivers] slow drivers on paths that miss setup, $sized sized up, $buffered buffered"
   return [expr {$sized + $buffered}]
+}
+
+# Group the sinks of clock nets with a pin still over a bound, and give each
+# group a buffer of the net's driver cell at its centre
+# The farthest slow pin from the driver takes every sink not yet grouped
+# that stands nearer to it than to the driver; the next farthest slow pin
+# not yet grouped starts the next group. On route21's database the electrical
+# step's single split left three target registers of port 0's gate
+# scheduler 250 to 300 um from their leaf buffer, at 170 ps of slew at
+# typical by the sign-off and under 0.15 ns at slow by the ECO's extraction.
+proc split_clock_groups {label bound} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buffers 0
+  foreach entry [slow_clock_sinks $bound] {
+    lassign $entry net slow
+    set driver [$net getFirstOutput]
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 964 "ECO: clock net [$net getName] has slow sinks and no buffer driving it"
+      continue
+    }
+    lassign [iterm_centre $driver] dx dy
+    set free {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm getIoType] eq "INPUT"} {
+        lappend free $iterm
+      }
+    }
+    set groups {}
+    while {1} {
+      set far ""
+      set far_distance -1
+      foreach iterm $slow {
+        if {[lsearch -exact $free $iterm] < 0} {
+          continue
+        }
+        lassign [iterm_centre $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $far_distance} {
+          set far $iterm
+          set far_distance $distance
+        }
+      }
+      if {$far eq ""} {
+        break
+      }
+      lassign [iterm_centre $far] fx fy
+      set group {}
+      set rest {}
+      foreach iterm $free {
+        lassign [iterm_centre $iterm] x y
+        if {abs($x - $fx) + abs($y - $fy) <= abs($x - $dx) + abs($y - $dy)} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set free $rest
+      lappend groups $group
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    foreach group $groups {
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [iterm_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend loads [timer_pin $iterm]
+      }
+      set cx [expr {double($sum_x) / [llength $group] / $units}]
+      set cy [expr {double($sum_y) / [llength $group] / $units}]
+      incr buffers
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [timer_net $net] \
+        -load_pins $loads -location [list $cx $cy] \
+        -buffer_name eco_${label}_clk_$buffers -net_name eco_${label}_clk_${buffers}_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      puts "ECO $label: clock net [$net getName], [$buffer getName] takes [llength $group] sinks at\
+        ([format %.1f $cx], [format %.1f $cy])"
+    }
+  }
+  puts "ECO $label: $buffers clock buffers for groups of slow sinks"
+  return $buffers
+}
+
+# Delay the clock of registers that a macro read reaches too late
+# The buffer macros read in about 6.9 ns at slow, so a read into a register
+# leaves about 0.5 ns for the logic and the clock skew: on route21's
+# database port 1's preempt buffer missed by 0.081 ns at read_data[1] with a
+# clock 0.27 ns later at the macro than at the register. The capture
+# registers of missing macro reads that share a clock net get one buffer
+# beside them, provided the paths they launch keep 0.5 ns of setup slack
+# and their own inputs 0.3 ns of hold slack at fast.
+proc delay_macro_captures {label} {
+  set groups {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {$start_inst eq "NULL" || ![[$start_inst getMaster] isBlock]} {
+      continue
+    }
+    set end_pin [get_property $path_end endpoint]
+    set register [get_cells -of_objects $end_pin]
+    set clock_pin [sta::find_pin "[get_full_name $register]/CLK"]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      continue
+    }
+    set out_slack 1e9
+    foreach out [get_pins -quiet -of_objects $register -filter "direction == output"] {
+      set out_slack [expr {min($out_slack, [get_property $out slack_max])}]
+    }
+    set hold_slack [get_property $end_pin slack_min]
+    if {$out_slack < 0.5 || $hold_slack < 0.3} {
+      puts "ECO $label: [get_full_name $register] left, launch setup slack [format %.3f $out_slack], hold slack [format %.3f $hold_slack]"
+      continue
+    }
+    set dbpin [sta::sta_to_db_pin $clock_pin]
+    dict lappend groups [[$dbpin getNet] getName] $dbpin
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers 0
+  dict for {net_name pins} $groups {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads [timer_pin $iterm]
+    }
+    set net [[lindex $pins 0] getNet]
+    incr buffers
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [timer_net $net] \
+      -load_pins $loads \
+      -location [list [expr {double($sum_x) / [llength $pins] / $units}] [expr {double($sum_y) / [llength $pins] / $units}]] \
+      -buffer_name eco_${label}_capture_$buffers -net_name eco_${label}_capture_${buffers}_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "ECO $label: [$buffer getName] delays [llength $pins] capture registers on $net_name"
+  }
+  puts "ECO $label: $buffers clock buffers ahead of registers that macro reads miss"
+  return $buffers
 }
