@@ -634,7 +634,8 @@ proc split_clock_groups {label bound} {
 # clock 0.27 ns later at the macro than at the register. The capture
 # registers of missing macro reads that share a clock net get one buffer
 # beside them, provided the paths they launch keep 0.5 ns of setup slack
-# and their own inputs 0.3 ns of hold slack at fast.
+# and their own inputs 0.15 ns of hold slack at fast, twice what the buffer
+# adds there.
 proc delay_macro_captures {label} {
   set groups {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -658,7 +659,7 @@ proc delay_macro_captures {label} {
       set out_slack [expr {min($out_slack, [get_property $out slack_max])}]
     }
     set hold_slack [get_property $end_pin slack_min]
-    if {$out_slack < 0.5 || $hold_slack < 0.3} {
+    if {$out_slack < 0.5 || $hold_slack < 0.15} {
       puts "ECO $label: [get_full_name $register] left, launch setup slack [format %.3f $out_slack], hold slack [format %.3f $hold_slack]"
       continue
     }
