@@ -637,7 +637,8 @@ proc split_clock_groups {label bound} {
 # and their own inputs 0.15 ns of hold slack at fast, twice what the buffer
 # adds there.
 proc delay_macro_captures {label} {
-  set groups {}
+  # The path ends first, since a slack query afterwards frees them
+  set ends {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max 0.0] {
     set start [get_property $path_end startpoint]
@@ -648,7 +649,11 @@ proc delay_macro_captures {label} {
     if {$start_inst eq "NULL" || ![[$start_inst getMaster] isBlock]} {
       continue
     }
-    set end_pin [get_property $path_end endpoint]
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  set groups {}
+  foreach end_name $ends {
+    set end_pin [sta::find_pin $end_name]
     set register [get_cells -of_objects $end_pin]
     set clock_pin [sta::find_pin "[get_full_name $register]/CLK"]
     if {$clock_pin eq "NULL" || $clock_pin eq ""} {
