@@ -2,7 +2,8 @@
 
 # After the setup rounds, two clock repairs that sizing cannot make: a
 # buffer for each group of sinks on a clock net with a pin still over
-# 0.10 ns of slew at slow, and a buffer ahead of the clock pins of registers
+# 0.10 ns of slew at slow (macro clock pins left out, since a later macro
+# clock costs its reads), and a buffer ahead of the clock pins of registers
 # that a macro read misses setup into. Kept on its own figures.
 source $::env(FLOW_DIR)/eco_steps.tcl
 file delete $::env(ECO_RESULTS)/eco_last.odb
@@ -11,7 +12,7 @@ set bound 0.10
 eco_load $::env(ECO_RESULTS)/5_route.odb
 read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc] $::env(ECO_RESULTS)/eco_current.spef
 set start [summary last_start]
-set clock_start [llength [slow_clock_sinks $bound]]
+set clock_start [llength [slow_clock_sinks $bound 0]]
 puts "ECO last_start: $clock_start clock nets with sinks over [format %.2f $bound] ns of slew"
 step_time "last load"
 
@@ -33,7 +34,7 @@ step_time "last placement"
 
 reroute last
 set after [finish_step last]
-set clock_after [llength [slow_clock_sinks $bound]]
+set clock_after [llength [slow_clock_sinks $bound 0]]
 puts "ECO after_last: $clock_after clock nets with sinks over [format %.2f $bound] ns of slew"
 
 # Keep the step if setup WNS gained 5 ps or the slow clock nets fell, with

@@ -340,7 +340,7 @@ proc timer_net {net} {
 # leaves them out.
 set ::eco_clock_slew 0.15
 
-proc slow_clock_sinks {{bound ""}} {
+proc slow_clock_sinks {{bound ""} {macros 1}} {
   if {$bound eq ""} {
     set bound $::eco_clock_slew
   }
@@ -352,7 +352,8 @@ proc slow_clock_sinks {{bound ""}} {
     set slow {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" ||
-          [regexp {^sg13g2_(buf|inv|antenna|mux)} [[[$iterm getInst] getMaster] getName]]} {
+          [regexp {^sg13g2_(buf|inv|antenna|mux)} [[[$iterm getInst] getMaster] getName]] ||
+          (!$macros && [[[$iterm getInst] getMaster] isBlock])} {
         continue
       }
       set pin [timer_pin $iterm]
@@ -543,8 +544,9 @@ proc buffer_slow_stages {label} {
   return [expr {$sized + $buffered}]
 }
 
-# Group the sinks of clock nets with a pin still over a bound, and give each
-# group a buffer of the net's driver cell at its centre
+# Group the register and clock gate sinks of clock nets with such a pin
+# still over a bound, and give each group a buffer of the net's driver cell
+# at its centre
 # The farthest slow pin from the driver takes every sink not yet grouped
 # that stands nearer to it than to the driver; the next farthest slow pin
 # not yet grouped starts the next group. On route21's database the electrical
@@ -555,7 +557,7 @@ proc split_clock_groups {label bound} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set buffers 0
-  foreach entry [slow_clock_sinks $bound] {
+  foreach entry [slow_clock_sinks $bound 0] {
     lassign $entry net slow
     set driver [$net getFirstOutput]
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -563,9 +565,13 @@ proc split_clock_groups {label bound} {
       continue
     }
     lassign [iterm_centre $driver] dx dy
+    # Registers and clock gates only: the tree's buffers and the macros'
+    # clock pins stay on the net, so no branch or macro clock moves later
     set free {}
     foreach iterm [$net getITerms] {
-      if {$iterm ne $driver && [$iterm getIoType] eq "INPUT"} {
+      set master [[$iterm getInst] getMaster]
+      if {$iterm ne $driver && [$iterm getIoType] eq "INPUT" && ![$master isBlock] &&
+          ![regexp {^sg13g2_(buf|inv|antenna|mux)} [$master getName]]} {
         lappend free $iterm
       }
     }
