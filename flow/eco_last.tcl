@@ -38,13 +38,14 @@ set clock_after [llength [slow_clock_sinks $bound 0]]
 puts "ECO after_last: $clock_after clock nets with sinks over [format %.2f $bound] ns of slew"
 
 # Keep the step if setup WNS gained 5 ps or the slow clock nets fell, with
-# neither worse: setup WNS and hold WNS at most 5 ps worse where they miss,
-# setup TNS no worse, no more slow clock nets and no more pins over a limit
+# neither worse: setup WNS at most 5 ps and hold WNS at most 10 ps worse
+# where they miss (the hold bound of the shift and electrical steps), setup
+# TNS no worse, no more slow clock nets and no more pins over a limit
 lassign $start setup_start tns_start hold_start drv_start
 lassign $after setup tns hold drv
 set no_worse [expr {min($setup, 0.0) >= min($setup_start, 0.0) - 0.005 &&
   min($tns, 0.0) >= min($tns_start, 0.0) - 0.01 &&
-  min($hold, 0.0) >= min($hold_start, 0.0) - 0.005 &&
+  min($hold, 0.0) >= min($hold_start, 0.0) - 0.010 &&
   $clock_after <= $clock_start && $drv <= $drv_start}]
 set gained [expr {$setup > $setup_start + 0.005 || $clock_after < $clock_start}]
 if {$no_worse && $gained} {
