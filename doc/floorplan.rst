@@ -719,31 +719,53 @@ change of layers or of the extraction rules, the values stay true to what
 the sign-off extracts.
 
 The ECO repairs hold first, then shift timing, then setup by sizing and pin
-swaps alone, because the nets of any buffer it adds have no parasitics in
-its session until routed: route17's round that buffered read -0.261 ns by
-its own figures and -7.474 ns once routed, and one round of sizing alone on
-the same database -0.438 ns (runs/ecoS). A few buffers are added where the
-wire they drive keeps its extracted parasitics, because each stands beside
-the driver whose loads it takes. On a path that misses setup, a driver
-whose output slew at slow is over 0.4 ns gets its next size, or a buffer
-beside it where the kit has one size of that gate only (``sg13g2_nand3b_1``
-and ``sg13g2_nand4_1`` on route20's AHB read path each gave 1.0 ns of slew
+swaps, because the nets of a buffer that it adds have no parasitics in its
+session until they are routed: a round that buffered read -0.261 ns by its
+own figures and -7.474 ns once routed, where one of sizing alone read
+-0.438 ns on the same database (runs/ecoS). The only buffers that a setup
+round adds stand beside the driver whose loads they take, so that the wire
+they drive keeps its extracted parasitics: on a path that misses setup, a
+driver with over 0.4 ns of output slew at slow gets its next size, or such a
+buffer where the kit has that gate in one size only (``sg13g2_nand3b_1``
+and ``sg13g2_nand4_1`` on the AHB read path, each with about 1.0 ns of slew
 into a long wire).
 
-Before the setup rounds, a step of its own (``flow/eco_drv.tcl``) repairs
+Before the setup rounds, an electrical step (``flow/eco_drv.tcl``) repairs
 the pins over a slew or capacitance limit and the slow clock sinks, and is
-kept on its own figures, so that a setup round dropped for its setup no
-longer takes these repairs with it. The drivers of nets over a limit are
-sized up within their family, a gate that the kit has in one size only gets
-one buffer beside it, and a macro output over a limit gets an
-``sg13g2_buf_8`` 5 um outside the macro's edge nearest the pin. The
-sign-off holds register and clock gate clock pins to 150 ps of slew at
-typical; the ECO times slow and fast only, and slews at slow are the larger,
-so a clock net with such a pin over 0.15 ns at slow gets a buffer of its
-driver's cell, which takes the slowest pin and every sink nearer to it than
-to the driver, at their centre. The tree had put two target registers of
-port 0's gate scheduler 700 um from their leaf buffer, at 436 ps of slew at
-typical in route20.
+kept on its own figures, so that a setup round dropped for its setup does
+not take these repairs with it. The drivers of nets over a limit are sized
+up within their family, a gate that the kit has in one size only gets a
+buffer beside it, and a macro output over a limit gets an ``sg13g2_buf_8``
+5 um outside the macro's edge nearest the pin. The sign-off holds register
+and clock gate clock pins to 150 ps of slew at typical; the ECO times slow
+and fast only, and slews at slow are the larger, so a clock net with such a
+pin over 0.15 ns at slow gets a buffer of its driver's cell, which takes the
+slowest pin and every sink nearer to it than to the driver, at their centre.
+
+After the setup rounds, a last clock step (``flow/eco_last.tcl``) makes two
+repairs that sizing cannot. The buffer macros read in about 6.9 ns at slow,
+so a read into a register leaves about 0.5 ns for logic and clock skew;
+where such a read misses setup, an ``sg13g2_buf_4`` ahead of the capture
+registers' clock pins delays their clock, if the paths they launch keep
+0.5 ns of setup slack and their inputs 0.15 ns of hold slack at fast. And
+the register and clock gate sinks of each clock net with such a pin over
+0.10 ns of slew at slow are grouped around the farthest slow pins, each
+group behind a buffer of the driver's cell at its centre; macro clock pins
+and the tree's own buffers stay on the net, so that no macro clock or
+branch moves later. Its bound is tighter than the electrical step's because
+the sign-off's extraction read two clock pins over 150 ps at typical that
+the ECO's read under 0.15 ns at slow (runs/route21).
+
+Every step is kept only if it leaves no hold miss that the database before
+it did not have, besides its own bounds on setup. The ECO's sessions load
+the slow and the fast corner together and read the flow's constraints
+beside the mode's, where the sign-off times one corner a session from the
+mode's constraints alone, and their hold can read lower: +0.018 ns where
+the sign-off read +0.050 ns at fast (runs/route21). Where the last clock
+step's own figure shows a new hold miss, hold is timed again in the
+functional, shift and power-down modes at slow and fast, one corner a
+session (``flow/eco_hold.tcl``), on its database and on the one before it,
+and those figures decide. The typical corner is not timed there.
 
 The asynchronous reset trees that ``repair_design`` builds from
 ``sg13g2_buf_1`` are sized up for their loads after the placement repair
@@ -754,8 +776,8 @@ repaired only in the ECO, in a session of its own, because the functional
 constraints leave input delays with a reference pin that OpenSTA can neither
 replace nor unset. That step repairs recovery (``trst_n`` at the TAP),
 setup and hold from the shift constraints, and its result is kept if
-functional setup WNS is at most 25 ps and TNS at most 20% worse and
-functional hold at most 10 ps worse, since the setup rounds follow it. A last step adds antenna diodes and
+functional setup WNS is at most 25 ps and TNS at most 20% worse, since the
+setup rounds follow it, and it leaves no new functional hold miss. A last step adds antenna diodes and
 routes only their nets again, up to three times, because the nets that each
 repair round reroutes break the rule on other gates. In run route10 the first
 round added 65 diodes and left 66 nets over the rule. Two steps of the stock flow are left

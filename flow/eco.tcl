@@ -67,15 +67,15 @@ step_time "round_$round placement"
 reroute round_$round
 set after [finish_step round_$round]
 
-# Keep the round unless setup or hold came out worse than at its start, and
-# go on to the next round only when this one gained
-# Gain is 10 ps of setup or hold WNS, or 5% of TNS (0.1 ns at least), with
-# neither WNS worse by more than 10 ps.
+# Keep the round unless setup WNS came out over 10 ps worse than at its
+# start or it left a hold miss that its start did not have, and go on to the
+# next round only when this one gained
+# Gain is 10 ps of setup or hold WNS, or 5% of TNS (0.1 ns at least).
 lassign $start setup_start tns_start hold_start
 lassign $after setup tns hold
 set hold_start [expr {min($hold_start, 0.0)}]
 set hold [expr {min($hold, 0.0)}]
-set worse [expr {$setup < $setup_start - 0.01 || $hold < $hold_start - 0.01}]
+set worse [expr {$setup < $setup_start - 0.01 || ![hold_kept $hold_start $hold]}]
 set gained [expr {!$worse && ($setup > $setup_start + 0.01 || $hold > $hold_start + 0.01 ||
   $tns > $tns_start + max(0.1, -0.05 * $tns_start))}]
 # The hold round is kept if it gains 10 ps of hold and costs setup no more

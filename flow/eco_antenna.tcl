@@ -46,12 +46,14 @@ lassign [summary antenna] setup tns hold
 set left [antenna_count antenna]
 step_time "antenna extraction and checks"
 
-# Keep the diodes unless setup or hold WNS came out worse by over 0.1 ns
-# The rounds' limit of 10 ps would drop most antenna repairs: on route10's
-# database three passes took the nets over the rule from 66 to 3 and TNS
-# from -114.9 to -112.8 ns, while the worst path lost 58 ps (trial ant1).
+# Keep the diodes unless setup WNS came out worse by over 0.1 ns or they
+# left a hold miss that the database before them did not have
+# The rounds' limit of 10 ps of setup would drop most antenna repairs: on
+# route10's database three passes took the nets over the rule from 66 to 3
+# and TNS from -114.9 to -112.8 ns, while the worst path lost 58 ps (trial
+# ant1).
 set hold_start [expr {min($hold_start, 0.0)}]
-set worse [expr {$setup < $setup_start - 0.1 || min($hold, 0.0) < $hold_start - 0.1}]
+set worse [expr {$setup < $setup_start - 0.1 || ![hold_kept $hold_start $hold]}]
 if {$left < $start && !$worse} {
   keep_result antenna [list $setup $tns $hold]
   puts "ECO antenna: kept, $start nets over the rule before and $left after"

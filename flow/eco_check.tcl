@@ -19,7 +19,8 @@ puts "ECO shift: functional setup WNS [format %.3f $setup] ns (step $label [form
   hold WNS [format %.3f $hold] ns ([format %.3f $hold_before])"
 
 # Keep the repair if functional setup WNS is at most 25 ps and TNS at most
-# 20% worse, and functional hold WNS at most 10 ps worse, where they miss
+# 20% worse where they miss, and it leaves no functional hold miss that the
+# database before it did not have
 # The setup rounds by sizing come after this step and answer the setup that
 # its rerouting moves, as they answer their own. Route17's shift step met
 # shift hold and lost 7 ps of functional setup WNS and 15% of TNS, and a
@@ -30,8 +31,7 @@ puts "ECO shift: functional setup WNS [format %.3f $setup] ns (step $label [form
 # with its shift hold repair of -0.483 ns (trial eco5).
 set setup_kept [expr {min($setup, 0.0) >= min($setup_before, 0.0) - 0.025 &&
   min($tns, 0.0) >= 1.2 * min($tns_before, 0.0) - 0.1}]
-set hold_kept [expr {min($hold, 0.0) >= min($hold_before, 0.0) - 0.010}]
-if {$setup_kept && $hold_kept} {
+if {$setup_kept && [hold_kept $hold_before $hold]} {
   keep_result shift [list $setup $tns $hold]
   puts "ECO shift: kept; the steps after it start from the shift-mode repair"
 } else {

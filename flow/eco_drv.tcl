@@ -40,17 +40,16 @@ puts "ECO after_drv: $clock_after clock nets with sinks over [format %.2f $::eco
 
 # Keep the step if it left fewer pins over a limit or fewer slow clock nets,
 # with neither more of the other, setup WNS at most 25 ps and TNS at most
-# 20% worse where they miss, and hold WNS at most 10 ps worse where it
-# misses, as the shift step's bounds (flow/eco_check.tcl); the setup rounds
-# come after it
+# 20% worse where they miss, as the shift step's bounds
+# (flow/eco_check.tcl), and no hold miss that the database before it did
+# not have; the setup rounds come after it
 lassign $start setup_start tns_start hold_start drv_start
 lassign $after setup tns hold drv
 set fewer [expr {($drv < $drv_start && $clock_after <= $clock_start) ||
   ($clock_after < $clock_start && $drv <= $drv_start)}]
 set setup_kept [expr {min($setup, 0.0) >= min($setup_start, 0.0) - 0.025 &&
   min($tns, 0.0) >= 1.2 * min($tns_start, 0.0) - 0.1}]
-set hold_kept [expr {min($hold, 0.0) >= min($hold_start, 0.0) - 0.010}]
-if {$fewer && $setup_kept && $hold_kept} {
+if {$fewer && $setup_kept && [hold_kept $hold_start $hold]} {
   keep_result drv $after
   puts "ECO drv: kept"
 } else {

@@ -38,17 +38,34 @@ set clock_after [llength [slow_clock_sinks $bound 0]]
 puts "ECO after_last: $clock_after clock nets with sinks over [format %.2f $bound] ns of slew"
 
 # Keep the step if setup WNS gained 5 ps or the slow clock nets fell, with
-# neither worse: setup WNS at most 5 ps and hold WNS at most 10 ps worse
-# where they miss (the hold bound of the shift and electrical steps), setup
-# TNS no worse, no more slow clock nets and no more pins over a limit
+# neither worse: setup WNS at most 5 ps worse where it misses, setup TNS no
+# worse, no more slow clock nets and no more pins over a limit, and no hold
+# miss that the database before it did not have. Where this session's hold
+# figure, with both corners loaded, shows such a miss, hold is timed again in
+# each mode and corner with one corner a session, as the sign-off times it,
+# on the step's database and on the one before it, and those figures decide.
 lassign $start setup_start tns_start hold_start drv_start
 lassign $after setup tns hold drv
 set no_worse [expr {min($setup, 0.0) >= min($setup_start, 0.0) - 0.005 &&
   min($tns, 0.0) >= min($tns_start, 0.0) - 0.01 &&
-  min($hold, 0.0) >= min($hold_start, 0.0) - 0.010 &&
   $clock_after <= $clock_start && $drv <= $drv_start}]
 set gained [expr {$setup > $setup_start + 0.005 || $clock_after < $clock_start}]
-if {$no_worse && $gained} {
+set hold_met [hold_kept $hold_start $hold]
+if {$no_worse && $gained && !$hold_met} {
+  puts "ECO last: hold WNS [format %.3f $hold] ns against [format %.3f $hold_start] ns at the start\
+    with both corners loaded; timed again with one corner a session"
+  step_time "last judged"
+  set holds_start [corner_holds last_start $::env(ECO_RESULTS)/5_route.odb $::env(ECO_RESULTS)/eco_current.spef]
+  set holds [corner_holds last $::env(ECO_RESULTS)/eco_last.odb $::env(ECO_RESULTS)/eco_last.spef]
+  set hold_met [expr {[llength $holds_start] > 0 && [llength $holds] > 0}]
+  dict for {key value} $holds {
+    if {![dict exists $holds_start $key] || ![hold_kept [dict get $holds_start $key] $value]} {
+      set hold_met 0
+    }
+  }
+  step_time "last hold by corner"
+}
+if {$no_worse && $gained && $hold_met} {
   keep_result last $after
   puts "ECO last: kept"
 } else {

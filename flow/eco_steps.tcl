@@ -103,6 +103,56 @@ proc antenna_count {label} {
   return $nets
 }
 
+# A step leaves no hold miss that the database before it did not have: its
+# hold WNS meets, or is no worse than at its start where that missed
+proc hold_kept {start after} {
+  return [expr {min($after, 0.0) >= min($start, 0.0)}]
+}
+
+# Hold WNS of a written database with its parasitics in each mode at the
+# slow and the fast corner, each in a session of its own with one corner
+# loaded, as the sign-off times them (flow/eco_hold.tcl), all six at once.
+# Returns {MODE CORNER} -> WNS in ns, or an empty list if any session gave
+# no figure, which the caller takes as a miss.
+proc corner_holds {label odb spef} {
+  set threads [expr {max(1, [ord::thread_count] / 6)}]
+  set commands {}
+  set logs {}
+  foreach mode {func shift powerdown} {
+    foreach corner {slow fast} {
+      set log $::env(ECO_REPORTS)/eco_hold_${label}_${mode}_$corner.log
+      file delete $log
+      dict set logs [list $mode $corner] $log
+      lappend commands "CORNERS=$corner ECO_HOLD_MODE=$mode ECO_HOLD_ODB=$odb ECO_HOLD_SPEF=$spef\
+        openroad -no_init -threads $threads -exit $::env(FLOW_DIR)/eco_hold.tcl > $log 2>&1 &"
+    }
+  }
+  lappend commands wait
+  catch {exec sh -c [join $commands "\n"]}
+  set holds {}
+  dict for {key log} $logs {
+    set found ""
+    if {[file exists $log]} {
+      set fh [open $log]
+      while {[gets $fh line] >= 0} {
+        if {[regexp {^ECO_HOLD (\S+) (\S+) (\S+)$} $line -> mode corner value] &&
+            [list $mode $corner] eq $key} {
+          set found $value
+        }
+      }
+      close $fh
+    }
+    if {$found eq ""} {
+      utl::warn FLW 968 "ECO $label: no hold figure in mode [lindex $key 0] at [lindex $key 1], see $log"
+      return {}
+    }
+    puts "ECO $label: hold WNS [format %.3f $found] ns in mode [lindex $key 0] at [lindex $key 1],\
+      one corner loaded"
+    dict set holds $key $found
+  }
+  return $holds
+}
+
 # Make a step's database, parasitics and figures the ones the next step reads
 proc keep_result {label figures} {
   if {[file exists $::env(ECO_RESULTS)/eco_$label.odb]} {

@@ -4,8 +4,9 @@
 # clock pins of all rising-edge registers of each clock, in the functional
 # mode at one corner (ARRIVAL_CORNER: slow, typ or fast), on the final
 # database (ARRIVAL_ODB) and the views' extracted parasitics of that corner
-# (ARRIVAL_SPEF). The sign-off's clock arrival figures are means over the
-# registers on port paths only; this counts every register.
+# (ARRIVAL_SPEF). Each register counts with its late arrival; the sign-off's
+# clock arrival figure takes each register's latency midway between its early
+# and late arrival (5% derates each way), so this one reads the higher.
 
 set corner $::env(ARRIVAL_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
