@@ -558,3 +558,23 @@ the clock tree.
      - 0 router violations
      - the frozen die
      - :doc:`route20`
+   * - route21
+     - ``make signoff NUM_CORES=12`` from a copy of route20's flow results (synthesis to ``6_final``), ECO and sign-off: the electrical step and buffers beside slow single-size gates; SIGNOFF FAIL (``electrical`` passes under a stale pending row; open slack, clocks and mutants)
+     - ``e48aa87`` (stages before the ECO as ``29b0b34``)
+     - -0.653 before the ECO, -0.128 after (own extraction); sign-off -0.081 func at slow, power-down +0.122
+     - -0.6 after the ECO; sign-off 0.177 over 5 endpoints
+     - +0.018 after the ECO; every hold check of the sign-off passes (func +0.050 at fast)
+     - none
+     - 0 router violations, 0 antenna nets; sign-off DRC and LVS clean
+     - the frozen die
+     - :doc:`route21`
+   * - route22
+     - route21's build after its last setup round: the last clock step, antenna step, finishing, GDS and ``make signoff``; the step's result made current by hand under ``8dcfcba``'s rule; SIGNOFF FAIL (slack, clocks and electrical failed, cause not read; open mutants)
+     - route21's database, steps of ``79ca986`` and ``8dcfcba``
+     - -0.128 before the step, +0.001 after (own extraction); sign-off figures not read
+     - 0.0 after the step
+     - +0.018 before the step, -0.008 after (own extraction, both corners loaded)
+     - none
+     - 0 router violations
+     - the frozen die
+     - :doc:`route22`
