@@ -752,7 +752,9 @@ the register and clock gate sinks of each clock net with such a pin over
 0.10 ns of slew at slow are grouped around the farthest slow pins, each
 group behind a buffer of the driver's cell at its centre; macro clock pins
 and the tree's own buffers stay on the net, so that no macro clock or
-branch moves later. Its bound is tighter than the electrical step's because
+branch moves later. Hold is then repaired to a margin of 0.02 ns where
+these later clocks leave it short, on no path with under 0.3 ns of setup
+slack. Its bound is tighter than the electrical step's because
 the sign-off's extraction read two clock pins over 150 ps at typical that
 the ECO's read under 0.15 ns at slow (runs/route21).
 

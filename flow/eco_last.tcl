@@ -4,7 +4,8 @@
 # buffer for each group of sinks on a clock net with a pin still over
 # 0.10 ns of slew at slow (macro clock pins left out, since a later macro
 # clock costs its reads), and a buffer ahead of the clock pins of registers
-# that a macro read misses setup into. Kept on its own figures.
+# that a macro read misses setup into, then hold repair where these later
+# clocks leave it short. Kept on its own figures.
 source $::env(FLOW_DIR)/eco_steps.tcl
 file delete $::env(ECO_RESULTS)/eco_last.odb
 set bound 0.10
@@ -22,6 +23,13 @@ global_route -start_incremental
 set changed [delay_macro_captures last]
 incr changed [split_clock_groups last $bound]
 summary last_repaired
+# The later clocks shorten hold into the registers they feed: route22's step
+# read hold -0.008 ns after routing against +0.018 ns before. Repair hold to
+# a margin, never on a path left with under 0.3 ns of setup slack.
+if {$changed > 0} {
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.3
+  summary last_hold
+}
 step_time "last repair"
 
 if {$changed == 0} {

@@ -123,12 +123,22 @@ proc corner_holds {label odb spef} {
       set log $::env(ECO_REPORTS)/eco_hold_${label}_${mode}_$corner.log
       file delete $log
       dict set logs [list $mode $corner] $log
-      lappend commands "CORNERS=$corner ECO_HOLD_MODE=$mode ECO_HOLD_ODB=$odb ECO_HOLD_SPEF=$spef\
+      # A name of its own for each session's parasitics, since reading them
+      # writes a scaled copy beside them (read_corner_spefs)
+      set own $::env(ECO_REPORTS)/eco_hold_${label}_${mode}_$corner.spef
+      file delete $own
+      file link -symbolic $own $spef
+      lappend commands "CORNERS=$corner ECO_HOLD_MODE=$mode ECO_HOLD_ODB=$odb ECO_HOLD_SPEF=$own\
         openroad -no_init -threads $threads -exit $::env(FLOW_DIR)/eco_hold.tcl > $log 2>&1 &"
     }
   }
   lappend commands wait
   catch {exec sh -c [join $commands "\n"]}
+  foreach mode {func shift powerdown} {
+    foreach corner {slow fast} {
+      file delete $::env(ECO_REPORTS)/eco_hold_${label}_${mode}_$corner.spef
+    }
+  }
   set holds {}
   dict for {key log} $logs {
     set found ""
