@@ -578,3 +578,13 @@ the clock tree.
      - 0 router violations
      - the frozen die
      - :doc:`route22`
+   * - route23
+     - ``make signoff NUM_CORES=12`` in a clean clone from synthesis; stopped by the session's end in the ECO's electrical step (no final layout, no sign-off)
+     - ``8dcfcba``, brought to ``c678a6a`` (ECO scripts and documents) before the ECO
+     - the same as route20 to the ECO's start (-0.653 before the ECO); -0.610 after the shift step (own extraction)
+     - -4.0 after the shift step
+     - +0.027 after the shift step
+     - none
+     - 0 router violations
+     - the frozen die
+     - :doc:`route23`

@@ -40,13 +40,28 @@ committed. Four items stay open in `signoff/pending`:
 - slack: functional and power-down setup -0.093 ns at slow at one AHB read
   path (6 endpoints; route18 -0.026 ns at a buffer macro read);
 - electrical: two macro enables of one buffer at 0.670 ns of slew against
-  0.595, whose driver the ECO's sizing missed (the lookup is mended in
-  `b4e719d`, not yet in a kept round), and one macro output at 67.2 fF
-  against 64;
+  0.595, and one macro output at 67.2 fF against 64;
 - clocks: slew at typical at three clock pins of port 0's gate scheduler,
-  436 ps against 150 (new, not yet traced);
+  436 ps against 150, registers that the tree left up to 700 um from their
+  leaf buffer;
 - mutants, 24 of 30 against 26 (the six survivors are argued in
   `signoff/pending`).
+
+Route20 is the last layout from one uninterrupted run. Run route21 ran the
+ECO of `e48aa87` (an electrical step, and buffers beside slow single-size
+gates) on a copy of route20's flow results and was signed off whole
+([runs/route21.rst](runs/route21.rst)): `rebuilt` passes with the committed
+taps, every electrical item passes (so its pending row stood with nothing
+under it, which fails), every hold passes, functional setup is -0.081 ns at
+slow at port 1's preempt buffer reads, and two gate scheduler clock pins
+read 170 ps at typical. The flow committed after it, a last clock step
+(`flow/eco_last.tcl`) and ECO rules that keep no step with a new hold miss
+(`c678a6a`), is not yet laid out with a sign-off: run route22 tried the step
+on route21's database, but only the last line of its sign-off was read
+([runs/route22.rst](runs/route22.rst)), and run route23, from synthesis,
+was stopped in the ECO ([runs/route23.rst](runs/route23.rst)). The targets
+below therefore give route20's figures, with route21's beside them where
+they differ.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -66,12 +81,12 @@ committed. Four items stay open in `signoff/pending`:
 | Scan shift through every chain | all chains shift | 8 chains (longest 2,771) and `SCAN_ALL` (18,709 shifts) pass on the final netlist | route20 |
 | Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route20 |
 | Clock-domain crossings | every crossing listed | 30 of 30 | route20 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route20's sign-off: func setup -0.093 ns at slow at one AHB read path (6 endpoints, 0.293 ns in all), met at typical (+1.999) and fast (+2.983); power-down setup -0.093 ns at slow on the same path; every hold check passes (func hold +0.190 ns slow, +0.050 ns fast; shift hold +0.185 and +0.050 ns); shift setup and recovery met (open). Route18: func setup -0.026 ns at slow, hold -0.007 ns func and -0.003 ns shift at fast | route20 `29b0b34`; route18 `fedf323` |
-| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 1.019% (12.2 mV), `VSS` 0.882% (10.6 mV), `VDD_SW` 0.461% (5.5 mV), with the taps committed before route20, one `VDD_SW` tap of which sits 50 um from the new layout's (met; not yet run with the new taps) | route20 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route20's sign-off: func setup -0.093 ns at slow at one AHB read path (6 endpoints, 0.293 ns in all), met at typical (+1.999) and fast (+2.983); power-down setup -0.093 ns at slow on the same path; every hold check passes (func hold +0.190 ns slow, +0.050 ns fast; shift hold +0.185 and +0.050 ns); shift setup and recovery met (open). Route21: func setup -0.081 ns at slow at port 1's preempt buffer reads (5 endpoints), power-down +0.122 ns, every hold passes (func +0.050 ns at fast). Route18: func setup -0.026 ns at slow, hold -0.007 ns func and -0.003 ns shift at fast | route20 `29b0b34`; route21 `e48aa87`; route18 `fedf323` |
+| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 1.019% (12.2 mV), `VSS` 0.882% (10.6 mV), `VDD_SW` 0.461% (5.5 mV), with the taps committed before route20, one `VDD_SW` tap of which sits 50 um from the new layout's; with the committed taps, which are route20's, route21 read `VDD_AON` 1.019%, `VSS` 0.880%, `VDD_SW` 0.460% (met) | route20; route21 |
 | Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: no always-on flop or output unknown while asleep, traffic on all four ports and always-on state correct after wake | route20 |
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route20; planted faults route11 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.178 ns `line_clk`, 0.328 ns `fabric_clk` (route18 0.573 ns, which failed), `tck` 0.531 ns and 1.388 ns in shift (limit 1.5); every port budget passes | route20; route18 |
-| Clock insertion | 2.5 ns or less at the slow corner | route20's final layout, port registers at slow (`checks/measure`): mean 4.277 ns (`line_clk`), 4.253 ns (`fabric_clk`), 3.625 ns (TAP) (open). Route18 over all registers: 3.814, 4.076 and 3.964 ns at slow, 2.48, 2.66 and 2.47 ns at typical. The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route20; route18 |
+| Clock insertion | 2.5 ns or less at the slow corner | the sign-off's clock arrival, the mean over every register of each clock of its latency midway between early and late, functional mode at slow: route20 4.553 ns (`line_clk`), 4.004 ns (`fabric_clk`), 5.224 ns (`tck`); route21 4.555, 4.005 and 5.227 ns (open). The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route20; route21 |
 | Routing, LVS and DRC | clean | route20: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked) | route20; route14 record |
 | Gate-level bench on the final netlist | every run passes | 22 of 22 | route20 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route20 |
@@ -103,7 +118,7 @@ products go to `build/`.
 | `make synth`, `make floorplan`, `make place` | flow stages, see [doc/floorplan.rst](doc/floorplan.rst) |
 | `make ci-flow` | synthesis to global placement from an empty flow build, with the floorplan, constraint and early sign-off checks |
 | `make cts`, `make route`, `make final` | the later flow stages |
-| `make eco` | repair on the routed database as the flow variant `eco`, each step routing only the nets it touches and reading the extracted parasitics before the constraints, so that the port budgets take the sign-off's reference register: a round of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)), a recovery, setup and hold repair in scan shift mode kept within bounds of functional timing (see [runs/eco4.rst](runs/eco4.rst)), an electrical step for pins over the slew and capacitance limits, macro outputs and slow clock sinks, kept on its own figures ([runs/route21.rst](runs/route21.rst)), up to three rounds of setup repair by sizing, pin swaps and a buffer beside a slow single-size gate, with driver sizing and hold repair ([runs/ecoS.rst](runs/ecoS.rst)), a last clock step that delays the capture registers of macro reads that miss and buffers groups of slow clock sinks ([runs/route22.rst](runs/route22.rst)), and antenna diodes with only their nets routed again; part of `make signoff` |
+| `make eco` | repair on the routed database as the flow variant `eco`, each step routing only the nets it touches and reading the extracted parasitics before the constraints, so that the port budgets take the sign-off's reference register: a round of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)), a recovery, setup and hold repair in scan shift mode kept within bounds of functional timing (see [runs/eco4.rst](runs/eco4.rst)), an electrical step for pins over the slew and capacitance limits, macro outputs and slow clock sinks, kept on its own figures ([runs/route21.rst](runs/route21.rst)), up to three rounds of setup repair by sizing, pin swaps and a buffer beside a slow single-size gate, with driver sizing and hold repair ([runs/ecoS.rst](runs/ecoS.rst)), a last clock step that delays the capture registers of macro reads that miss and buffers groups of slow clock sinks ([runs/route22.rst](runs/route22.rst)), and antenna diodes with only their nets routed again; no step is kept with a hold miss that the database before it did not have, and where the last clock step's own figure shows one, hold is timed again one corner a session in each mode (`flow/eco_hold.tcl`); part of `make signoff` |
 | `make signoff` | the flow to GDS, the ECO, then the whole sign-off with `--record` and, beside it, the own gate-level checks on the final netlist and the views; the sign-off's log (`build/signoff_full.log`) is printed once all have ended |
 | `make release` | the sign-off's release bars (`signoff run signoff/davao_tas.toml --release`) on what `make signoff` built, log in `build/signoff_release.log` |
 | `make eco-clock` | on the ECO's present database, delay ahead of the clock branches of port registers that stand early of their clock's mean arrival, routed and kept within bounds; not part of `make eco` and not needed since route20's layout, whose port skew passes; last run at `a246352` in trial eco19p ([runs/eco19p.rst](runs/eco19p.rst)) |
