@@ -153,24 +153,30 @@ $(BUILD)/davao_tas_power.toml: $(ECO_RESULTS)/6_final.gds $(WORK)/objects/ihp-sg
 	  openroad -no_init -exit $(CURDIR)/scripts/power_sources.tcl
 
 # Flow to GDS, the ECO, the whole sign-off with its record, the project's own
-# checks on the final netlist and database, the hand-off views and the clock
-# arrival at every register
+# checks on the final netlist, database and GDS, the hand-off views and the
+# clock arrival at every register
 # Every step runs even when an earlier one fails, and the target fails if any
 # did. The sign-off only reads the final database, so the own checks and the
 # views run beside it, and its log follows once all have ended (the sign-off
-# took 20 minutes in run route15).
+# took 20 minutes in run route15); the strict antenna check on the GDS runs
+# beside them too.
 SIGNOFF_LOG = $(BUILD)/signoff_full.log
+ANTENNA_LOG = $(BUILD)/antenna_strict.log
 
 signoff: gds
 	@failed=0; \
 	$(MAKE) --no-print-directory eco || failed=1; \
 	$(MAKE) --no-print-directory $(BUILD)/davao_tas_power.toml || failed=1; \
 	signoff run signoff/davao_tas.toml --record --out $(BUILD)/signoff/full > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -C checks antenna_strict FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
+	  > $(ANTENNA_LOG) 2>&1 & antenna_pid=$$!; \
 	$(MAKE) --no-print-directory -k -C checks four_state power_cycle scan_shift mbist \
 	  NETLIST=$(ECO_RESULTS)/6_final.v || failed=1; \
 	$(MAKE) --no-print-directory -C checks measure ODB=$(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) || failed=1; \
 	$(MAKE) --no-print-directory clock-arrival RESULTS=$(ECO_RESULTS) || failed=1; \
+	wait $$antenna_pid || failed=1; \
+	cat $(ANTENNA_LOG); \
 	wait $$signoff_pid || failed=1; \
 	cat $(SIGNOFF_LOG); \
 	[ $$failed -eq 0 ]

@@ -70,6 +70,14 @@ liberty_arcs:
 tm2_spacing:
 	$(KLAYOUT_PYTHON) tm2_spacing/tm2_spacing.py $(GDS)
 
+# Antenna ratios on the final layout, each diffusion counted only from the
+# metal that joins it to the gate, with the kit's limits
+FINAL_GDS ?= $(PROJECT)/build/flow/results/ihp-sg13g2/davao_tas/eco/6_final.gds
+.PHONY: antenna_strict
+
+antenna_strict:
+	antenna_strict/run.sh $(FINAL_GDS)
+
 # The chip's TopMetal2 straps over the supply taps, as integration notes
 # give them
 tm2_chip_straps:

@@ -802,6 +802,35 @@ out, each with its reason in ``flow/config.mk``:
   route3's global routes this left 46 of 383 nets after detailed routing
   (run antenna1); run route5 was made before this step and left 432.
 
+Diodes at the macros
+--------------------
+
+``check_antennas`` does not see the metal and gates inside a macro, and it
+counts a driver's diffusion, a macro output's among them, on every layer of
+the net, while on the wafer a diffusion protects a gate only once a metal
+joins the two. A build of commit ``777db54`` with that counted on its GDS had
+four macro address inputs at cumulative ratios of 232 to 278 against 200, on
+Metal3 and Metal4, none on the list of ``check_antennas``. A diode therefore
+stands beside every signal input of a macro and beside every gate input
+that a macro output drives, whatever the wires, since a new route moves such
+faults to other nets:
+
+* After the repair calls of global routing, ``flow/post_global_route.tcl``
+  adds them before its two rounds at the offending gates. A macro pin's diode
+  starts 9 um outside the macro's nearest edge, just beyond the pin-side
+  halo of 8 um, and a gate's at its cell; both are legalized with every other
+  cell held.
+* The ECO's antenna step adds, in its first pass, a diode to each such pin
+  that has none on its net within 50 um, as at the buffers that the
+  electrical step puts at macro outputs, and keeps its result only if it
+  leaves fewer nets over the rule, or as many and fewer such pins, setup WNS
+  no more than 0.1 ns worse and no hold miss that it did not start with.
+* ``make -C checks antenna_strict`` runs the kit's antenna deck on the final
+  GDS in a copy, made in the build folder, that counts each layer's metal
+  only while no diffusion joins the gate through that layer and those below,
+  with the kit's limits; every marker fails it (``checks/README.rst``).
+  ``make signoff`` runs it beside the sign-off.
+
 Scan
 ----
 

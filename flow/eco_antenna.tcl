@@ -4,6 +4,9 @@
 # wires break the rule on other gates: route10's first round added 65 diodes
 # and left 66 nets over the rule. This last step only adds diodes and routes
 # their nets again, until no net is over the rule or ECO_ANTENNA_PASSES end.
+# Its first pass also puts a diode beside each macro input and each gate
+# that a macro output drives where the earlier steps left none, such as the
+# buffers of the electrical step at macro outputs.
 source $::env(FLOW_DIR)/eco_steps.tcl
 file delete $::env(ECO_RESULTS)/eco_antenna.odb
 
@@ -11,11 +14,13 @@ eco_load $::env(ECO_RESULTS)/5_route.odb
 read_mode [list $::env(RESULTS_DIR)/5_route.sdc $::env(DAVAO_CONSTRAINTS)/davao_tas_func.sdc] $::env(ECO_RESULTS)/eco_current.spef
 lassign [summary antenna_start] setup_start tns_start hold_start
 set start [antenna_count antenna_start]
-step_time "antenna load"
 source $::env(FLOW_DIR)/antenna_diodes.tcl
+set macro_start [llength [pins_without_diode]]
+puts "ECO antenna_start: $macro_start macro inputs and gates that macros drive without a diode beside them"
+step_time "antenna load"
 
-if {$start == 0} {
-  puts "ECO antenna: no net over the rule"
+if {$start == 0 && $macro_start == 0} {
+  puts "ECO antenna: no net over the rule and no macro pin without a diode"
   exit
 }
 
@@ -25,6 +30,9 @@ for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
   record_design
   remove_fillers
   set diodes [insert_antenna_diodes $::env(ECO_REPORTS)/eco_antennas_pass_$pass.log antenna$pass]
+  if {$pass == 1} {
+    incr diodes [insert_macro_diodes antenna_macro]
+  }
   if {$diodes == 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -44,6 +52,8 @@ orfs_write_db $::env(ECO_RESULTS)/eco_antenna.odb
 extract eco_antenna
 lassign [summary antenna] setup tns hold
 set left [antenna_count antenna]
+set macro_left [llength [pins_without_diode]]
+puts "ECO antenna: $macro_left macro inputs and gates that macros drive without a diode beside them"
 step_time "antenna extraction and checks"
 
 # Keep the diodes unless setup WNS came out worse by over 0.1 ns or they
@@ -54,11 +64,14 @@ step_time "antenna extraction and checks"
 # ant1).
 set hold_start [expr {min($hold_start, 0.0)}]
 set worse [expr {$setup < $setup_start - 0.1 || ![hold_kept $hold_start $hold]}]
-if {$left < $start && !$worse} {
+set gained [expr {$left < $start || ($left == $start && $macro_left < $macro_start)}]
+if {$gained && !$worse} {
   keep_result antenna [list $setup $tns $hold]
-  puts "ECO antenna: kept, $start nets over the rule before and $left after"
+  puts "ECO antenna: kept, $start nets over the rule before and $left after,\
+    $macro_start macro pins without a diode before and $macro_left after"
 } else {
   puts "ECO antenna: dropped ($start nets over the rule before, $left after,\
+    $macro_start macro pins without a diode before, $macro_left after,\
     setup WNS [format %.3f $setup_start] to [format %.3f $setup] ns,\
     hold WNS [format %.3f $hold_start] to [format %.3f $hold] ns)"
 }

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/changed_cells.tcl
+source $::env(FLOW_DIR)/geometry.tcl
 
 # Load a routed database with the libraries of both corners
 # Extraction rewrites every wire as long paths that turn, and drops the
@@ -426,12 +427,6 @@ proc slow_clock_sinks {{bound ""} {macros 1}} {
     }
   }
   return $sinks
-}
-
-# Centre of a pin's shapes, in database units
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # On each clock net with a slow pin, a clock buffer takes the slowest pin

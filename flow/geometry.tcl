@@ -52,6 +52,12 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Centre of a pin's shapes, in database units
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]

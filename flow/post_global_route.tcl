@@ -56,8 +56,10 @@ for {set call 1} {$call <= 3} {incr call} {
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Put diodes at the gates that break an antenna rule, in two rounds
+# Put diodes beside every macro input and every gate that a macro output
+# drives, then at the gates that break an antenna rule, in two rounds
 source $::env(FLOW_DIR)/antenna_diodes.tcl
+insert_macro_diodes macro
 insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_1.log 1
 insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_2.log 2
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
