@@ -63,6 +63,19 @@ was stopped in the ECO ([runs/route23.rst](runs/route23.rst)). The targets
 below therefore give route20's figures, with route21's beside them where
 they differ.
 
+Antenna ratios on the GDS: a build of `777db54`, measured on its GDS with
+the macros' own metal and gates and with each diffusion counted only from
+the metal that joins it to the gate, had four macro address inputs at
+cumulative ratios of 232 to 278 against 200, which the flow's
+`check_antennas` does not see. The flow of `93c4d5c` puts a diode beside
+every macro input and every gate that a macro output drives, and `make -C
+checks antenna_strict` makes that count on the final GDS. In run route24
+([runs/route24.rst](runs/route24.rst)) the check on the GDS before the ECO
+flagged 118 gates, none in a macro or at a gate that a macro drives: 116 on
+the 53 nets that the ECO's antenna step repairs, and one pair at 200 on
+Metal3, which the deck flags at 200 or more. The check has not yet run on
+the ECO's final GDS, so the antenna faults stay open.
+
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
 | Line throughput (`tx_frame_cycles`) | at most 1,538 | 1,538 | route20 and route18 sign-offs; CI on `4885a35` |
@@ -87,7 +100,7 @@ they differ.
 | Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route20; planted faults route11 |
 | Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.178 ns `line_clk`, 0.328 ns `fabric_clk` (route18 0.573 ns, which failed), `tck` 0.531 ns and 1.388 ns in shift (limit 1.5); every port budget passes | route20; route18 |
 | Clock insertion | 2.5 ns or less at the slow corner | the sign-off's clock arrival, the mean over every register of each clock of its latency midway between early and late, functional mode at slow: route20 4.553 ns (`line_clk`), 4.004 ns (`fabric_clk`), 5.224 ns (`tck`); route21 4.555, 4.005 and 5.227 ns (open). The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route20; route21 |
-| Routing, LVS and DRC | clean | route20: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked) | route20; route14 record |
+| Routing, LVS and DRC | clean | route20: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked). The strict antenna check (`checks/antenna_strict`) found four macro inputs at 232 to 278 against 200 on a build of `777db54`; on route24's GDS before the ECO, no marker at a macro and 118 gates, 116 of them on the 53 nets that the ECO's antenna step repairs and two at 200 (open until the final GDS passes) | route20; route14 record; route24 |
 | Gate-level bench on the final netlist | every run passes | 22 of 22 | route20 |
 | Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route20 |
 | Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route20's views: pin order (330 pins), TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps at slow, typical and fast pass | route20 |
