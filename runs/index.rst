@@ -589,11 +589,11 @@ the clock tree.
      - the frozen die
      - :doc:`route23`
    * - route24
-     - ``make signoff NUM_CORES=12`` in a clean clone from synthesis, with diodes beside every macro input and every gate that a macro drives; strict antenna check on the base GDS; ECO running at the time of the record
+     - ``make signoff NUM_CORES=12`` in a clean clone from synthesis, with diodes beside every macro input and every gate that a macro drives; strict antenna check on the base GDS; the ECO in its second setup round at the end of the record (no final layout, no sign-off)
      - ``777db54``, brought to ``93c4d5c`` during the clock tree stage
-     - the same as route20 to global routing's repair calls; -0.651 before the ECO (own extraction)
-     - -5.5 before the ECO
-     - -0.106 before the ECO
+     - the same as route20 to global routing's repair calls; -0.651 before the ECO, -0.602 after its electrical step (own extraction)
+     - -6.5 after the electrical step
+     - +0.015 after the electrical step
      - none
      - 0 router violations, 53 antenna nets before the ECO; strict antenna check on the base GDS: 118 gates, all but one pair on those 53 nets, none at a macro
      - the frozen die

@@ -63,18 +63,51 @@ markers.
 The ECO
 -------
 
-Its lines, as far as read (slow and fast corners, the ECO's own
+Its lines, as far as they had run (slow and fast corners, the ECO's own
 extraction)::
 
   ECO before: setup WNS -0.651 ns, TNS -5.5 ns; hold WNS -0.106 ns
   ECO after_round_1: setup WNS -0.659 ns, TNS -5.7 ns; hold WNS -0.007 ns
   ECO round 1: kept
-  ECO shift_repaired: setup WNS 0.452 ns, TNS 0.0 ns; hold WNS 0.030 ns
+  ECO shift: functional setup WNS -0.596 ns (step round_1 -0.659), TNS -6.5 ns (-5.7); hold WNS 0.016 ns (-0.007)
+  ECO shift: kept; the steps after it start from the shift-mode repair
+  ECO drv: u_datapath.g_port[1].u_preempt_buffer.u_macro/B_DOUT[7] buffered by eco_drv_macro_1
+  ECO drv: 5 clock nets split
+  ECO after_drv: setup WNS -0.602 ns, TNS -6.5 ns; hold WNS 0.015 ns
+  ECO after_drv: 2 nets over the antenna rule
+  ECO drv: kept
+
+The electrical step's buffer at port 1's preempt buffer output ``B_DOUT[7]``
+is a gate that a macro drives, with no diode beside it; the diodes of that
+net's former loads stay on the buffer's output. The ECO's antenna step is
+the one that adds it.
+
+Test of the ECO's antenna step
+------------------------------
+
+Since the ECO could not reach its antenna step within the working session,
+``flow/eco_antenna.tcl`` of ``93c4d5c`` ran on a copy of this run's ECO
+database after the shift step, with six of the macro diodes removed by a
+scratch script, with 3 threads and its own results folder::
+
+  ECO antenna_start: 3 nets over the antenna rule
+  ECO antenna_start: 6 macro inputs and gates that macros drive without a diode beside them
+  Antenna diodes: round antenna1, 3 diodes at the gates of 3 pins
+  Antenna diodes: antenna_macro, 6 diodes added beside macro inputs and gates that macros drive, 4648 such pins, 0 without a diode
+  ECO antenna_1: 9 cells added, resized or moved; wires of 0 nets removed
+
+Its detailed route was still running at the time of this record, so
+whether the new diodes' nets were routed to them and whether the step was
+kept is not known. The step counted no net whose wires it removed,
+although nine nets had gained a diode: either their wires were gone before
+that count or the step did not take them as changed. This was not traced;
+the check-driven diodes of the ECO's setup rounds take the same path.
 
 Not done
 --------
 
-At the time of this record the ECO was running its shift step. Its later
-steps, the ECO's antenna step with the macro pins it finds without a diode,
-the final GDS, the strict antenna check on that GDS, the sign-off, the own
-checks and the views had not run.
+At the time of this record the ECO was in its second setup round. Its later
+steps, its antenna step, the final GDS, the strict antenna check on that
+GDS, the sign-off, the own checks and the views had not run. A whole run
+from synthesis takes about 7.5 to 8 hours on this machine, more than one
+working session.
