@@ -96,12 +96,24 @@ scratch script, with 3 threads and its own results folder::
   Antenna diodes: antenna_macro, 6 diodes added beside macro inputs and gates that macros drive, 4648 such pins, 0 without a diode
   ECO antenna_1: 9 cells added, resized or moved; wires of 0 nets removed
 
-Its detailed route was still running at the time of this record, so
-whether the new diodes' nets were routed to them and whether the step was
-kept is not known. The step counted no net whose wires it removed,
-although nine nets had gained a diode: either their wires were gone before
-that count or the step did not take them as changed. This was not traced;
-the check-driven diodes of the ECO's setup rounds take the same path.
+Then::
+
+  ECO antenna_1: 0 routing violations
+  ECO antenna_1 detailed route: 3253 s
+  ECO antenna_pass_1: 0 nets over the antenna rule
+  ECO antenna: setup WNS -0.596 ns, TNS -6.5 ns; hold WNS 0.016 ns
+  ECO antenna: 0 nets over the antenna rule
+  ECO antenna: 0 macro inputs and gates that macros drive without a diode beside them
+  ECO antenna: kept, 3 nets over the rule before and 0 after, 6 macro pins without a diode before and 0 after
+
+The step ran to its end in about 76 minutes on 3 threads, and setup and hold came
+out as they went in. The three nets over the rule fell to none, which
+``check_antennas``, walking the routed wires, reads only once their diodes are joined. Whether
+each of the six macro diodes is joined by wire was not read separately. The
+step counted no net whose wires it removed, although nine nets had gained a
+diode: either their wires were gone before that count or the step did not
+take them as changed. This was not traced; the diodes driven by the check in
+the ECO's setup rounds take the same path.
 
 Not done
 --------
