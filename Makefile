@@ -93,8 +93,10 @@ wire-rc: $(RESULTS)/5_route.odb $(WORK)/results/ihp-sg13g2/davao_tas/eco/eco_bef
 # by sizing and by buffers beside slow single-size gates, driver sizing and
 # hold repair (another only after a round that gained), which also answer the
 # functional setup that the earlier steps' rerouting moved, a last clock step
-# (buffers for groups of slow clock sinks and ahead of registers that macro
-# reads miss), and antenna diodes with their nets routed again.
+# (hold delays off paths that miss setup, buffers for groups of slow clock
+# sinks and ahead of registers that macro reads miss) with a hold repair on
+# its routed database where it needs one, and antenna diodes with their nets
+# routed again.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/davao_tas/eco
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/davao_tas/eco
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/davao_tas/eco
@@ -126,6 +128,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(WORK)/objects/ihp-sg13g2/da
 	  [ -e $(ECO_RESULTS)/eco_next_round ] || break; \
 	done
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_last.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_last.log
+	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_last_hold.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_last_hold.log
 	set -o pipefail; $(VARS) $(ECO_SESSION) $(CURDIR)/flow/eco_antenna.tcl 2>&1 | tee $(ECO_LOGS)/5_7_eco_antenna.log
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -756,3 +756,69 @@ proc delay_macro_captures {label} {
   puts "ECO $label: $buffers clock buffers ahead of registers that macro reads miss"
   return $buffers
 }
+
+# Judge the last clock step or its hold step (label last or last_hold) on
+# its figures against those before the last clock step: keep, hold or drop.
+# It is kept if setup WNS gained 5 ps or the slow clock nets fell, with
+# neither worse: setup WNS at most 5 ps worse where it misses, setup TNS no
+# worse, no more slow clock nets and no more pins over a limit, and no hold
+# miss that the database before it did not have. Where the session's hold
+# figure, with both corners loaded, shows such a miss, hold is timed again in
+# each mode and corner with one corner a session, as the sign-off times it,
+# on the step's database and on the one before the last clock step (unless
+# holds_start already gives those), and those figures decide. A result that
+# passes all but hold is "hold". Returns the verdict and the figures before.
+proc judge_last {label start clock_start after clock_after holds_start} {
+  lassign $start setup_start tns_start hold_start drv_start
+  lassign $after setup tns hold drv
+  set no_worse [expr {min($setup, 0.0) >= min($setup_start, 0.0) - 0.005 &&
+    min($tns, 0.0) >= min($tns_start, 0.0) - 0.01 &&
+    $clock_after <= $clock_start && $drv <= $drv_start}]
+  set gained [expr {$setup > $setup_start + 0.005 || $clock_after < $clock_start}]
+  if {!$no_worse || !$gained} {
+    return [list drop $holds_start]
+  }
+  if {[hold_kept $hold_start $hold]} {
+    return [list keep $holds_start]
+  }
+  puts "ECO $label: hold WNS [format %.3f $hold] ns against [format %.3f $hold_start] ns at the start\
+    with both corners loaded; timed again with one corner a session"
+  step_time "$label judged"
+  if {[llength $holds_start] == 0} {
+    set holds_start [corner_holds last_start $::env(ECO_RESULTS)/5_route.odb $::env(ECO_RESULTS)/eco_current.spef]
+  }
+  set holds [corner_holds $label $::env(ECO_RESULTS)/eco_$label.odb $::env(ECO_RESULTS)/eco_$label.spef]
+  set hold_met [expr {[llength $holds_start] > 0 && [llength $holds] > 0}]
+  dict for {key value} $holds {
+    if {![dict exists $holds_start $key] || ![hold_kept [dict get $holds_start $key] $value]} {
+      set hold_met 0
+    }
+  }
+  step_time "$label hold by corner"
+  return [list [expr {$hold_met ? "keep" : "hold"}] $holds_start]
+}
+
+# Take off the hold delays (sg13g2_dlygate cells) that lie on paths missing
+# setup, and return their count. Hold repair puts delays back only ahead of
+# the loads whose hold is short and whose setup has the margin for them.
+proc free_hold_delays {label} {
+  # The path points first, since a slack query afterwards frees the path ends
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $names] {
+    puts "ECO $label: hold delay $name taken off a path that misses setup"
+  }
+  if {[dict size $names] > 0} {
+    remove_buffers [get_cells [dict keys $names]]
+  }
+  puts "ECO $label: [dict size $names] hold delays on paths that miss setup taken off"
+  return [dict size $names]
+}
