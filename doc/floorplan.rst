@@ -742,8 +742,14 @@ and fast only, and slews at slow are the larger, so a clock net with such a
 pin over 0.15 ns at slow gets a buffer of its driver's cell, which takes the
 slowest pin and every sink nearer to it than to the driver, at their centre.
 
-After the setup rounds, a last clock step (``flow/eco_last.tcl``) makes two
-repairs that sizing cannot. The buffer macros read in about 6.9 ns at slow,
+After the setup rounds, a last clock step (``flow/eco_last.tcl``) makes
+three repairs that sizing cannot. First, hold delays (``sg13g2_dlygate``
+cells) on paths that miss setup come off: hold repair inserts a delay
+ahead of the loads whose hold is short, but the setup repair that follows
+may buffer behind it, so that every load of the driver then waits for it.
+In route24 such a delay held 0.685 ns of a gate scheduler path that missed
+setup by 0.133 ns, while only a scan input needed it; the step's hold
+repair below puts a delay back ahead of such loads alone. The buffer macros read in about 6.9 ns at slow,
 so a read into a register leaves about 0.5 ns for logic and clock skew;
 where such a read misses setup, an ``sg13g2_buf_4`` ahead of the capture
 registers' clock pins delays their clock, if the paths they launch keep
@@ -756,7 +762,15 @@ branch moves later. Hold is then repaired to a margin of 0.02 ns where
 these later clocks leave it short, on no path with under 0.3 ns of setup
 slack. Its bound is tighter than the electrical step's because
 the sign-off's extraction read two clock pins over 150 ps at typical that
-the ECO's read under 0.15 ns at slow (runs/route21).
+the ECO's read under 0.15 ns at slow (runs/route21). Hold repaired before routing, on
+estimated wires of the new nets, can come out short after routing: in
+route24 +0.021 ns before and -0.017 ns after, at the scan inputs of
+registers whose clock gate had moved behind a new buffer. Where the step
+passes its rule in all but hold, a hold step (``flow/eco_last_hold.tcl``)
+repairs hold on its routed database, with the extracted parasitics of
+every net that it does not change and a margin of 0.03 ns, routes the
+changed nets and is judged by the same rule against the figures before the
+last clock step; if it fails, both are dropped.
 
 Every step is kept only if it leaves no hold miss that the database before
 it did not have, besides its own bounds on setup. The ECO's sessions load

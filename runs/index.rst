@@ -589,12 +589,12 @@ the clock tree.
      - the frozen die
      - :doc:`route23`
    * - route24
-     - ``make signoff NUM_CORES=12`` in a clean clone from synthesis, with diodes beside every macro input and every gate that a macro drives; strict antenna check on the base GDS; the ECO in its second setup round at the end of the record (no final layout, no sign-off)
-     - ``777db54``, brought to ``93c4d5c`` during the clock tree stage
-     - the same as route20 to global routing's repair calls; -0.651 before the ECO, -0.602 after its electrical step (own extraction)
-     - -6.5 after the electrical step
-     - +0.015 after the electrical step
+     - ``make signoff NUM_CORES=12`` in a clean clone from synthesis, with diodes beside every macro input and every gate that a macro drives; the ECO went on in the next session from its third setup round, then ``make signoff``; the last clock step dropped for hold; SIGNOFF FAIL (``electrical`` passes under a stale pending row; open slack, clocks and mutants); strict antenna check on the base and the final GDS
+     - ``777db54``, brought to ``93c4d5c`` during the clock tree stage (sign-off at ``87af9c5``)
+     - the same as route20 to global routing's repair calls; -0.651 before the ECO, -0.145 after it (own extraction); sign-off -0.0955 func at slow, power-down +0.097
+     - -0.7 after the ECO; sign-off 0.1835 over 4 endpoints
+     - +0.014 after the ECO; every hold check of the sign-off passes (func +0.048 at fast)
      - none
-     - 0 router violations, 53 antenna nets before the ECO; strict antenna check on the base GDS: 118 gates, all but one pair on those 53 nets, none at a macro
+     - 0 router violations, 0 antenna nets after the ECO; sign-off DRC and LVS clean; strict antenna check on the final GDS: 4 gates in 2 cells at 202 and 200, none at a macro
      - the frozen die
      - :doc:`route24`

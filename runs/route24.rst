@@ -115,11 +115,91 @@ diode: either their wires were gone before that count or the step did not
 take them as changed. This was not traced; the diodes driven by the check in
 the ECO's setup rounds take the same path.
 
-Not done
+The rest of the ECO
+-------------------
+
+The working session ended while the third setup round was extracting its
+result. In the next session the build folder was still on the machine, and
+the ECO went on in the same clone, with the same twelve threads, from the
+start of that round (``flow/eco.tcl`` for round 3, then
+``flow/eco_last.tcl``, ``flow/eco_antenna.tcl``, the finishing steps and
+GDS, each run by hand with the Makefile's settings), then ``make signoff
+NUM_CORES=12`` in the clone at ``87af9c5``, whose Makefile starts the strict
+antenna check. Round 3 ran again from its start and printed the same lines
+as its first attempt (12 cells changed, wires of 23 nets removed)::
+
+  ECO after_round_3: setup WNS -0.145 ns, TNS -0.7 ns; hold WNS 0.014 ns
+  ECO round 3: kept, no gain, so no further round
+  ECO last_start: 11 clock nets with sinks over 0.10 ns of slew
+  ECO last: 7 clock buffers ahead of registers that macro reads miss
+  ECO last: 16 clock buffers for groups of slow sinks
+  ECO last_hold: setup WNS -0.132 ns, TNS -0.2 ns; hold WNS 0.021 ns
+  ECO after_last: setup WNS -0.133 ns, TNS -0.2 ns; hold WNS -0.017 ns
+  ECO after_last: 0 clock nets with sinks over 0.10 ns of slew
+  ECO last: hold WNS -0.017 ns in mode func at fast, one corner loaded
+  ECO last: dropped; the database of the step before stands
+  ECO antenna_start: 1 macro inputs and gates that macros drive without a diode beside them
+  ECO antenna: kept, 0 nets over the rule before and 0 after, 1 macro pins without a diode before and 0 after
+
+The last clock step's hold miss was -0.017 ns at fast in all three modes, at
+the scan inputs of ``g_scheduler[3]``'s target registers, whose clock gate
+the step had put behind one of its group buffers. Its worst setup path after
+routing was no macro read but ``g_scheduler[0]``'s ``generation`` register to
+``remaining_stepped[13]`` (-0.133 ns), through a hold delay
+(``hold90015``, ``sg13g2_dlygate4sd3_1``, 0.685 ns at slow) that only a scan
+input behind it needed. Both led to the changes of ``e34fdeb``, run in
+route25 (runs/route25.rst). The macro pin that the antenna step found
+without a diode was the electrical step's buffer at port 1's preempt buffer
+``B_DOUT[7]``. The antenna step took 31 minutes, finishing and GDS 9.
+
+Sign-off
 --------
 
-At the time of this record the ECO was in its second setup round. Its later
-steps, its antenna step, the final GDS, the strict antenna check on that
-GDS, the sign-off, the own checks and the views had not run. A whole run
-from synthesis takes about 7.5 to 8 hours on this machine, more than one
-working session.
+The sign-off of the final database, 65 minutes beside the own checks, the
+views and the strict antenna check::
+
+  SIGNOFF FAIL davao_tas (not signed off): 25 passed; failed: electrical; open: mutants, slack, clocks
+
+- ``rebuilt`` passes with the committed supply taps; IR drop ``VDD_AON``
+  1.004%, ``VSS`` 0.879%, ``VDD_SW`` 0.460%.
+- ``electrical`` fails only on its stale pending row: every slew,
+  capacitance and fanout item passes in every mode and corner (worst slew
+  2.484 ns against 2.507 at ``g_scheduler[2]``'s ``data_units[5]`` at slow;
+  worst capacitance 50.98 fF against 64 at a receive buffer's
+  ``B_DOUT[23]``).
+- ``slack`` (open): functional setup -0.0955 ns at slow, port 1's preempt
+  buffer ``B_DOUT[1]`` to ``read_data[1]``, 4 of 39,340 endpoints, 0.1835 ns
+  in all; power-down setup +0.097 ns at slow; every hold check passes
+  (functional +0.048 ns at fast, ``u_registers.fabric_cfg[233]``'s scan
+  input).
+- ``clocks`` (open): 162.32 ps against 150 at typical at
+  ``g_scheduler[0].u_gate_scheduler.target[29]/CLK``, 2 pins in each mode;
+  port skew passes (``line_clk`` 0.179, ``fabric_clk`` 0.325, ``tck`` 0.544 ns
+  at slow, 1.428 ns in shift against 1.5).
+- ``mutants`` (open): 24 of 30, the same six survivors.
+- ``antenna``, ``lvs``, ``drc``, ``routing``, ``equiv``, ``gatesim`` and
+  the rest pass. The own checks (four-state, power cycle, scan shift, memory
+  BIST, measure), the views and the clock arrival passed.
+
+Strict antenna check on the final GDS
+-------------------------------------
+
+The check ran on the ECO's ``6_final.gds`` with 4 threads in 3,871 seconds::
+
+  FAIL antenna_strict: 20 antenna markers in 5 rules, at 4 gates
+
+No marker lies in a macro or at a gate that a macro drives. The four gates
+are the inputs of two cells, found by the cell under each marker in the
+final database:
+
+- ``hold89801`` (``sg13g2_dlygate4sd3_1``, a hold delay of the ECO, net
+  ``g_list_memory[0].u_list_memory.mailbox_wdata[28]``) at (230.12, 753.24)
+  and (230.12, 755.20) um: cumulative ratio 202 from Metal3 (Metal1 4,
+  Metal2 101, Metal3 97);
+- ``wire72028`` (``sg13g2_buf_2``, net ``net81338``) at (2328.43, 288.29)
+  and (2328.43, 289.92) um: 200 from Metal3 (1, 84, 115), the pair that the
+  check found on the base GDS.
+
+``check_antennas`` passes both nets, so no step of the flow puts a diode
+on them. They stay listed misses at 202 and 200 against 200; the check is
+not eased.

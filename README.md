@@ -131,7 +131,7 @@ products go to `build/`.
 | `make synth`, `make floorplan`, `make place` | flow stages, see [doc/floorplan.rst](doc/floorplan.rst) |
 | `make ci-flow` | synthesis to global placement from an empty flow build, with the floorplan, constraint and early sign-off checks |
 | `make cts`, `make route`, `make final` | the later flow stages |
-| `make eco` | repair on the routed database as the flow variant `eco`, each step routing only the nets it touches and reading the extracted parasitics before the constraints, so that the port budgets take the sign-off's reference register: a round of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)), a recovery, setup and hold repair in scan shift mode kept within bounds of functional timing (see [runs/eco4.rst](runs/eco4.rst)), an electrical step for pins over the slew and capacitance limits, macro outputs and slow clock sinks, kept on its own figures ([runs/route21.rst](runs/route21.rst)), up to three rounds of setup repair by sizing, pin swaps and a buffer beside a slow single-size gate, with driver sizing and hold repair ([runs/ecoS.rst](runs/ecoS.rst)), a last clock step that delays the capture registers of macro reads that miss and buffers groups of slow clock sinks ([runs/route22.rst](runs/route22.rst)), and antenna diodes, among them one beside every macro input and every gate that a macro output drives where none stands, with only their nets routed again; no step is kept with a hold miss that the database before it did not have, and where the last clock step's own figure shows one, hold is timed again one corner a session in each mode (`flow/eco_hold.tcl`); part of `make signoff` |
+| `make eco` | repair on the routed database as the flow variant `eco`, each step routing only the nets it touches and reading the extracted parasitics before the constraints, so that the port budgets take the sign-off's reference register: a round of hold repair alone ([runs/eco15h.rst](runs/eco15h.rst)), a recovery, setup and hold repair in scan shift mode kept within bounds of functional timing (see [runs/eco4.rst](runs/eco4.rst)), an electrical step for pins over the slew and capacitance limits, macro outputs and slow clock sinks, kept on its own figures ([runs/route21.rst](runs/route21.rst)), up to three rounds of setup repair by sizing, pin swaps and a buffer beside a slow single-size gate, with driver sizing and hold repair ([runs/ecoS.rst](runs/ecoS.rst)), a last clock step that takes hold delays off paths that miss setup, delays the capture registers of macro reads that miss and buffers groups of slow clock sinks ([runs/route22.rst](runs/route22.rst)), with a hold repair on its routed database where only hold stops it (`flow/eco_last_hold.tcl`), and antenna diodes, among them one beside every macro input and every gate that a macro output drives where none stands, with only their nets routed again; no step is kept with a hold miss that the database before it did not have, and where the last clock step's own figure shows one, hold is timed again one corner a session in each mode (`flow/eco_hold.tcl`); part of `make signoff` |
 | `make signoff` | the flow to GDS, the ECO, then the whole sign-off with `--record` and, beside it, the own gate-level checks on the final netlist, the strict antenna check on the final GDS and the views; the sign-off's log (`build/signoff_full.log`) is printed once all have ended |
 | `make release` | the sign-off's release bars (`signoff run signoff/davao_tas.toml --release`) on what `make signoff` built, log in `build/signoff_release.log` |
 | `make eco-clock` | on the ECO's present database, delay ahead of the clock branches of port registers that stand early of their clock's mean arrival, routed and kept within bounds; not part of `make eco` and not needed since route20's layout, whose port skew passes; last run at `a246352` in trial eco19p ([runs/eco19p.rst](runs/eco19p.rst)) |
