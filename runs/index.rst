@@ -598,3 +598,13 @@ the clock tree.
      - 0 router violations, 0 antenna nets after the ECO; sign-off DRC and LVS clean; strict antenna check on the final GDS: 4 gates in 2 cells at 202 and 200, none at a macro
      - the frozen die
      - :doc:`route24`
+   * - route25
+     - route24's build after its third setup round, copied into a clone of ``e34fdeb``: the last clock step that takes hold delays off paths that miss setup, its hold step on the routed database, the antenna step, finishing, GDS and ``make signoff``; SIGNOFF FAIL only on the stale pending rows of slack and clocks (every item under them passes; open mutants); strict antenna check on the final GDS
+     - ``93c4d5c``'s flow to the third setup round, ECO steps of ``e34fdeb``, sign-off at ``435aca5``
+     - -0.145 before the last clock step, -0.016 after its hold step (own extraction); sign-off +0.0128 func at slow, power-down +0.094
+     - 0.0 after the ECO; sign-off 0.0
+     - +0.028 after the ECO; every hold check of the sign-off passes (func +0.054 at fast)
+     - none
+     - 0 router violations, 0 antenna nets; sign-off DRC and LVS clean; strict antenna check: 4 gates in 2 cells at 202 and 200, none at a macro
+     - the frozen die
+     - :doc:`route25`

@@ -8,73 +8,52 @@ reassembles preempted frames on the receive side. It is one flat block,
 `davao_tas`, in IHP SG13G2 at 125 MHz, with 14 SRAM macros, a switched datapath
 supply (`VDD_SW`) and an always-on domain (`VDD_AON`).
 
-![Final layout, run route20](runs/route20_layout.png)
+![Final layout, run route25](runs/route25_layout.png)
 
-*Final layout of run route20 (commit `29b0b34`; the frozen die of 5,915.04 x
-1,192.74 um): the always-on region at the west end, twelve buffer macros in
-two rows facing the logic band, TopMetal1 straps over all. See
-[runs/route20.rst](runs/route20.rst).*
+*Final layout of run route25 (route24's flow results of `93c4d5c` with the
+ECO of `e34fdeb`; the frozen die of 5,915.04 x 1,192.74 um): the always-on
+region at the west end, twelve buffer macros in two rows facing the logic
+band, TopMetal1 straps over all. See [runs/route25.rst](runs/route25.rst).*
 
 **The design is not signed off.** Release 1.0 is commit `7dbf3cf`, built by
 run route17: one uninterrupted `make signoff` in a clean clone, then `make
 release`, SIGNOFF OPEN (slack, electrical and mutants open) and SIGNOFF FAIL
 on the release bars ([runs/release1.rst](runs/release1.rst)).
 
-The latest complete whole run is route20: one uninterrupted `make signoff`
-of commit `29b0b34` in a clean clone, the RTL that mends seven transmit,
-schedule and status defects (a frame built while its descriptor queue is
-full grew past every window of its class, a dropped frame freed the unsent
-words of the frame ahead of it, fill offsets outlived a region change, a
-fabric reset alone could start a stale descriptor, `STATUS` right behind a
-`COMMIT` read bit 2 clear, a past base time taken after a time step switched
-at a cycle end already passed, and verify and respond mPackets ignored the
-gates), each with a test that fails on the RTL before it. The flow now
-removes the setup repair's chains of single-load buffers after the clock
-tree's and global routing's repairs, which in run route19 had put 2.3 ns of
-buffers on a gate scheduler path ([runs/route20.rst](runs/route20.rst)).
+The latest layout with a whole sign-off is route25, of the RTL of
+`29b0b34`. Run route24 ran `make signoff` of `93c4d5c` in a clean clone from
+synthesis, with an antenna diode beside every macro input and every gate
+that a macro output drives; its ECO went on in a second working session
+from its third setup round, and its sign-off read functional setup
+-0.0955 ns at a preempt buffer read and clock slew at 162 ps
+([runs/route24.rst](runs/route24.rst)). Route25 took route24's build after
+that round and ran the ECO's later steps of `e34fdeb`: the last clock step,
+which now also takes hold delays off paths that miss setup, a hold repair on
+its routed database, the antenna step, finishing and GDS, then `make
+signoff` at `435aca5` ([runs/route25.rst](runs/route25.rst)).
 
-Its verdict is SIGNOFF FAIL: 24 checks pass, every hold check and the
-`fabric_clk` port skew (0.328 ns) among them. The FAIL is `rebuilt`, since
-one `VDD_SW` tap of the new layout moved by 50 um; its taps are now
-committed. Four items stay open in `signoff/pending`:
-- slack: functional and power-down setup -0.093 ns at slow at one AHB read
-  path (6 endpoints; route18 -0.026 ns at a buffer macro read);
-- electrical: two macro enables of one buffer at 0.670 ns of slew against
-  0.595, and one macro output at 67.2 fF against 64;
-- clocks: slew at typical at three clock pins of port 0's gate scheduler,
-  436 ps against 150, registers that the tree left up to 700 um from their
-  leaf buffer;
+Its verdict is SIGNOFF FAIL, only because the pending rows of slack and
+clocks had nothing failing under them; those rows are now removed. Every
+timing, clock, electrical, IR, routing, LVS and DRC item passes:
+functional setup +0.0128 ns at slow, power-down +0.094 ns, every hold check
+(+0.054 ns at fast), clock slew 68.9 ps at typical against 150, `rebuilt`
+with the committed supply taps, and the own checks on the final netlist,
+database and views. One item stays open in `signoff/pending`:
 - mutants, 24 of 30 against 26 (the six survivors are argued in
   `signoff/pending`).
-
-Route20 is the last layout from one uninterrupted run. Run route21 ran the
-ECO of `e48aa87` (an electrical step, and buffers beside slow single-size
-gates) on a copy of route20's flow results and was signed off whole
-([runs/route21.rst](runs/route21.rst)): `rebuilt` passes with the committed
-taps, every electrical item passes (so its pending row stood with nothing
-under it, which fails), every hold passes, functional setup is -0.081 ns at
-slow at port 1's preempt buffer reads, and two gate scheduler clock pins
-read 170 ps at typical. The flow committed after it, a last clock step
-(`flow/eco_last.tcl`) and ECO rules that keep no step with a new hold miss
-(`c678a6a`), is not yet laid out with a sign-off: run route22 tried the step
-on route21's database, but only the last line of its sign-off was read
-([runs/route22.rst](runs/route22.rst)), and run route23, from synthesis,
-was stopped in the ECO ([runs/route23.rst](runs/route23.rst)). The targets
-below therefore give route20's figures, with route21's beside them where
-they differ.
 
 Antenna ratios on the GDS: a build of `777db54`, measured on its GDS with
 the macros' own metal and gates and with each diffusion counted only from
 the metal that joins it to the gate, had four macro address inputs at
 cumulative ratios of 232 to 278 against 200, which the flow's
 `check_antennas` does not see. The flow of `93c4d5c` puts a diode beside
-every macro input and every gate that a macro output drives, and `make -C
-checks antenna_strict` makes that count on the final GDS. In run route24
-([runs/route24.rst](runs/route24.rst)) the check on the GDS before the ECO
-flagged 118 gates, none in a macro or at a gate that a macro drives: 116 on
-the 53 nets that the ECO's antenna step repairs, and one pair at 200 on
-Metal3, which the deck flags at 200 or more. The check has not yet run on
-the ECO's final GDS, so the antenna faults stay open.
+every macro input and every gate that a macro output drives, and `make
+signoff` runs that count on the final GDS (`make -C checks antenna_strict`).
+On the final GDS of route24 and of route25 it finds no marker at a macro or
+at a gate that a macro drives, and fails on two cells that are listed
+misses: the inputs of a hold delay (`hold89801`) at 202 and of a buffer
+(`wire72028`) at 200 from Metal3, against the deck's 200, on nets that
+`check_antennas` passes.
 
 | Target | Goal | Measured | Run and commit |
 |---|---|---|---|
@@ -84,26 +63,26 @@ the ECO's final GDS, so the antenna faults stay open.
 | Gate latency (`gate_latency_cycles`) | at most 5 | 0 at a scheduled edge; 0 to 2 cycles when a new list starts 1 to 20 units into an entry; at most 3 when a list commit completes from 6 line cycles before an opening to 3 after it (bench run `switch`; 6 to 10 before the scheduler fix); 0 behind a verify mPacket received 8 to 60 line cycles before an express opening (bench run `schedule`; 29 to 81 before mPackets waited for the gates), and 0 at the express openings of a list switched behind a time step | 0 in route20's sign-off bench (`29b0b34`) and in CI on `4885a35`; bench runs `switch` and `schedule` on `c705cf7`, and at `NUM_CLASSES` 2 and 8 on the bench of `4885a35` |
 | Bench runs at RTL | all pass | 11 of 11 runs pass at `NUM_CLASSES` = 2 and at 8 (3 to 7 not run), with `frames` (frame growth, drops and region changes) and `schedule` (`STATUS` behind `COMMIT`, a past base time behind a step, mPackets before an opening); the unit bench `tx_descriptor_crossing` passes 19 of 19 | `tb/run.sh` on the bench of `4885a35` at both class counts; CI replica of `4885a35` (bench 16 of 16) |
 | Coverage | 90% of lines and branches | passes (8 of 8 items), five exclusions with reasons; 100% of lines and 99.8% of branches on `c3de2c8` | CI on `bf9d908`; CI `c3de2c8` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open) and 18 of 20 in the sign-off of route20 and in CI on `4885a35`; 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route20 `29b0b34`; CI replica of `4885a35`; route18 `fedf323` |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open) in the sign-offs of route25 and route24; 24 of 30 and 18 of 20 in the sign-off of route20 and in CI on `4885a35`; 24 of 30 and 20 of 20 in the sign-offs of route18, route17 and route15. The six survivors change no port in the operation that the specification describes, and `signoff/pending` gives the reason for each | route25; route24; route20 `29b0b34`; CI replica of `4885a35`; route18 `fedf323` |
 | Cells | the frozen count, 79,083 logic cells with 18,308 flip-flops at `NUM_CLASSES` = 2 (first estimate about 31,000) | 79,083 logic cells and 18,308 flip-flops after synthesis at the freeze; the RTL of `29b0b34` synthesizes to 181,975 cells in all with 18,813 flip-flops, against 175,758 and 18,561 for `bf7c541` (buffers and tie cells included, the same flow) | freeze, `0ffc993`; synthesis of runs route20 and route19p |
 | Die area | at most 7,056,000 um2, the 5,915.04 x 1,192.74 um die fixed at RTL freeze | 7,055,105 um2 (5,915.04 x 1,192.74 um, the frozen core); route8 7,096,400 um2 | route20 and route18 (the die area goal passes) |
-| Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 63.0% of the core in cells and macros on the final layout (route20; 62.3% in route18) | route20 |
+| Utilization | 52% at the floorplan | 52.2% at the floorplan of the frozen core; 63.0% of the core in cells and macros on the final layout (route25 and route20; 62.3% in route18) | route25; route20 |
 | Always-on region | at most 1,260 um wide (its cells and the list macros at 45%; 1,140 um before the RTL changes after route11) | 1,222.6 um with the time step fix and the line-up copies; 1,204.3 um in route12 | CI flow of `7ec5720`; route12 `c223d6a` |
 | Scan chains | 8 chains of at most 3,000 flops | 8 chains, longest 2,744 | route5 |
 | Setup at placement | no worse than -0.40 ns line, -0.50 ns fabric | met in route20: -0.050 ns (TNS -0.3 ns) after detailed placement and the repair after it, which legalizes only what it changed; the legal placement read -0.558 ns before that repair (flow log). Route18: -0.079 ns; route15: -0.53 ns line after detailed placement (open by 0.13 ns) | route20 `29b0b34`; route18 `fedf323`; route15 `8eb490d` |
-| Scan shift through every chain | all chains shift | 8 chains (longest 2,771) and `SCAN_ALL` (18,709 shifts) pass on the final netlist | route20 |
-| Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route20 |
-| Clock-domain crossings | every crossing listed | 30 of 30 | route20 |
-| Setup and hold, every mode, both corners, on the layout | no negative slack | route20's sign-off: func setup -0.093 ns at slow at one AHB read path (6 endpoints, 0.293 ns in all), met at typical (+1.999) and fast (+2.983); power-down setup -0.093 ns at slow on the same path; every hold check passes (func hold +0.190 ns slow, +0.050 ns fast; shift hold +0.185 and +0.050 ns); shift setup and recovery met (open). Route21: func setup -0.081 ns at slow at port 1's preempt buffer reads (5 endpoints), power-down +0.122 ns, every hold passes (func +0.050 ns at fast). Route18: func setup -0.026 ns at slow, hold -0.007 ns func and -0.003 ns shift at fast | route20 `29b0b34`; route21 `e48aa87`; route18 `fedf323` |
-| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 1.019% (12.2 mV), `VSS` 0.882% (10.6 mV), `VDD_SW` 0.461% (5.5 mV), with the taps committed before route20, one `VDD_SW` tap of which sits 50 um from the new layout's; with the committed taps, which are route20's, route21 read `VDD_AON` 1.019%, `VSS` 0.880%, `VDD_SW` 0.460% (met) | route20; route21 |
-| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: no always-on flop or output unknown while asleep, traffic on all four ports and always-on state correct after wake | route20 |
-| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route20; planted faults route11 |
-| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.178 ns `line_clk`, 0.328 ns `fabric_clk` (route18 0.573 ns, which failed), `tck` 0.531 ns and 1.388 ns in shift (limit 1.5); every port budget passes | route20; route18 |
+| Scan shift through every chain | all chains shift | 8 chains (longest 2,771) and `SCAN_ALL` (18,709 shifts) pass on the final netlist | route25; route20 |
+| Four-state simulation | no unknown control output after reset | passes on the final netlist (2,118 samples) | route25; route20 |
+| Clock-domain crossings | every crossing listed | 30 of 30 | route25; route20 |
+| Setup and hold, every mode, both corners, on the layout | no negative slack | route25's sign-off: every setup, hold, recovery and removal check passes in every mode and corner; func setup +0.0128 ns at slow (a `set_max_delay` path from a receive buffer read), +1.988 ns at typical, +2.976 ns at fast; power-down setup +0.094 ns at slow; func hold +0.161 ns at slow and +0.054 ns at fast, shift and power-down hold +0.054 ns at fast (met). Route24: func setup -0.0955 ns at slow at a preempt buffer read (4 endpoints). Route21: -0.081 ns; route20: -0.093 ns; route18: -0.026 ns at slow with hold -0.007 ns at fast | route25 (`93c4d5c`, ECO `e34fdeb`); route24 `93c4d5c`; route21 `e48aa87`; route20 `29b0b34`; route18 `fedf323` |
+| Static IR drop at peak workload power | within 1.6% (2% at 1.25 times peak) | `VDD_AON` 1.007% (12.1 mV), `VSS` 0.880% (10.6 mV), `VDD_SW` 0.461% (5.5 mV) with the committed taps (met); route24 1.004%, 0.879% and 0.460% | route25; route24 |
+| Power-cycle simulation on the final netlist | no unknown always-on state, traffic after wake | passes: no always-on flop or output unknown while asleep, traffic on all four ports and always-on state correct after wake | route25; route20 |
+| Memory BIST on the final netlist | passes | all 14 macros pass through the TAP, `MBIST_STATUS` 0x5 over AHB; fails on a planted stuck bit and address fault (behavioural macro models, no timing) | route25; route20; planted faults route11 |
+| Port budgets | streams 4.5 ns, AHB 5.0, GMII 3.2 in and 3.6 out, TAP 20 | port skew at slow 0.181 ns `line_clk`, 0.325 ns `fabric_clk` (route18 0.573 ns, which failed), `tck` 0.544 ns and 1.427 ns in shift (limit 1.5); every port budget passes | route25; route18 |
 | Clock insertion | 2.5 ns or less at the slow corner | the sign-off's clock arrival, the mean over every register of each clock of its latency midway between early and late, functional mode at slow: route20 4.553 ns (`line_clk`), 4.004 ns (`fabric_clk`), 5.224 ns (`tck`); route21 4.555, 4.005 and 5.227 ns (open). The registers stand up to 5.4 mm from the west clock pins, and the test mux, both clock gates and their buffers take about 1.1 ns | route20; route21 |
-| Routing, LVS and DRC | clean | route20: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked). The strict antenna check (`checks/antenna_strict`) found four macro inputs at 232 to 278 against 200 on a build of `777db54`; on route24's GDS before the ECO, no marker at a macro and 118 gates, 116 of them on the 53 nets that the ECO's antenna step repairs and two at 200 (open until the final GDS passes) | route20; route14 record; route24 |
-| Gate-level bench on the final netlist | every run passes | 22 of 22 | route20 |
-| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route20 |
-| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route20's views: pin order (330 pins), TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps at slow, typical and fast pass | route20 |
+| Routing, LVS and DRC | clean | route25: 0 router violations and 0 antenna nets after the ECO's antenna step; the sign-off's routing, antenna, LVS and DRC checks pass (DRC on the kit's main deck; the extra rules found no marker on route13's GDS in a scratch run; density not checked). The strict antenna check on the final GDS (`checks/antenna_strict`), which found four macro inputs at 232 to 278 against 200 on a build of `777db54`, finds no marker at a macro on route24's and route25's, and fails on two cells at 202 and 200 against 200 (listed misses; see above) | route25; route24; route14 record |
+| Gate-level bench on the final netlist | every run passes | 22 of 22 | route25; route20 |
+| Equivalence | final netlist equal to the synthesised one and to the RTL | both prove every register and output, the TAP lockups and the split clock gates included | route25; route20 |
+| Hand-off views | pin order as listed, no TM2.bR violation, Liberty arcs within 10 ps of the final timing | route25's views: pin order (330 pins), TopMetal2 spacing and every setup, hold and clock-to-output arc within 10 ps at slow, typical and fast pass | route25; route20 |
 
 `NUM_CLASSES` is 2, the value nearest the cell estimate within the accepted
 range of 2 to 8. The first synthesis gave about three times the estimate at
