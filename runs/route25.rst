@@ -123,6 +123,14 @@ The own checks passed: four-state (2,118 samples), power cycle, scan shift
 within 10 ps) and the clock arrival (mean late arrival at slow: ``line_clk``
 4.296 ns, ``fabric_clk`` 4.321 ns, ``tck`` 5.845 ns).
 
+After the two rows were removed (``09537fd``), ``signoff run --only
+slack,clocks,electrical`` on the same build, with its own output folder,
+read::
+
+  PASS  electrical   28 of 28 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  clocks       24 of 24 items passed
+
 Strict antenna check on the final GDS
 -------------------------------------
 

@@ -33,7 +33,8 @@ its routed database, the antenna step, finishing and GDS, then `make
 signoff` at `435aca5` ([runs/route25.rst](runs/route25.rst)).
 
 Its verdict is SIGNOFF FAIL, only because the pending rows of slack and
-clocks had nothing failing under them; those rows are now removed. Every
+clocks had nothing failing under them; those rows are now removed, and a
+run of those checks alone on the same build then passed them. Every
 timing, clock, electrical, IR, routing, LVS and DRC item passes:
 functional setup +0.0128 ns at slow, power-down +0.094 ns, every hold check
 (+0.054 ns at fast), clock slew 68.9 ps at typical against 150, `rebuilt`
